@@ -1,0 +1,179 @@
+.. --------------------------------------------------------------------
+.. interface.rst
+.. Ports, stream formats and reset behaviour of schio
+.. --------------------------------------------------------------------
+
+==========================
+Schio-LDPC Interface
+==========================
+
+1 Ports
+=======
+
+The block ``schio`` has two clock domains. The core clock ``clk`` runs the decoder at
+1.1 GHz, and the front-end clock ``fe_clk`` at 400 MHz clocks only the slot input port.
+The two clocks are asynchronous. The ports are listed below.
+
+======================  ====  =====  ========  ==================================================
+Port                    Dir   Width  Clock     Function
+======================  ====  =====  ========  ==================================================
+``clk``                 in    1                core clock, 909 ps
+``rst_n``               in    1      async     core reset, active low
+``fe_clk``              in    1                front-end clock, 2,500 ps
+``fe_rst_n``            in    1      async     front-end reset, active low
+``s_valid``             in    1      fe_clk    slot stream beat valid
+``s_ready``             out   1      fe_clk    slot stream beat accepted
+``s_data``              in    64     fe_clk    slot stream beat
+``s_last``              in    1      fe_clk    last beat of a packet
+``m_valid``             out   1      clk       decoded beat valid
+``m_ready``             in    1      clk       decoded beat accepted
+``m_data``              out   64     clk       decoded bits
+``m_last``              out   1      clk       last beat of a frame (beat 47)
+``scan_en``             in    1      both      scan shift enable
+``scan_in``             in    16     both      scan chain inputs
+``scan_out``            out   16     both      scan chain outputs, tied low in RTL
+======================  ====  =====  ========  ==================================================
+
+Both streams follow the valid/ready rule. A beat is transferred on a rising edge of its
+clock at which valid and ready are both high. Once ``m_valid`` is asserted, it stays high and
+``m_data`` and ``m_last`` stay constant until the beat is transferred. The block puts no such
+demand on the slot stream, and ``s_ready`` may be high while ``s_valid`` is low.
+
+2 Slot stream
+=============
+
+2.1 Packets
+-----------
+
+The slot stream carries packets. A packet is a header beat followed by its payload, and
+``s_last`` is high on its last beat and low on every other beat. The header's top byte gives
+the packet type. The other header bits are ignored.
+
+==================  =====================  ==================================================
+Type (bits 63:56)   Packet                 Length
+==================  =====================  ==================================================
+``8'h01``           frame                  header and exactly 1,024 symbol beats
+``8'h02``           configuration          header and exactly one configuration beat
+any other value     unknown                discarded up to and including its ``s_last`` beat
+==================  =====================  ==================================================
+
+2.2 Symbol beats
+----------------
+
+Symbol beat n (0 to 1,023) of a frame carries PPM symbol n. Bits 4k+3 to 4k hold the 4-bit
+unsigned metric of slot k (0 to 15). A larger metric means that the pulse is more likely in
+that slot. Every value is legal.
+
+2.3 Configuration beat
+----------------------
+
+The configuration beat has the fields below. Bits 63 to 40 are ignored.
+
+==========  ===============  ===========  =======  =============================================
+Bits        Field            Legal range  Default  Meaning
+==========  ===============  ===========  =======  =============================================
+3:0         exchanges        1 to 4       4        demapper exchange passes per frame
+7:4         iterations       1 to 4       2        decoder iterations after each exchange pass
+15:8        scale            1 to 255     16       slot metric scale, unsigned, 4 fraction bits
+39:16       correction       any          see 4.3  eight 3-bit max* correction entries
+==========  ===============  ===========  =======  =============================================
+
+Correction entry i sits in bits 16+3i+2 to 16+3i. A beat with any field outside its legal
+range is discarded whole, and the previous values stay.
+
+2.4 Acceptance rules
+--------------------
+
+The rules below decide what a packet does.
+
+* A configuration applies to every frame whose header is accepted after the configuration
+  beat. Each frame keeps the configuration captured at its header, so a change never reaches
+  a frame already received.
+* A frame packet whose ``s_last`` comes before symbol beat 1,023, or is missing on it, is
+  dropped whole. Its frame buffer is released, and no output is produced for it. With a
+  missing ``s_last`` the rest of the packet is discarded up to its ``s_last``.
+* A configuration packet whose ``s_last`` is on the header, or missing on the configuration
+  beat, is dropped whole and changes nothing.
+* Frames are decoded and sent in the order in which their headers were accepted.
+
+The block holds two frame buffers. A frame header is taken only when a buffer is free, and
+the stream is stalled (``s_ready`` low once the input FIFO is full) while both hold frames.
+A buffer is released when the output of its frame has been fully read from the posterior
+memory. With ``m_ready`` held high, a full-rate stream is therefore throttled only by the
+decoder.
+
+2.5 Packet start marking
+------------------------
+
+Because every byte is a legal slot metric, a header cannot be recognised by content. The
+front-end side marks the first beat of each packet. After ``fe_rst_n`` is released the next
+accepted beat is marked, and after every accepted beat with ``s_last`` high the next accepted
+beat is marked. The core side discards beats until a marked beat after any reset, and a
+marked beat that arrives inside a packet ends that packet as malformed (early ``s_last`` on
+the previous beat cannot happen, so this only follows a front-end reset).
+
+3 Decoded stream
+================
+
+A frame leaves as 48 beats. Beat k (0 to 47) carries decoded bits 64k to 64k+63, bit i of
+``m_data`` being codeword bit 64k+i. ``m_last`` is high on beat 47 and low on every other
+beat. A decoded bit is 1 when its final posterior is negative. Codeword bits 0 to 3,071 are
+the information bits (block columns 0 to 95).
+
+4 Resets
+========
+
+4.1 Core reset
+--------------
+
+``rst_n`` low clears every frame buffer, any frame in decoding or output, and the
+configuration (back to the defaults of section 2.3). It holds ``m_valid`` low, and clears the
+input FIFO on both sides. ``s_ready`` falls in the same ``fe_clk`` cycle in which ``rst_n``
+falls, because the FIFO's write side is reset asynchronously by either pin. After
+``rst_n`` rises, ``m_valid`` stays low until a new frame has been decoded, and the slot port
+accepts beats again once the write side has left reset (section 4.3).
+
+4.2 Front-end reset
+-------------------
+
+``fe_rst_n`` low clears the input FIFO on both sides and drops a packet that is only partly
+received, releasing its frame buffer. The configuration, frames already fully received, a
+frame in decoding and the output port are not affected. ``s_ready`` is low while
+``fe_rst_n`` is low.
+
+4.3 Reset release
+-----------------
+
+Each domain's reset synchronizer asserts at once and releases after two edges of its own
+clock. ``s_ready`` is low while either side of the FIFO is in reset, so no beat is accepted
+then. The write side is released only after the read side has left reset, as seen through a
+two-flop synchronizer. The first beat accepted after any reset is treated as a packet's first
+beat. A reset must last at least three cycles of the slower clock (7.5 ns), with both clocks
+running. ``s_ready`` rises within eight ``fe_clk`` cycles after the later of the two resets
+rises, when the FIFO is empty.
+
+A beat offered in the first cycle in which ``s_ready`` is high is accepted, and is taken as a
+packet's first beat.
+
+5 Shared resources
+==================
+
+The outcome where two requests meet on one address or resource is fixed as follows.
+
+========================================  ==================================================
+Resource                                  Rule
+========================================  ==================================================
+posterior word, read and write together   the decoder never reads a block column that has a
+                                          write pending: the read waits (scoreboard), so a
+                                          read always returns the last written value
+posterior memory, phases                  exchange passes, decoder iterations and output
+                                          read-out never overlap
+slot-metric RAM                           the input unit writes one frame buffer while the
+                                          demapper reads the other; a RAM never sees a read
+                                          and a write in one cycle
+demapper LLR RAM                          read on one cycle parity and written on the other
+check-record RAM                          one access per cycle, reads of the next layer and
+                                          writes of the finished layer alternate
+configuration against frames in flight    captured per frame at its header (section 2.4)
+frame buffers                             filled and decoded in order of arrival
+========================================  ==================================================
