@@ -1,0 +1,96 @@
+.. --------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the architecture review and their cover
+.. --------------------------------------------------------------------
+
+=======================
+Design Review Findings
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan. Each finding was fixed in the plan, and the table below names the test or run that
+covers it. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A core reset alone after beat 600 of a frame. The parser restarts inside the packet and
+       can take a symbol beat whose top byte equals a type code as a header, then a slot
+       beat as a configuration.
+     - high
+     - ``s_last`` added to the stream. The front-end side marks each packet's first beat,
+       the FIFO carries both marks (66 bits), and the parser resynchronizes on a marked
+       beat after any reset. Packets of the wrong length are dropped whole.
+     - bench runs ``test=reset_midpacket`` (slot beats shaped as a configuration packet
+       after the reset point), ``test=malformed`` (unknown type, short and long frames,
+       short and long configuration packets)
+   * - R2
+     - ``m_valid`` = 1 and ``m_ready`` = 0 when the core reset asserts. A closed clock gate
+       keeps the output bank through the reset, and the downstream takes a stale beat.
+     - high
+     - Every clock gate's enable includes its domain's reset, and the reset synchronizers
+       are never gated.
+     - bench run ``test=reset_core`` (reset asserted while the output is stalled), and the
+       four-state reset check in Poppy started from that state
+   * - R3
+     - ``rst_n`` falls. The core side is in reset after two ``clk`` edges, but the front end
+       sees it later and accepts beats that are then erased. A short ``fe_rst_n`` pulse can
+       reset the read pointer without the write pointer.
+     - medium
+     - Reset synchronizers assert asynchronously, either pin resets the FIFO write side and
+       lowers ``s_ready`` at once, the write side is released after the read side, and a
+       reset lasts at least three cycles of the slower clock.
+     - bench runs ``test=reset_core`` and ``test=reset_fe`` (each reset alone in
+       mid-traffic, no beat accepted during reset, a beat offered in the first cycle after
+       release)
+   * - R4
+     - A schedule at 650 cycles per iteration gives 2,048 + 5,200 + 96 = 7,344 cycles,
+       above 7,248, before exchange fills and decoder drains. Write-back of layer n also
+       overlaps the reads of layer n+2.
+     - medium
+     - Separate budget lines for fills, drains and read-out, an iteration cap of 615
+       cycles, and the scoreboard ordering against every pending write.
+     - the model's frame count (``model/schio_model.py``), and the bench figure
+       ``FIGURE frame_cycles`` of ``test=workload`` against the goal of 7,248
+   * - R5
+     - The west column would hold 84 + 42 + 42 = 168 um of macros against a box height of
+       about 163 um.
+     - high
+     - The LLR RAMs sit side by side at the south-west corner as a pair facing a channel,
+       and scan pins use the west edge between the groups.
+     - floorplan check ``scripts/check_floorplan.py`` in CI, and the placed layout picture
+   * - R6
+     - At scale 2.0 an a priori value of +4 counts as +8 in the bit LLR, so every exchange
+       after the first feeds back wrongly weighted extrinsics.
+     - high
+     - Slot metrics are scaled before the max* trees. A priori values and the correction
+       table stay in LLR units, and the quantizer acts on the tree difference.
+     - directed model test with a non-unit scale and non-zero a priori values against
+       hand-computed values (``model/test_model.py``), and the bench's ``alt`` set at
+       scale 1.5 in ``test=config``
+   * - R7
+     - 32 layers of weight 13 with a dual-diagonal parity part put more pairs of layers on
+       shared block columns than the 496 pairs that exist, so the base matrix cannot be
+       free of 4-cycles.
+     - medium
+     - The lifted graph has no 4-cycles (the circulant shift condition), and layer pairs
+       that share two columns are handled by the schedule.
+     - the 4-cycle check of ``model/gen_code.py``, seen to fail on a matrix with a 4-cycle
+       (``model/test_model.py``)
+   * - R8
+     - At D = 2 each LLR RAM reads on one cycle parity. An even latency from read to
+       write-back puts a write on a read cycle of the same single-port RAM.
+     - medium
+     - The latency from LLR read to LLR write is odd.
+     - assertions in the RAM wrappers that no single-port RAM sees a read and a write
+       request in one cycle, active in every bench run

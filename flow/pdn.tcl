@@ -1,0 +1,45 @@
+# --------------------------------------------------------------------
+# pdn.tcl
+# Power grid from M1 rails to M9 block pins
+# --------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64  -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 34.56 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 17.28 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 17.28 -offset 4.0
+
+# The kit's deck wants wider via spacing than the default arrays give between M6 and M7 and
+# between M8 and M9, so those connections get a cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# --------------------------------------------------------------------
+# Macro grid
+# --------------------------------------------------------------------
+
+# The macros' supply pins are M4 bars across their full width, joined by M5 straps over each macro.
+define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \
+    -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,53 @@
+# --------------------------------------------------------------------
+# place.tcl
+# Global placement, scan stitching, repair and legalization
+# --------------------------------------------------------------------
+
+source flow/setup.tcl
+load_stage floorplan
+
+# --------------------------------------------------------------------
+# Global placement and scan chains
+# --------------------------------------------------------------------
+
+set placement_density 0.62
+global_placement -timing_driven -routability_driven -density $placement_density
+
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $placement_density
+save_stage global
+
+# The global placer spreads logic into the soft pin channels. Legalization runs with the channels
+# made hard, which clears them, and the guards go before the database is saved, so that the
+# hold buffers of later stages can still use the channels.
+set channel_guards {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend channel_guards [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+detailed_placement
+
+# --------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+
+# --------------------------------------------------------------------
+# Legalization
+# --------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+foreach guard $channel_guards {
+    odb::dbBlockage_destroy $guard
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage place

@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+# --------------------------------------------------------------------
+# check_floorplan.py
+# Placed layout held to the floorplan and scan targets
+# --------------------------------------------------------------------
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+# --------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------
+
+ASPECT = 1.6
+NOTCH_X = 0.6
+NOTCH_Y = 0.55
+UTILIZATION = (0.46, 0.50)
+PIN_KEEPOUT_UM = 10.0
+SITE_UM = 0.054
+ROW_UM = 0.27
+CHAIN_COUNT = 16
+TOP_SIGNAL_LAYER = 7
+
+PIN_SIDES = [
+    (re.compile(r"^(s_.*|fe_clk|fe_rst_n)$"), "notch"),
+    (re.compile(r"^(m_.*|clk|rst_n)$"), "south"),
+    (re.compile(r"^scan_.*$"), "west"),
+]
+
+# Orientation R0 puts a macro's pins on its west edge, MY on its east edge.
+GROUP_ORIENTATIONS = {
+    "slot": ["MY", "R0", "MY", "R0"],
+    "llr": ["MY", "R0"],
+    "posterior": ["MY", "MY", "MY"],
+    "v2c": ["R0", "R0", "R0"],
+    "check": ["R0", "R0"],
+}
+
+# Repair may put repeaters and tie cells next to macro pins, where they serve those pins.
+REPEATERS = ("BUF", "HB", "INV")
+PIN_SIDE_CELLS = REPEATERS + ("TIEHI", "TIELO", "TAPCELL")
+
+DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+# --------------------------------------------------------------------
+# Readers
+# --------------------------------------------------------------------
+
+
+def read_lef_sizes(platform):
+    sizes = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}}
+    with open(path) as handle:
+        text = handle.read()
+    design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    points = re.search(r"DIEAREA\s+(.*?);", text, re.S).group(1)
+    design["die"] = [(float(x), float(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", points)]
+
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            orient = DEF_ORIENTATIONS.get(orient, orient)
+            design["components"][name.replace("\\", "")] = (master, float(x), float(y), orient)
+
+    section = re.search(r"\nPINS \d+ ;(.*?)END PINS", text, re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s.*?LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\).*?(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match and "USE POWER" not in entry and "USE GROUND" not in entry:
+            name, layer, x1, y1, x2, y2, _, x, y, orient = match.groups()
+            x, y = float(x), float(y)
+            box = [float(v) for v in (x1, y1, x2, y2)]
+            if orient in ("E", "W", "FE", "FW"):
+                box = [box[1], box[0], box[3], box[2]]
+            design["pins"][name.replace("\\", "")] = (layer, x + box[0], y + box[1], x + box[2], y + box[3])
+
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)END BLOCKAGES", text, re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+PLACEMENT(.*?)RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+            if match:
+                design["blockages"].append(("SOFT" in match.group(1), [float(v) for v in match.groups()[1:]]))
+
+    section = re.search(r"\nNETS \d+ ;(.*?)END NETS", text, re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+            if match:
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+                design["nets"][match.group(1)] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+    return design
+
+
+def read_macro_groups(path):
+    groups = {}
+    text = open(path).read()
+    body = re.search(r"set macro_groups \{(.*?)\n\}", text, re.S).group(1)
+    for name, master, pattern in re.findall(r"(\w+)\s+\{master\s+(\S+)\s+pattern\s+(\S+)\}", body):
+        groups[name] = (master, re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$"))
+    return groups
+
+
+def read_routing_layers(path):
+    match = re.search(r"set_routing_layers\s+-signal\s+M(\d+)-M(\d+)", open(path).read())
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+# --------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--setup", default="flow/setup.tcl")
+    parser.add_argument("--macros", default="flow/macros.tcl")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--core-margin", type=float, default=2.16)
+    args = parser.parse_args()
+
+    failures = []
+    design = read_def(args.def_path)
+    sizes = read_lef_sizes(args.platform)
+    dbu = design["dbu"]
+
+    # Outline
+    die = [(x / dbu, y / dbu) for x, y in design["die"]]
+    width = max(x for x, _ in die)
+    height = max(y for _, y in die)
+    corners = sorted(set(die))
+    notch = [(x, y) for x, y in corners if 0 < x < width and 0 < y < height]
+    if len(corners) != 6 or len(notch) != 1:
+        failures.append(f"outline: die is not an L polygon ({len(corners)} corners)")
+        notch_left, notch_bottom = width, height
+    else:
+        notch_left, notch_bottom = notch[0]
+    if abs(width / height - ASPECT) > 0.01 * ASPECT:
+        failures.append(f"outline: box {width:.2f} x {height:.2f} um is not {ASPECT}:1")
+    if abs(notch_left - NOTCH_X * width) > 0.5 or abs(notch_bottom - NOTCH_Y * height) > 0.6:
+        failures.append(f"outline: notch corner at ({notch_left:.2f}, {notch_bottom:.2f}) um")
+    margin = args.core_margin
+    core_area = (width - 2 * margin) * (height - 2 * margin) - (width - notch_left) * (height - notch_bottom)
+
+    # Utilization
+    cell_area = macro_area = 0.0
+    macros = {}
+    for name, (master, x, y, orient) in design["components"].items():
+        if master not in sizes:
+            failures.append(f"cells: no LEF size for {master}")
+            continue
+        w, h = sizes[master]
+        if master.startswith(("fakeram", "fakeregfile")):
+            macro_area += w * h
+            macros[name] = (master, x / dbu, y / dbu, w, h, orient)
+        elif not master.startswith(("FILLER", "DECAP")):
+            cell_area += w * h
+    utilization = (cell_area + macro_area) / core_area
+    print(f"utilization {utilization:.4f} (cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2, L core {core_area:.0f} um2)")
+    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+        failures.append(f"utilization: {utilization:.3f} outside {UTILIZATION}")
+
+    # Macro groups, orientations and places
+    groups = read_macro_groups(args.macros)
+    grouped = {}
+    for group, (master, pattern) in groups.items():
+        members = sorted((n for n, m in macros.items() if m[0] == master and pattern.match(n)), key=lambda n: (macros[n][1], macros[n][2]))
+        grouped[group] = members
+        orients = [macros[n][5] for n in members]
+        if group in ("v2c",):
+            orients = [macros[n][5] for n in sorted(members, key=lambda n: macros[n][2])]
+        if orients != GROUP_ORIENTATIONS[group]:
+            failures.append(f"macros: {group} orientations {orients}, expected {GROUP_ORIENTATIONS[group]}")
+    for name, (master, x, y, w, h, orient) in macros.items():
+        if round(x / SITE_UM, 3) % 1 or round((y - margin) / ROW_UM, 3) % 1:
+            failures.append(f"macros: {name} at ({x}, {y}) is off the site or row grid")
+    def place(group, test, text):
+        for name in grouped.get(group, []):
+            master, x, y, w, h, orient = macros[name]
+            if not test(x, y, w, h):
+                failures.append(f"macros: {name} is not {text}")
+    place("slot", lambda x, y, w, h: x + w <= 0.4 * width + 0.5 and y + h >= height - margin - ROW_UM * 8, "on the north edge of the west arm")
+    place("llr", lambda x, y, w, h: x + w <= 0.25 * width and y <= margin + 0.5, "at the south-west corner")
+    place("posterior", lambda x, y, w, h: 0.35 * width <= x and x + w <= notch_left and y <= margin + 0.5, "on the south edge west of the notch")
+    place("v2c", lambda x, y, w, h: x + w >= width - margin - 0.5 and y + h <= notch_bottom - margin + 0.01, "on the east edge below the notch")
+    place("check", lambda x, y, w, h: x >= notch_left and y <= margin + 0.5, "on the south edge at the east end")
+
+    # Pin-side keep-out: no logic cell within PIN_KEEPOUT_UM of a macro's pin edge.
+    intruders = {}
+    for name, (master, x, y, w, h, orient) in macros.items():
+        edge = x if orient == "R0" else x + w
+        band = (edge - PIN_KEEPOUT_UM, y, edge, y + h) if orient == "R0" else (edge, y, edge + PIN_KEEPOUT_UM, y + h)
+        for other, (other_master, ox, oy, oo) in design["components"].items():
+            if other_master.startswith(("fakeram", "fakeregfile") + PIN_SIDE_CELLS) or other_master not in sizes:
+                continue
+            ow, oh = sizes[other_master]
+            ox, oy = ox / dbu, oy / dbu
+            if ox < band[2] and ox + ow > band[0] and oy < band[3] and oy + oh > band[1]:
+                intruders.setdefault(name, []).append(other)
+        for other, (_, mx, my, mw, mh, _) in macros.items():
+            if other != name and mx < band[2] and mx + mw > band[0] and my < band[3] and my + mh > band[1]:
+                failures.append(f"keep-out: macro {other} faces the pins of {name} closer than {PIN_KEEPOUT_UM} um")
+
+    for name, cells in sorted(intruders.items()):
+        failures.append(f"keep-out: {len(cells)} logic cells (first {cells[0]}) within {PIN_KEEPOUT_UM} um of the pins of {name}")
+
+    # Pin sides and layers
+    for pin, (layer, x1, y1, x2, y2) in design["pins"].items():
+        x1, y1, x2, y2 = x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu
+        if not layer.startswith("M") or int(layer[1:]) > TOP_SIGNAL_LAYER:
+            failures.append(f"pins: {pin} on {layer}")
+        side = {"notch": abs(x2 - notch_left) < 0.01 and y1 >= notch_bottom,
+                "south": abs(y1) < 0.01,
+                "west": abs(x1) < 0.01}
+        for pattern, expected in PIN_SIDES:
+            if pattern.match(pin) and not side[expected]:
+                failures.append(f"pins: {pin} at ({x1:.3f}, {y1:.3f}) is not on the {expected} edge")
+
+    # Routing layers in the flow settings
+    layers = read_routing_layers(args.setup)
+    if layers is None or layers[1] > TOP_SIGNAL_LAYER:
+        failures.append(f"settings: signal routing layers {layers} in {args.setup}")
+
+    # Scan chains, traced from each scan_in to its scan_out
+    failures += check_chains(design)
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print(f"check_floorplan: {len(failures)} violations")
+    return 1 if failures else 0
+
+
+def check_chains(design):
+    failures = []
+    components = design["components"]
+    scan_flops = {n for n, c in components.items() if c[0].startswith(("SDFH", "DFFASRHQN"))}
+    if not scan_flops:
+        return ["scan: no scan flops"]
+    driven_by = {}
+    loads = {}
+    port_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_net[pin] = net
+            elif pin in ("QN", "Q", "Y"):
+                driven_by[(inst, pin)] = net
+            loads.setdefault(net, []).append((inst, pin))
+    def sinks(net):
+        found = []
+        for inst, pin in loads.get(net, []):
+            if pin == "A" and components.get(inst, ("",))[0].startswith(REPEATERS):
+                found += sinks(driven_by.get((inst, "Y")))
+            else:
+                found.append((inst, pin))
+        return found
+
+    lengths = []
+    seen = set()
+    for chain in range(CHAIN_COUNT):
+        net = port_net.get(f"scan_in[{chain}]")
+        count = 0
+        ends = []
+        for _ in range(len(components)):
+            ends = sinks(net)
+            step = [(i, p) for i, p in ends if p == "SI" or (p == "B1" and i.endswith("_scan_mux"))
+                    or (p == "D" and components.get(i, ("",))[0].startswith("DLL"))]
+            if not step:
+                break
+            inst, pin = step[0]
+            if pin == "B1":
+                inst = next(i for i, p in sinks(driven_by[(inst, "Y")]) if p == "D")
+            if components[inst][0].startswith("DLL"):
+                net = driven_by.get((inst, "Q"))
+                continue
+            count += 1
+            seen.add(inst)
+            net = driven_by.get((inst, "QN"))
+        if f"scan_out[{chain}]" not in [p for i, p in ends if i == "PIN"]:
+            failures.append(f"scan: chain {chain} does not end on scan_out[{chain}]")
+        lengths.append(count)
+    print(f"scan chains: {lengths}")
+    if max(lengths) - min(lengths) > 1:
+        failures.append(f"scan: chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
+    if seen != scan_flops:
+        failures.append(f"scan: {len(scan_flops - seen)} scan flops are on no chain")
+    return failures
+
+
+if __name__ == "__main__":
+    sys.exit(main())
