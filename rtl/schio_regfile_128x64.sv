@@ -1,0 +1,28 @@
+// --------------------------------------------------------------------
+// schio_regfile_128x64.sv
+// One-read one-write 128x64 register file wrapper
+// --------------------------------------------------------------------
+
+module schio_regfile_128x64 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (write),
+    .ren_in    (read),
+    .waddr_in  (write_address),
+    .raddr_in  (read_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule

@@ -1,0 +1,28 @@
+// --------------------------------------------------------------------
+// schio_sram_256x64.sv
+// Single-port 256x64 RAM wrapper
+// --------------------------------------------------------------------
+
+module schio_sram_256x64 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (read | write),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+  // single port, so a read and a write never share a cycle
+  assert property (@(posedge clk) !(read === 1'b1 && write === 1'b1))
+    else $error("schio_sram_256x64: read and write in one cycle");
+
+endmodule

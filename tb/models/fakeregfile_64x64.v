@@ -1,0 +1,32 @@
+// --------------------------------------------------------------------
+// fakeregfile_64x64.v
+// Simulation model of the 64x64 one-read one-write register file
+// --------------------------------------------------------------------
+
+module fakeregfile_64x64 (
+  input             wclk,
+  input             rclk,
+  input             wen_in,
+  input             ren_in,
+  input      [5:0]  waddr_in,
+  input      [5:0]  raddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  // masked write
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // A read of the address written at the same edge returns the old word.
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
