@@ -31,8 +31,8 @@ covers it. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
      - ``s_last`` added to the stream. The front-end side marks each packet's first beat,
        the FIFO carries both marks (66 bits), and the parser resynchronizes on a marked
        beat after any reset. Packets of the wrong length are dropped whole.
-     - bench runs ``test=reset_midpacket`` (slot beats shaped as a configuration packet
-       after the reset point), ``test=malformed`` (unknown type, short and long frames,
+     - bench run ``test=parser_reset`` (core reset after beat 600 of a frame whose later
+       beats are shaped as a configuration packet), ``test=malformed`` (unknown type, short and long frames,
        short and long configuration packets)
    * - R2
      - ``m_valid`` = 1 and ``m_ready`` = 0 when the core reset asserts. A closed clock gate
@@ -40,7 +40,7 @@ covers it. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
      - high
      - Every clock gate's enable includes its domain's reset, and the reset synchronizers
        are never gated.
-     - bench run ``test=reset_core`` (reset asserted while the output is stalled), and the
+     - bench run ``test=core_reset`` (reset asserted while the output is stalled), and the
        four-state reset check in Poppy started from that state
    * - R3
      - ``rst_n`` falls. The core side is in reset after two ``clk`` edges, but the front end
@@ -50,7 +50,7 @@ covers it. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
      - Reset synchronizers assert asynchronously, either pin resets the FIFO write side and
        lowers ``s_ready`` at once, the write side is released after the read side, and a
        reset lasts at least three cycles of the slower clock.
-     - bench runs ``test=reset_core`` and ``test=reset_fe`` (each reset alone in
+     - bench runs ``test=core_reset`` and ``test=fe_reset`` (each reset alone in
        mid-traffic, no beat accepted during reset, a beat offered in the first cycle after
        release)
    * - R4

@@ -106,7 +106,7 @@ decoder.
 ------------------------
 
 Because every byte is a legal slot metric, a header cannot be recognised by content. The
-front-end side marks the first beat of each packet. After ``fe_rst_n`` is released the next
+front-end side marks the first beat of each packet. After either reset is released the next
 accepted beat is marked, and after every accepted beat with ``s_last`` high the next accepted
 beat is marked. The core side discards beats until a marked beat after any reset, and a
 marked beat that arrives inside a packet ends that packet as malformed (early ``s_last`` on
