@@ -47,7 +47,7 @@ DECODER_OFFSET  = 1
 
 # Edges are counted from the first edge of a phase, and every phase starts at the edge after
 # the previous phase's last memory access.
-EXCHANGE_PASS_EDGES = 532   # first slot read at e0, last posterior write at e0 + 531
+EXCHANGE_PASS_EDGES = 526   # first slot read at e0, last posterior write at e0 + 525
 LAST_READ_WRITE     = 10    # last-read column of a layer written at T + 10
 OTHER_WRITE_FIRST   = 11    # other twelve columns at T + 11 to T + 22, in read order
 READOUT_READS       = 96    # one per edge with m_ready high

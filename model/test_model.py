@@ -342,7 +342,7 @@ def test_schedule_limits():
     schedule = model.frame_schedule(TABLES.layer_columns, model.Config())
     assert max(schedule["iteration_cycles"]) <= 615
     assert schedule["frame_cycles"] <= 7100
-    assert schedule["frame_cycles"] == (4 * 532 + 4 * schedule["run_edges"] + 96)
+    assert schedule["frame_cycles"] == (4 * 526 + 4 * schedule["run_edges"] + 96)
     for iterations in range(1, 5):
         run = model.decoder_run_schedule(TABLES.layer_columns, iterations)
         assert max(run["iteration_cycles"]) <= 615

@@ -126,6 +126,7 @@ module schio_check_memory (
   for (genvar half = 0; half < 2; half++) begin : g_ram
     schio_sram_256x64 u_ram (
       .clk        (ram_clk),
+      .reset      (reset),
       .read       (ram_read),
       .write      (ram_write),
       .address    (ram_address),

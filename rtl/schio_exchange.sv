@@ -32,11 +32,11 @@ module schio_exchange
 
   // Pair w is read at edge e0 + w. Its LLR word is written back at e0 + w + 13, an odd
   // distance, so each LLR RAM reads on one cycle parity and writes on the other. The
-  // posterior word of group g is written at e0 + 4g + 23, so the last one lands at
-  // e0 + 531.
+  // posterior word of group g is written at e0 + 4g + 17, so the last one lands at
+  // e0 + 525.
   localparam int DEMAP_STAGE = 2;
   localparam int LLR_STAGE   = DEMAP_STAGE + 10;
-  localparam int WRITE_STAGE = 19;
+  localparam int WRITE_STAGE = LLR_STAGE + 1;
 
   // --------------------------------------------------------------------
   // Pass control
@@ -328,19 +328,6 @@ module schio_exchange
     end
   end
 
-  // The posterior values wait in a short delay line so that the last group is written
-  // at e0 + 531, the pass length of the frame schedule.
-  localparam int PAD_STAGES = WRITE_STAGE - LLR_STAGE - 1;
-
-  logic signed [5:0] posterior_delay [PAD_STAGES][8];
-
-  always_ff @(posedge delay_clk) begin
-    posterior_delay[0] <= posterior_new;
-    for (int k = 1; k < PAD_STAGES; k++) begin
-      posterior_delay[k] <= posterior_delay[k-1];
-    end
-  end
-
   // --------------------------------------------------------------------
   // Posterior word assembly and write
   // --------------------------------------------------------------------
@@ -364,7 +351,7 @@ module schio_exchange
     );
 
     always_ff @(posedge assembly_clk) begin
-      field <= posterior_delay[PAD_STAGES-1];
+      field <= posterior_new;
     end
 
     for (genvar j = 0; j < 8; j++) begin : g_element

@@ -39,6 +39,7 @@ module schio_llr_memory (
 
     schio_sram_256x64 u_ram (
       .clk        (ram_clk),
+      .reset      (reset),
       .read       (ram_read),
       .write      (ram_write),
       .address    (ram_write ? write_word[8:1] : read_word[8:1]),

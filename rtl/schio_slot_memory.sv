@@ -48,6 +48,7 @@ module schio_slot_memory (
 
     schio_sram_256x128 u_ram (
       .clk        (ram_clk),
+      .reset      (reset),
       .read       (ram_read),
       .write      (ram_write),
       .address    (ram_write ? write_pair[8:1] : read_pair[8:1]),

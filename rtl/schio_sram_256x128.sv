@@ -5,6 +5,7 @@
 
 module schio_sram_256x128 (
   input  logic         clk,
+  input  logic         reset,
   input  logic         read,
   input  logic         write,
   input  logic [7:0]   address,
@@ -22,7 +23,7 @@ module schio_sram_256x128 (
   );
 
   // single port, so a read and a write never share a cycle
-  assert property (@(posedge clk) !(read === 1'b1 && write === 1'b1))
+  assert property (@(posedge clk) disable iff (reset) !(read && write))
     else $error("schio_sram_256x128: read and write in one cycle");
 
 endmodule
