@@ -100,7 +100,6 @@ module schio (
   logic [4:0]   decoder_read_shift;
   logic [3:0]   decoder_read_position;
   logic [4:0]   decoder_read_layer;
-  logic [8:0]   decoder_read_pointer;
   logic         decoder_read_first;
   logic         decoder_read_run_last;
   logic         writeback_clear;
@@ -132,7 +131,6 @@ module schio (
     .decoder_read_shift     (decoder_read_shift),
     .decoder_read_position  (decoder_read_position),
     .decoder_read_layer     (decoder_read_layer),
-    .decoder_read_pointer   (decoder_read_pointer),
     .decoder_read_first     (decoder_read_first),
     .decoder_read_run_last  (decoder_read_run_last),
     .writeback_clear        (writeback_clear),
@@ -195,7 +193,6 @@ module schio (
     .read_shift             (decoder_read_shift),
     .read_position          (decoder_read_position),
     .read_layer             (decoder_read_layer),
-    .read_pointer           (decoder_read_pointer),
     .read_first             (decoder_read_first),
     .read_run_last          (decoder_read_run_last),
     .read_data              (post_read_data),

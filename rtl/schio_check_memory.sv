@@ -11,7 +11,7 @@ module schio_check_memory (
   input  logic [4:0]   layer_position,
   input  logic         transfer,
   input  logic [735:0] finished,
-  output logic [735:0] current
+  output logic [735:0] record_ahead
 );
 
   // --------------------------------------------------------------------
@@ -174,7 +174,8 @@ module schio_check_memory (
   // Current bank
   // --------------------------------------------------------------------
 
-  logic current_clk;
+  logic         current_clk;
+  logic [735:0] current;
 
   schio_clock_gate u_current_gate (
     .clk       (clk),
@@ -187,5 +188,9 @@ module schio_check_memory (
   always_ff @(posedge current_clk) begin
     current <= prefetch;
   end
+
+  // The lanes take their records one stage ahead of the current bank. A read in that
+  // stage while the bank is loaded already belongs to the prefetched layer.
+  assign record_ahead = transfer ? prefetch : current;
 
 endmodule

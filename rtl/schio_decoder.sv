@@ -15,7 +15,6 @@ module schio_decoder
   input  logic [4:0]   read_shift,
   input  logic [3:0]   read_position,
   input  logic [4:0]   read_layer,
-  input  logic [8:0]   read_pointer,
   input  logic         read_first,
   input  logic         read_run_last,
   input  logic [191:0] read_data,
@@ -39,10 +38,10 @@ module schio_decoder
   // Stage k holds the read sampled by the posterior memory k edges ago.
   logic       stage_valid     [5];
   logic       stage_last      [5];
+  logic       stage_start     [5];
   logic       stage_run_last  [5];
   logic [3:0] stage_position  [5];
   logic [4:0] stage_layer     [5];
-  logic [8:0] stage_pointer   [5];
   logic       stage_first     [5];
   logic [4:0] read_stage_shift;
 
@@ -59,18 +58,18 @@ module schio_decoder
 
   always_ff @(posedge clk) begin
     stage_last[0]     <= (read_position == LAST_POSITION);
+    stage_start[0]    <= (read_position == 4'd0);
     stage_run_last[0] <= read_run_last;
     stage_position[0] <= read_position;
     stage_layer[0]    <= read_layer;
-    stage_pointer[0]  <= read_pointer;
     stage_first[0]    <= read_first;
     read_stage_shift  <= read_shift;
     for (int k = 1; k < 5; k++) begin
       stage_last[k]     <= stage_last[k-1];
+      stage_start[k]    <= stage_start[k-1];
       stage_run_last[k] <= stage_run_last[k-1];
       stage_position[k] <= stage_position[k-1];
       stage_layer[k]    <= stage_layer[k-1];
-      stage_pointer[k]  <= stage_pointer[k-1];
       stage_first[k]    <= stage_first[k-1];
     end
   end
@@ -90,6 +89,7 @@ module schio_decoder
   // --------------------------------------------------------------------
 
   logic shift_clk;
+  logic old_message_clk;
   logic q_clk;
   logic state_clk;
   logic last_clk;
@@ -106,6 +106,11 @@ module schio_decoder
   schio_clock_gate u_shift_gate (
     .clk (clk), .enable (stage_valid[0] | stage_valid[1]), .reset (reset), .scan_en (scan_en),
     .gated_clk (shift_clk)
+  );
+
+  schio_clock_gate u_old_message_gate (
+    .clk (clk), .enable (stage_valid[1]), .reset (reset), .scan_en (scan_en),
+    .gated_clk (old_message_clk)
   );
 
   schio_clock_gate u_q_gate (
@@ -161,7 +166,7 @@ module schio_decoder
   // Check records and variable-to-check buffer
   // --------------------------------------------------------------------
 
-  logic [735:0] current;
+  logic [735:0] record_ahead;
   logic [735:0] finished;
   logic [191:0] q;
   logic [191:0] buffer_q;
@@ -176,7 +181,7 @@ module schio_decoder
     .layer_position  (stage_layer[0]),
     .transfer        (transfer),
     .finished        (finished),
-    .current         (current)
+    .record_ahead    (record_ahead)
   );
 
   // The last-read position goes to write-back from the pipeline and is not buffered.
@@ -205,9 +210,7 @@ module schio_decoder
   // final state. Slots 1 to 12 are positions 0 to 11, read from the buffer at
   // T + 6 .. T + 17.
   logic       writeback_run_last;
-  logic [8:0] writeback_pointer;
-  logic [8:0] rom_index;
-  logic       message_last;
+  logic [3:0] writeback_position;
   logic       message_final;
   logic [6:0] message_column;
   logic [4:0] message_shift;
@@ -230,15 +233,47 @@ module schio_decoder
       writeback_slot <= writeback_slot + 4'd1;
   end
 
-  // The table pointer holds the last-read position for slot 0 and then steps
-  // through positions 0 to 11, so that the lookup starts from a register.
+  // The table row of the layer is loaded at T + 4, at the edge of the previous layer's
+  // last lookup, so that each lookup is a select by position and not a full table decode.
+  // The layer is decoded to one-hot at T + 3, so that each row bit is a plain OR.
+  logic [LAYERS-1:0] writeback_layer;
+  logic [12:0][6:0]  row_column;
+  logic [12:0][4:0]  row_shift;
+  logic [12:0][6:0]  table_row_column;
+  logic [12:0][4:0]  table_row_shift;
+
+  always_ff @(posedge clk) begin
+    if (transfer)
+      writeback_layer <= LAYERS'(1) << stage_layer[2];
+  end
+
+  always_comb begin
+    table_row_column = '0;
+    table_row_shift  = '0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (writeback_layer[layer]) begin
+        for (int i = 0; i < WEIGHT; i++) begin
+          table_row_column[i] |= LAYER_COLUMN[WEIGHT * layer + i];
+          table_row_shift[i]  |= LAYER_SHIFT[WEIGHT * layer + i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge last_clk) begin
+    row_column <= table_row_column;
+    row_shift  <= table_row_shift;
+  end
+
+  // The position holds the last-read position for slot 0 and then steps through
+  // positions 0 to 11. It also gives the lanes the message position of each slot.
   always_ff @(posedge clk) begin
     if (last_q)
-      writeback_pointer <= stage_pointer[3];
+      writeback_position <= LAST_POSITION;
     else if (writeback_start)
-      writeback_pointer <= writeback_pointer - 9'd12;
+      writeback_position <= 4'd0;
     else if (writeback_slot != 4'd0)
-      writeback_pointer <= writeback_pointer + 9'd1;
+      writeback_position <= writeback_position + 4'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -252,11 +287,6 @@ module schio_decoder
     else
       buffer_read <= writeback_start || (writeback_slot != 4'd0 && writeback_slot != 4'd12);
   end
-
-  logic rom_valid;
-
-  assign rom_index = writeback_pointer;
-  assign rom_valid = (rom_index < 9'(LAYERS * WEIGHT));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -273,10 +303,9 @@ module schio_decoder
   end
 
   always_ff @(posedge clk) begin
-    message_last      <= writeback_start;
     message_final     <= writeback_run_last && (writeback_slot == 4'd12);
-    message_column    <= rom_valid ? LAYER_COLUMN[rom_index] : 7'd0;
-    message_shift     <= rom_valid ? LAYER_SHIFT[rom_index] : 5'd0;
+    message_column    <= row_column[writeback_position];
+    message_shift     <= row_shift[writeback_position];
     sum_final         <= message_final;
     sum_column        <= message_column;
     sum_shift         <= message_shift;
@@ -299,19 +328,20 @@ module schio_decoder
       .q_clk            (q_clk),
       .state_clk        (state_clk),
       .last_clk         (last_clk),
+      .old_message_clk  (old_message_clk),
       .finish_clk       (finish_clk),
       .writeback_clk    (message_clk),
       .posterior        (shifted[6 * lane +: 6]),
-      .record           (current[23 * lane +: 23]),
-      .read_position    (stage_position[2]),
-      .first_iteration  (stage_first[2]),
+      .record           (record_ahead[23 * lane +: 23]),
+      .read_position    (stage_position[1]),
+      .first_iteration  (stage_first[1]),
       .q                (q[6 * lane +: 6]),
       .q_valid          (stage_valid[3]),
       .q_position       (stage_position[3]),
+      .q_start          (stage_start[3]),
       .finished         (finished[23 * lane +: 23]),
       .message_last     (writeback_start),
-      .message_position (writeback_slot - 4'd1),
-      .sum_last         (message_last),
+      .message_position (writeback_position),
       .buffer_q         (buffer_q[6 * lane +: 6]),
       .sum              (sums[6 * lane +: 6])
     );

@@ -9,6 +9,7 @@ module schio_decoder_lane (
   input  logic        q_clk,
   input  logic        state_clk,
   input  logic        last_clk,
+  input  logic        old_message_clk,
   input  logic        finish_clk,
   input  logic        writeback_clk,
 
@@ -20,11 +21,11 @@ module schio_decoder_lane (
 
   input  logic        q_valid,
   input  logic [3:0]  q_position,
+  input  logic        q_start,
   output logic [22:0] finished,
 
   input  logic        message_last,
   input  logic [3:0]  message_position,
-  input  logic        sum_last,
   input  logic [5:0]  buffer_q,
   output logic [5:0]  sum
 );
@@ -66,12 +67,15 @@ module schio_decoder_lane (
   // Variable-to-check value
   // --------------------------------------------------------------------
 
+  // The old message is taken from the record one stage ahead of the subtraction, so
+  // that the record select and the subtraction fall into different cycles.
   logic [3:0] old_message;
 
-  always_comb begin
-    old_message = signed_message(record, read_position);
+  always_ff @(posedge old_message_clk) begin
     if (first_iteration)
-      old_message = 4'd0;
+      old_message <= 4'd0;
+    else
+      old_message <= signed_message(record, read_position);
   end
 
   // The old message is subtracted by adding it with the opposite sign.
@@ -100,7 +104,7 @@ module schio_decoder_lane (
   logic [3:0]  index_next;
 
   assign q_magnitude = q[5] ? 5'(-q) : q[4:0];
-  assign restart     = (q_position == 4'd0);
+  assign restart     = q_start;
   assign base_min1   = restart ? MAGNITUDE_START : min1;
   assign base_min2   = restart ? MAGNITUDE_START : min2;
   assign base_index  = restart ? 4'd0 : index;
@@ -154,13 +158,17 @@ module schio_decoder_lane (
 
   logic [5:0] q_last;
   logic [3:0] message;
+  logic       sum_last;
 
   always_ff @(posedge last_clk) begin
     q_last <= q;
   end
 
   // The last-read position takes its message from the state that is being finished.
+  // Each lane keeps its own copy of the slot-0 flag, because one register driving all
+  // lanes was too slow. The clock runs at every slot, so the copy always follows.
   always_ff @(posedge writeback_clk) begin
+    sum_last <= message_last;
     if (message_last)
       message <= signed_message(record_next, LAST_POSITION);
     else

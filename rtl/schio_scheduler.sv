@@ -28,7 +28,6 @@ module schio_scheduler
   output logic [4:0]   decoder_read_shift,
   output logic [3:0]   decoder_read_position,
   output logic [4:0]   decoder_read_layer,
-  output logic [8:0]   decoder_read_pointer,
   output logic         decoder_read_first,
   output logic         decoder_read_run_last,
   input  logic         writeback_clear,
@@ -43,8 +42,7 @@ module schio_scheduler
   output logic         phase_readout
 );
 
-  localparam int         READS        = LAYERS * WEIGHT;
-  localparam logic [8:0] LAST_POINTER = 9'(READS - 1);
+  localparam logic [4:0] LAST_LAYER    = 5'(LAYERS - 1);
   localparam logic [3:0] LAST_POSITION = 4'(WEIGHT - 1);
 
   typedef enum logic [1:0] {
@@ -144,21 +142,18 @@ module schio_scheduler
   logic [4:0]   candidate_shift;
   logic [3:0]   candidate_position;
   logic [4:0]   candidate_layer;
-  logic [8:0]   candidate_pointer;
   logic [6:0]   following_column;
   logic [4:0]   following_shift;
-  logic [8:0]   lookup_pointer;
   logic [2:0]   iteration;
   logic         candidate_first;
   logic         candidate_run_last;
-  logic [6:0]   lookup_column;
-  logic [4:0]   lookup_shift;
+  logic         candidate_last_read;
+  logic         iteration_last;
 
-  // The pointer stays below READS, so the guard only keeps the table lookup in range.
-  assign lookup_column      = (lookup_pointer < 9'(READS)) ? LAYER_COLUMN[lookup_pointer] : 7'd0;
-  assign lookup_shift       = (lookup_pointer < 9'(READS)) ? LAYER_SHIFT[lookup_pointer] : 5'd0;
+  // candidate_last_read marks the last read of an iteration.
   assign candidate_first    = (pass == 3'd0) && (iteration == 3'd0);
-  assign candidate_run_last = (candidate_pointer == LAST_POINTER) && (iteration + 3'd1 == frame_iterations);
+  assign iteration_last     = (iteration + 3'd1 == frame_iterations);
+  assign candidate_run_last = candidate_last_read && iteration_last;
 
   // --------------------------------------------------------------------
   // Scoreboard and issue
@@ -167,6 +162,9 @@ module schio_scheduler
   // A column stays pending from the edge that loads its read request until the
   // edge that loads its write request, one edge before the write. A read request
   // loaded at that edge therefore reaches the memory one edge after the write.
+  // The set term tests the candidate's own pending bit in place of the issue
+  // decision. With a one-hot select the two agree, and the 128-bit reduction
+  // stays off the pending register.
   logic [127:0] pending;
   logic         active;
   logic         run_start;
@@ -183,38 +181,126 @@ module schio_scheduler
       active  <= 1'b0;
     end else begin
       pending <= (pending & ~(writeback_clear ? (128'd1 << writeback_clear_column) : 128'd0))
-               | (issue ? candidate_select : 128'd0);
+               | (candidate_select & ~pending & {128{active || run_start}});
       active  <= (active || run_start) && !(issue && candidate_run_last);
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Table lookup by layer
+  // --------------------------------------------------------------------
+
+  // The lookup read runs two reads ahead of the candidate. The table row of its layer
+  // is held in a register, loaded in the cycle after the lookup enters the layer, so that
+  // the read after an issue is a short select and never a full table decode. Position 0
+  // of the next layer is kept apart, because it can be needed in that same cycle. The
+  // layer is one-hot, so that each row bit is a plain OR of layer bits.
+  logic [LAYERS-1:0]  lookup_layer;
+  logic [3:0]         lookup_position;
+  logic               row_load;
+  logic [12:1][6:0]   row_column;
+  logic [12:1][4:0]   row_shift;
+  logic [6:0]         first_column;
+  logic [4:0]         first_shift;
+  logic [6:0]         upcoming_column;
+  logic [4:0]         upcoming_shift;
+  logic [12:1][6:0]   table_row_column;
+  logic [12:1][4:0]   table_row_shift;
+  logic [6:0]         table_upcoming_column;
+  logic [4:0]         table_upcoming_shift;
+  logic               lookup_layer_end;
+  logic [6:0]         lookup_column;
+  logic [4:0]         lookup_shift;
+
+  assign lookup_layer_end = (lookup_position == LAST_POSITION);
+  assign lookup_column    = (lookup_position == 4'd0) ? first_column : row_column[lookup_position];
+  assign lookup_shift     = (lookup_position == 4'd0) ? first_shift : row_shift[lookup_position];
+
+  // row of the lookup layer and first read of the layer after it
+  always_comb begin
+    table_row_column      = '0;
+    table_row_shift       = '0;
+    table_upcoming_column = '0;
+    table_upcoming_shift  = '0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (lookup_layer[layer]) begin
+        for (int i = 1; i < WEIGHT; i++) begin
+          table_row_column[i] |= LAYER_COLUMN[WEIGHT * layer + i];
+          table_row_shift[i]  |= LAYER_SHIFT[WEIGHT * layer + i];
+        end
+        table_upcoming_column |= LAYER_COLUMN[WEIGHT * ((layer + 1) % LAYERS)];
+        table_upcoming_shift  |= LAYER_SHIFT[WEIGHT * ((layer + 1) % LAYERS)];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      row_load <= 1'b0;
+    else
+      row_load <= issue && lookup_layer_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 1; i < WEIGHT; i++) begin
+        row_column[i] <= LAYER_COLUMN[i];
+        row_shift[i]  <= LAYER_SHIFT[i];
+      end
+      upcoming_column <= LAYER_COLUMN[WEIGHT];
+      upcoming_shift  <= LAYER_SHIFT[WEIGHT];
+    end else if (row_load) begin
+      row_column      <= table_row_column;
+      row_shift       <= table_row_shift;
+      upcoming_column <= table_upcoming_column;
+      upcoming_shift  <= table_upcoming_shift;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      candidate_select   <= 128'd1 << LAYER_COLUMN[0];
-      candidate_column   <= LAYER_COLUMN[0];
-      candidate_shift    <= LAYER_SHIFT[0];
-      candidate_position <= 4'd0;
-      candidate_layer    <= 5'd0;
-      candidate_pointer  <= 9'd0;
-      following_column   <= LAYER_COLUMN[1];
-      following_shift    <= LAYER_SHIFT[1];
-      lookup_pointer     <= 9'd2;
-      iteration          <= 3'd0;
+      lookup_layer    <= LAYERS'(1);
+      lookup_position <= 4'd2;
+      first_column    <= LAYER_COLUMN[0];
+      first_shift     <= LAYER_SHIFT[0];
     end else if (issue) begin
-      candidate_select   <= 128'd1 << following_column;
-      candidate_column   <= following_column;
-      candidate_shift    <= following_shift;
-      candidate_pointer  <= (candidate_pointer == LAST_POINTER) ? 9'd0 : candidate_pointer + 9'd1;
-      following_column   <= lookup_column;
-      following_shift    <= lookup_shift;
-      lookup_pointer     <= (lookup_pointer == LAST_POINTER) ? 9'd0 : lookup_pointer + 9'd1;
+      if (lookup_layer_end) begin
+        lookup_layer    <= {lookup_layer[LAYERS-2:0], lookup_layer[LAYERS-1]};
+        lookup_position <= 4'd0;
+        first_column    <= upcoming_column;
+        first_shift     <= upcoming_shift;
+      end else begin
+        lookup_position <= lookup_position + 4'd1;
+      end
+    end
+  end
+
+  // candidate and following reads
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_select    <= 128'd1 << LAYER_COLUMN[0];
+      candidate_column    <= LAYER_COLUMN[0];
+      candidate_shift     <= LAYER_SHIFT[0];
+      candidate_position  <= 4'd0;
+      candidate_layer     <= 5'd0;
+      candidate_last_read <= 1'b0;
+      following_column    <= LAYER_COLUMN[1];
+      following_shift     <= LAYER_SHIFT[1];
+      iteration           <= 3'd0;
+    end else if (issue) begin
+      candidate_select    <= 128'd1 << following_column;
+      candidate_column    <= following_column;
+      candidate_shift     <= following_shift;
+      candidate_last_read <= (candidate_layer == LAST_LAYER) && (candidate_position == LAST_POSITION - 4'd1);
+      following_column    <= lookup_column;
+      following_shift     <= lookup_shift;
       if (candidate_position == LAST_POSITION) begin
         candidate_position <= 4'd0;
         candidate_layer    <= candidate_layer + 5'd1;
       end else begin
         candidate_position <= candidate_position + 4'd1;
       end
-      if (candidate_pointer == LAST_POINTER)
+      if (candidate_last_read)
         iteration <= candidate_run_last ? 3'd0 : iteration + 3'd1;
     end
   end
@@ -233,7 +319,6 @@ module schio_scheduler
       decoder_read_shift    <= candidate_shift;
       decoder_read_position <= candidate_position;
       decoder_read_layer    <= candidate_layer;
-      decoder_read_pointer  <= candidate_pointer;
       decoder_read_first    <= candidate_first;
       decoder_read_run_last <= candidate_run_last;
     end
