@@ -302,10 +302,25 @@ module schio_decoder
     end
   end
 
+  // Positions 13 to 15 never occur, so they select nothing.
+  logic [6:0] position_column;
+  logic [4:0] position_shift;
+
+  always_comb begin
+    position_column = '0;
+    position_shift  = '0;
+    for (int i = 0; i < WEIGHT; i++) begin
+      if (writeback_position == 4'(i)) begin
+        position_column = row_column[i];
+        position_shift  = row_shift[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     message_final     <= writeback_run_last && (writeback_slot == 4'd12);
-    message_column    <= row_column[writeback_position];
-    message_shift     <= row_shift[writeback_position];
+    message_column    <= position_column;
+    message_shift     <= position_shift;
     sum_final         <= message_final;
     sum_column        <= message_column;
     sum_shift         <= message_shift;

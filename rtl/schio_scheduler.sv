@@ -213,8 +213,18 @@ module schio_scheduler
   logic [4:0]         lookup_shift;
 
   assign lookup_layer_end = (lookup_position == LAST_POSITION);
-  assign lookup_column    = (lookup_position == 4'd0) ? first_column : row_column[lookup_position];
-  assign lookup_shift     = (lookup_position == 4'd0) ? first_shift : row_shift[lookup_position];
+
+  // Positions 13 to 15 never occur, so they select nothing.
+  always_comb begin
+    lookup_column = first_column;
+    lookup_shift  = first_shift;
+    for (int i = 1; i < WEIGHT; i++) begin
+      if (lookup_position == 4'(i)) begin
+        lookup_column = row_column[i];
+        lookup_shift  = row_shift[i];
+      end
+    end
+  end
 
   // row of the lookup layer and first read of the layer after it
   always_comb begin
