@@ -23,7 +23,8 @@ module schio_tb;
   localparam int         SET_DEFAULT       = 0;
   localparam int         SET_ALT           = 1;
   localparam int         SET_SHORT         = 2;
-  localparam int         SET_COUNT         = 3;
+  localparam int         SET_DEEP          = 3;
+  localparam int         SET_COUNT         = 4;
   localparam int         NO_SET            = -1;
 
   localparam logic [7:0] TYPE_FRAME        = 8'h01;
@@ -81,6 +82,7 @@ module schio_tb;
   // ------------------------------------------------------------------
 
   string       test_name;
+  string       cases_dir;
   int          seed;
   real         period_ns;
   real         clk_high_ns;
@@ -90,6 +92,8 @@ module schio_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -161,23 +165,27 @@ module schio_tb;
   logic [63:0] default_symbols [0:MAX_FRAMES*SYMBOL_BEATS];
   logic [63:0] alt_symbols     [0:MAX_FRAMES*SYMBOL_BEATS];
   logic [63:0] short_symbols   [0:MAX_FRAMES*SYMBOL_BEATS];
+  logic [63:0] deep_symbols    [0:MAX_FRAMES*SYMBOL_BEATS];
   logic [63:0] default_decoded [0:MAX_FRAMES*OUTPUT_BEATS];
   logic [63:0] alt_decoded     [0:MAX_FRAMES*OUTPUT_BEATS];
   logic [63:0] short_decoded   [0:MAX_FRAMES*OUTPUT_BEATS];
+  logic [63:0] deep_decoded    [0:MAX_FRAMES*OUTPUT_BEATS];
   logic [63:0] default_config  [0:0];
   logic [63:0] alt_config      [0:0];
   logic [63:0] short_config    [0:0];
+  logic [63:0] deep_config     [0:0];
 
   logic [39:0] set_config [SET_COUNT];
   int          set_frames [SET_COUNT];
-  string       set_name   [SET_COUNT] = '{"default", "alt", "short"};
+  string       set_name   [SET_COUNT] = '{"default", "alt", "short", "deep"};
 
   function automatic logic [63:0] symbol_beat(int set, int frame, int beat);
     int index = 1 + frame * SYMBOL_BEATS + beat;
     case (set)
       SET_DEFAULT: return default_symbols[index];
       SET_ALT:     return alt_symbols[index];
-      default:     return short_symbols[index];
+      SET_SHORT:   return short_symbols[index];
+      default:     return deep_symbols[index];
     endcase
   endfunction
 
@@ -186,7 +194,8 @@ module schio_tb;
     case (set)
       SET_DEFAULT: return default_decoded[index];
       SET_ALT:     return alt_decoded[index];
-      default:     return short_decoded[index];
+      SET_SHORT:   return short_decoded[index];
+      default:     return deep_decoded[index];
     endcase
   endfunction
 
@@ -249,26 +258,32 @@ module schio_tb;
   task automatic load_vectors();
     logic [39:0] spec_default;
 
-    $readmemh("tests/cases/default.symbols.hex", default_symbols);
-    $readmemh("tests/cases/alt.symbols.hex",     alt_symbols);
-    $readmemh("tests/cases/short.symbols.hex",   short_symbols);
-    $readmemh("tests/cases/default.decoded.hex", default_decoded);
-    $readmemh("tests/cases/alt.decoded.hex",     alt_decoded);
-    $readmemh("tests/cases/short.decoded.hex",   short_decoded);
-    $readmemh("tests/cases/default.config.hex",  default_config);
-    $readmemh("tests/cases/alt.config.hex",      alt_config);
-    $readmemh("tests/cases/short.config.hex",    short_config);
+    $readmemh({cases_dir, "/default.symbols.hex"}, default_symbols);
+    $readmemh({cases_dir, "/alt.symbols.hex"},     alt_symbols);
+    $readmemh({cases_dir, "/short.symbols.hex"},   short_symbols);
+    $readmemh({cases_dir, "/deep.symbols.hex"},    deep_symbols);
+    $readmemh({cases_dir, "/default.decoded.hex"}, default_decoded);
+    $readmemh({cases_dir, "/alt.decoded.hex"},     alt_decoded);
+    $readmemh({cases_dir, "/short.decoded.hex"},   short_decoded);
+    $readmemh({cases_dir, "/deep.decoded.hex"},    deep_decoded);
+    $readmemh({cases_dir, "/default.config.hex"},  default_config);
+    $readmemh({cases_dir, "/alt.config.hex"},      alt_config);
+    $readmemh({cases_dir, "/short.config.hex"},    short_config);
+    $readmemh({cases_dir, "/deep.config.hex"},     deep_config);
 
     set_config[SET_DEFAULT] = default_config[0][39:0];
     set_config[SET_ALT]     = alt_config[0][39:0];
     set_config[SET_SHORT]   = short_config[0][39:0];
+    set_config[SET_DEEP]    = deep_config[0][39:0];
     set_frames[SET_DEFAULT] = int'(default_symbols[0]);
     set_frames[SET_ALT]     = int'(alt_symbols[0]);
     set_frames[SET_SHORT]   = int'(short_symbols[0]);
+    set_frames[SET_DEEP]    = int'(deep_symbols[0]);
 
-    if (default_decoded[0] != default_symbols[0] ||
-        alt_decoded[0]     != alt_symbols[0]     ||
-        short_decoded[0]   != short_symbols[0])
+    if (default_decoded[0] !== default_symbols[0] ||
+        alt_decoded[0]     !== alt_symbols[0]     ||
+        short_decoded[0]   !== short_symbols[0]   ||
+        deep_decoded[0]    !== deep_symbols[0])
       bench_error("frame counts of symbol and decoded files differ");
 
     for (int set = 0; set < SET_COUNT; set++) begin
@@ -283,8 +298,9 @@ module schio_tb;
     if (set_config[SET_DEFAULT] != spec_default)
       bench_error($sformatf("default configuration %h differs from the interface defaults %h",
                             set_config[SET_DEFAULT], spec_default));
-    if (config_set(set_config[SET_ALT]) != SET_ALT || config_set(set_config[SET_SHORT]) != SET_SHORT)
-      bench_error("two sets share one configuration");
+    for (int set = 0; set < SET_COUNT; set++)
+      if (config_set(set_config[set]) != set)
+        bench_error("two sets share one configuration");
 
     for (int set = 0; set < SET_COUNT; set++)
       $display("vectors: set %s, %0d frames, configuration %h", set_name[set], set_frames[set],
@@ -679,6 +695,12 @@ module schio_tb;
     push_beat(beat, 1'b1, -1);
   endfunction
 
+  function automatic void send_unknown(int beats);
+    push_beat(header(8'h5a), 1'b0, -1);
+    for (int beat = 1; beat < beats; beat++)
+      push_beat(fe_random(), beat == beats - 1, -1);
+  endfunction
+
   // ------------------------------------------------------------------
   // Scenario helpers
   // ------------------------------------------------------------------
@@ -805,32 +827,48 @@ module schio_tb;
   // Configuration changes
   // ------------------------------------------------------------------
 
+  // Every frame below decodes differently under the configuration that it
+  // follows and under each configuration that must be discarded before it.
   task automatic test_config();
-    cycle_limit = 90000;
+    cycle_limit = 110000;
     start_resets(5, 7);
 
     // Alternative configuration while default frames are in the block
     send_frame(SET_DEFAULT, 1);
-    send_frame(SET_DEFAULT, 2);
+    send_frame(SET_DEFAULT, 9);
     send_config(set_config[SET_ALT]);
-    send_frame(SET_ALT, 0);
+    send_frame(SET_ALT, 4);
 
     // Out-of-range beats are discarded whole
     send_config(with_exchanges(set_config[SET_SHORT], 0));
-    send_config(with_exchanges(set_config[SET_DEFAULT], 5));
-    send_frame(SET_ALT, 2);
+    send_config(with_exchanges(set_config[SET_DEEP], 5));
+    send_frame(SET_ALT, 5);
 
     // Short configuration while alternative frames are in the block
     send_config(set_config[SET_SHORT]);
     send_frame(SET_SHORT, 1);
     send_config(with_iterations(set_config[SET_ALT], 0));
     send_config(with_iterations(set_config[SET_DEFAULT], 5));
-    send_config(with_scale(set_config[SET_ALT], 0));
-    send_frame(SET_SHORT, 1);
+    send_config(with_scale(set_config[SET_DEEP], 0));
+    send_frame(SET_SHORT, 3);
 
-    // Back to the defaults while a short frame is in the block
+    // Deep configuration while a short frame is in the block
+    send_config(set_config[SET_DEEP]);
+    send_frame(SET_DEEP, 2);
+    send_config(with_iterations(set_config[SET_SHORT], 0));
+    send_frame(SET_DEEP, 3);
+
+    // Back to the defaults while deep frames are in the block
     send_config(set_config[SET_DEFAULT]);
-    send_frame(SET_DEFAULT, 3);
+    send_frame(SET_DEFAULT, 9);
+
+    // Packets taken while the buffer to be filled next still decodes, with
+    // another configuration active, leave that frame's configuration alone.
+    // Each buffer meets this once.
+    send_unknown(3);
+    send_config(set_config[SET_SHORT]);
+    send_frame(SET_SHORT, 1);
+    send_unknown(3);
     finish_run();
   endtask
 
