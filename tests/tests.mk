@@ -1,0 +1,123 @@
+# --------------------------------------------------------------------
+# tests.mk
+# Vector, scoreboard and four-state reset checks
+# --------------------------------------------------------------------
+
+PYTHON      ?= python3
+TESTS_BUILD ?= build/tests
+CLOCK_NS    ?= 0.909
+
+BENCH_RTL   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := $(wildcard tb/models/*.v) tb/schio_tb.sv
+
+# bench_build OBJ_DIR RTL_FILES
+bench_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 8 \
+    --top-module schio_tb -Mdir $(1) $(2) $(BENCH_FILES)
+
+.PHONY: vectors_config_check vectors_config_check_bad scoreboard_check scoreboard_check_bad \
+        reset_x_check reset_x_check_bad reset_x_check_netlist
+
+# --------------------------------------------------------------------
+# Configuration sensitivity of the vectors
+# --------------------------------------------------------------------
+
+vectors_config_check:
+	$(PYTHON) model/make_vectors.py --check-configs tests/cases
+
+# The bad input keeps only the frames of each set's first channel point, which converge under
+# several configurations. The target fails if the check passes it.
+CONFIG_BAD_DIR := $(TESTS_BUILD)/config_bad
+
+vectors_config_check_bad:
+	rm -rf $(CONFIG_BAD_DIR)
+	mkdir -p $(CONFIG_BAD_DIR)
+	for set in default:8 alt:4 short:2 deep:2; do \
+	    name=$${set%:*}; frames=$${set#*:}; \
+	    cp tests/cases/$$name.config.hex $(CONFIG_BAD_DIR)/; \
+	    for kind in symbols:1024 decoded:48; do \
+	        beats=$${kind#*:}; file=$$name.$${kind%:*}.hex; \
+	        { printf '%016x\n' $$frames; sed -n "2,$$((frames * beats + 1))p" tests/cases/$$file; } \
+	            > $(CONFIG_BAD_DIR)/$$file; \
+	    done; \
+	done
+	@if $(PYTHON) model/make_vectors.py --check-configs $(CONFIG_BAD_DIR); then \
+	    echo "the configuration check passed vectors that hide configuration faults"; exit 1; \
+	else \
+	    echo "the configuration check rejected the reduced vectors as expected"; \
+	fi
+
+# --------------------------------------------------------------------
+# Scoreboard stalls
+# --------------------------------------------------------------------
+
+# The committed layer orders never stall, so the workload runs once more against unsearched
+# tables. Their package replaces the committed one in a copy of the file list only.
+SCOREBOARD_DIR := $(TESTS_BUILD)/scoreboard
+SCOREBOARD_RTL := $(patsubst rtl/schio_code_pkg.sv,$(SCOREBOARD_DIR)/tables/schio_code_pkg.sv,$(BENCH_RTL))
+
+$(SCOREBOARD_DIR)/workload.log: $(BENCH_RTL) $(BENCH_FILES) model/gen_code.py model/make_vectors.py model/schio_model.py
+	rm -rf $(SCOREBOARD_DIR)
+	mkdir -p $(SCOREBOARD_DIR)
+	$(PYTHON) model/gen_code.py --steps 0 --output-dir $(SCOREBOARD_DIR)/tables > $(SCOREBOARD_DIR)/tables.log
+	$(PYTHON) model/make_vectors.py --tables $(SCOREBOARD_DIR)/tables/code_tables.json \
+	    --output-dir $(SCOREBOARD_DIR)/cases > $(SCOREBOARD_DIR)/vectors.log
+	$(PYTHON) model/schio_model.py --tables $(SCOREBOARD_DIR)/tables/code_tables.json > $(SCOREBOARD_DIR)/model.log
+	$(call bench_build,$(SCOREBOARD_DIR)/obj,$(SCOREBOARD_RTL)) > $(SCOREBOARD_DIR)/build.log 2>&1 \
+	    || { tail -20 $(SCOREBOARD_DIR)/build.log; exit 1; }
+	$(SCOREBOARD_DIR)/obj/Vschio_tb +test=config +cases=$(SCOREBOARD_DIR)/cases \
+	    +period_ns=$(CLOCK_NS) > $(SCOREBOARD_DIR)/config.log 2>&1 || { tail -20 $(SCOREBOARD_DIR)/config.log; exit 1; }
+	$(SCOREBOARD_DIR)/obj/Vschio_tb +test=workload +cases=$(SCOREBOARD_DIR)/cases \
+	    +period_ns=$(CLOCK_NS) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+scoreboard_check: $(SCOREBOARD_DIR)/workload.log
+	@grep "BENCH" $(SCOREBOARD_DIR)/config.log | tail -1
+	$(PYTHON) scripts/bench_figure.py --log $< --model $(SCOREBOARD_DIR)/model.log --min-stalls 1
+
+# The same run held to the stall-free figure of the committed tables. The target fails if the
+# comparison passes.
+scoreboard_check_bad: $(SCOREBOARD_DIR)/workload.log
+	$(PYTHON) model/schio_model.py > $(SCOREBOARD_DIR)/model_committed.log
+	@if $(PYTHON) scripts/bench_figure.py --log $< --model $(SCOREBOARD_DIR)/model_committed.log; then \
+	    echo "the figure comparison passed a wrong expected figure"; exit 1; \
+	else \
+	    echo "the figure comparison rejected the wrong expected figure as expected"; \
+	fi
+
+# --------------------------------------------------------------------
+# Four-state reset check
+# --------------------------------------------------------------------
+
+RESET_X_DIR     := $(TESTS_BUILD)/reset_x
+RESET_X_NETLIST ?= build/schio/final.v
+
+# run_reset_x DIR
+define run_reset_x
+	$(call four_state_sim,$(1)) > $(1)/sim.log 2>&1 || { grep -v warning $(1)/sim.log | tail -20; exit 1; }
+	@grep -q "^RESET_X PASS" $(1)/sim.log || { tail -20 $(1)/sim.log; exit 1; }
+	@grep "^reset_x\|^RESET_X" $(1)/sim.log
+endef
+
+reset_x_check:
+	rm -rf $(RESET_X_DIR)/rtl
+	$(PYTHON) scripts/reset_x_check.py --out $(RESET_X_DIR)/rtl
+	$(call run_reset_x,$(RESET_X_DIR)/rtl)
+
+# Runs on an existing netlist, by default the final one, and fails if it is missing.
+reset_x_check_netlist:
+	rm -rf $(RESET_X_DIR)/netlist
+	$(PYTHON) scripts/reset_x_check.py --out $(RESET_X_DIR)/netlist --netlist $(RESET_X_NETLIST)
+	$(call run_reset_x,$(RESET_X_DIR)/netlist)
+
+# A copy of the RTL without the reset of m_valid's register. The target fails if the check
+# passes it.
+reset_x_check_bad:
+	rm -rf $(RESET_X_DIR)/bad
+	$(PYTHON) scripts/reset_x_check.py --out $(RESET_X_DIR)/bad --drop-reset m_valid
+	@if ( $(call four_state_sim,$(RESET_X_DIR)/bad) ) > $(RESET_X_DIR)/bad/sim.log 2>&1 && \
+	    grep -q "^RESET_X PASS" $(RESET_X_DIR)/bad/sim.log; then \
+	    echo "reset_x_check passed a register without reset"; exit 1; \
+	else \
+	    grep -m 2 "reset_x: m_valid" $(RESET_X_DIR)/bad/sim.log; \
+	    echo "reset_x_check rejected the register without reset as expected"; \
+	fi
