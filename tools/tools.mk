@@ -14,5 +14,11 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3)
 # layout SCRIPT: one flow stage, run from the repository root
 layout = $(LAYOUT) -exit $(1)
 
+# simulate_scan DIR: the scan shift testbench on the files and plusargs that scan_check.py wrote
+simulate_scan = $(SIMULATOR) sim -f $(1)/files.f -f $(1)/plusargs.f --top schio_scan_tb -nospecify --seed 1
+
 # The layout tool draws no picture, so pictures come from OpenROAD itself.
 picture = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
+
+# four_state_sim DIR: the four-state reset check on the file list that reset_x_check.py wrote
+four_state_sim = $(SIMULATOR) sim -f $(1)/files.f --top schio_reset_x_tb -nospecify --seed 1
