@@ -1,10 +1,11 @@
 # --------------------------------------------------------------------
 # Makefile
-# Schio-LDPC slice from RTL to placement
+# Schio-LDPC slice from RTL to GDS and sign-off
 # --------------------------------------------------------------------
 
 include tools/tools.mk
 include model/model.mk
+include tests/tests.mk
 
 # --------------------------------------------------------------------
 # Settings
@@ -13,6 +14,7 @@ include model/model.mk
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export SCHIO_THREADS ?= 8
 export SCHIO_BUILD   := build/schio
+PYTHON_EXE           ?= python3
 
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR  := $(SCHIO_BUILD)/synth
@@ -44,7 +46,8 @@ define content_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place_report picture check_floorplan check_floorplan_bad clean
+.PHONY: synth floorplan place place_report cts route final gds picture place_picture \
+        scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean
 
 # --------------------------------------------------------------------
 # Stages
@@ -69,8 +72,52 @@ place_report: place
 	    SCHIO_STAGE=place $(call layout,flow/report.tcl),$(SCHIO_BUILD)/place_report.log)
 	@cat $(SCHIO_BUILD)/reports/place.summary.rpt
 
-picture: place
+cts: place
+	$(call content_stage,$(SCHIO_BUILD)/cts.stamp,$(SCHIO_BUILD)/place.odb $(FLOW_SETUP) flow/cts.tcl,\
+	    $(call layout,flow/cts.tcl),$(SCHIO_BUILD)/cts.log)
+	@cat $(SCHIO_BUILD)/reports/cts.summary.rpt
+
+# The routing stage writes the final database, DEF and netlist.
+route: cts
+	$(call content_stage,$(SCHIO_BUILD)/route.stamp,$(SCHIO_BUILD)/cts.odb $(FLOW_SETUP) flow/route.tcl,\
+	    $(call layout,flow/route.tcl),$(SCHIO_BUILD)/route.log)
+	@cat $(SCHIO_BUILD)/reports/route.summary.rpt
+
+final: route
+
+gds: final
+	$(call content_stage,$(SCHIO_BUILD)/gds.stamp,$(SCHIO_BUILD)/final.def scripts/merge_gds.py,\
+	    $(PYTHON_EXE) scripts/merge_gds.py --def $(SCHIO_BUILD)/final.def --platform $(PLATFORM_DIR) \
+	        --out $(SCHIO_BUILD)/final.gds,$(SCHIO_BUILD)/gds.log)
+
+picture: final
+	PICTURE_DEF=$(SCHIO_BUILD)/final.def PICTURE_PNG=$(abspath $(SCHIO_BUILD))/final.png $(call picture,flow/picture.tcl)
+
+place_picture: place
 	PICTURE_DEF=$(SCHIO_BUILD)/place.def PICTURE_PNG=$(abspath $(SCHIO_BUILD))/place.png $(call picture,flow/picture.tcl)
+
+# --------------------------------------------------------------------
+# Scan shift simulation
+# --------------------------------------------------------------------
+
+SCAN_DIR := $(SCHIO_BUILD)/scan
+
+scan_check: final
+	python3 scripts/scan_check.py --netlist $(SCHIO_BUILD)/final.v --platform $(PLATFORM_DIR) --out $(SCAN_DIR)/good
+	$(call simulate_scan,$(SCAN_DIR)/good) > $(SCAN_DIR)/good/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/good/sim.log; exit 1; }
+	@grep -q "^SCAN PASS" $(SCAN_DIR)/good/sim.log || { tail -20 $(SCAN_DIR)/good/sim.log; exit 1; }
+	@grep "^SCAN" $(SCAN_DIR)/good/sim.log
+
+# One scan input pin is cut in a copy of the netlist. The target fails unless the testbench itself
+# reports the broken chain, so a simulation that does not run is no pass either.
+scan_check_bad: final
+	python3 scripts/scan_check.py --netlist $(SCHIO_BUILD)/final.v --platform $(PLATFORM_DIR) --out $(SCAN_DIR)/broken --break
+	-$(call simulate_scan,$(SCAN_DIR)/broken) > $(SCAN_DIR)/broken/sim.log 2>&1
+	@if grep -q "SCAN FAIL: 1 of 16 chains" $(SCAN_DIR)/broken/sim.log; then \
+	    grep "wrong\|SCAN" $(SCAN_DIR)/broken/sim.log | grep -v " 0 wrong"; echo "scan_check rejected the broken chain as expected"; \
+	else \
+	    tail -20 $(SCAN_DIR)/broken/sim.log; echo "scan_check did not report the broken chain"; exit 1; \
+	fi
 
 # --------------------------------------------------------------------
 # Floorplan check
@@ -86,6 +133,16 @@ check_floorplan_bad:
 	else \
 	    echo "check_floorplan rejected the bad floorplan as expected"; \
 	fi
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+
+early: place
+	signoff run signoff/schio.toml --early $(SCHIO_BUILD)/place.def
+
+signoff: gds scan_check scan_check_bad check_floorplan check_floorplan_bad
+	signoff run signoff/schio.toml
 
 clean:
 	rm -rf $(SCHIO_BUILD)

@@ -68,12 +68,17 @@ set_output_delay {*}$core_outside -max 360 $decoded_outputs
 set_output_delay {*}$core_outside -min 0   $decoded_outputs
 
 # --------------------------------------------------------------------
-# Scan ports (clk)
+# Scan ports (clk, chain 0 input on fe_clk)
 # --------------------------------------------------------------------
 
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                            scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay  {*}$core_outside -max 300 $scan_inputs
 set_input_delay  {*}$core_outside -min 0   $scan_inputs
+
+# Chain 0 starts with the fe_clk registers, so its input is timed on fe_clk.
+set_input_delay  {*}$frontend_outside -max 300 [get_ports {scan_in[0]}]
+set_input_delay  {*}$frontend_outside -min 0   [get_ports {scan_in[0]}]
 set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 

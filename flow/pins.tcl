@@ -5,14 +5,14 @@
 
 # Pins go on M4 along vertical edges and on M5 along the south edge, centred on the layer's
 # tracks (pitch 0.048 um, offset 0.012 um) and evenly spread over the given stretch. Each pin is
-# 0.192 um long and ends on the die edge; inside is +1 or -1, the direction into the die.
+# 0.192 um long and ends gap um inside the die edge; inside is +1 or -1, the direction into the die.
 set pin_length 0.192
 
-proc spread_pins {ports layer edge inside from to} {
+proc spread_pins {ports layer edge inside from to {gap 0}} {
     set count [llength $ports]
     set step [expr {($to - $from) / double($count)}]
     set position [expr {$from + $step / 2}]
-    set depth [expr {$edge + $inside * $::pin_length / 2}]
+    set depth [expr {$edge + $inside * ($gap + $::pin_length / 2)}]
     foreach port $ports {
         set on_track [expr {round(($position - 0.012) / 0.048) * 0.048 + 0.012}]
         if {$layer eq "M4"} {
@@ -34,8 +34,11 @@ proc bus_bits {name width} {
 # Slot input on the notch's west-facing edge
 # --------------------------------------------------------------------
 
+# The router treats the notch as an obstruction, and pins that end within 0.048 um of it break
+# M4 spacing. They end two M4 pitches short of the notch edge.
+set notch_pin_gap 0.096
 set slot_ports [concat {fe_clk fe_rst_n s_valid s_ready s_last} [bus_bits s_data 64]]
-spread_pins $slot_ports M4 $notch_left -1 [expr {$notch_bottom + 4}] [expr {$die_height - 4}]
+spread_pins $slot_ports M4 $notch_left -1 [expr {$notch_bottom + 4}] [expr {$die_height - 4}] $notch_pin_gap
 
 # --------------------------------------------------------------------
 # Decoded output, clock and reset on the south edge

@@ -14,6 +14,10 @@ set placement_density 0.62
 global_placement -timing_driven -routability_driven -density $placement_density
 
 source flow/scan_stitch.tcl
+
+# Every data port gets a buffer of its own beside its pin, so the neighbouring slice sees one
+# small input load and a driven output.
+buffer_ports
 global_placement -incremental -timing_driven -density $placement_density
 save_stage global
 
@@ -48,6 +52,5 @@ foreach guard $channel_guards {
 check_placement -verbose
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
+write_stage_reports place
 save_stage place

@@ -21,7 +21,7 @@ proc clock_root {iterm} {
     [lindex [$net getBTerms] 0] getName
 }
 
-# Scan elements: {domain x y scan_input output}; an async reset flop scans through its mux.
+# Scan elements: {domain x y scan_input output name}; an async reset flop scans through its mux.
 set elements {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -34,10 +34,10 @@ foreach inst [$block getInsts] {
     }
     lassign [$inst getLocation] x y
     lappend elements [list [clock_root [$inst findITerm CLK]] [expr {$x / $dbu}] [expr {$y / $dbu}] \
-                          $scan_input [$inst findITerm QN]]
+                          $scan_input [$inst findITerm QN] [$inst getName]]
 }
 
-# Serpentine order over horizontal bands, front-end registers first.
+# Serpentine order over horizontal bands.
 proc serpentine {items} {
     set ordered {}
     set bands [dict create]
@@ -48,9 +48,70 @@ proc serpentine {items} {
     }
     return $ordered
 }
+
+# A synchronizer's first stage is followed in its chain by its own second stage, so that its output
+# feeds nothing but the next stage, and no chain ends on it. The stages are found by the register
+# names of schio_sync (stage, out) and schio_reset_sync (stage, released).
+proc base_name {element} {
+    regsub {\$.*$} [lindex $element 5] "" base
+    return $base
+}
+
+proc first_stage_partners {element} {
+    if {![regexp {^(.*)\.stage((\\?\[[0-9]+\\?\])?)$} [base_name $element] -> prefix index]} { return {} }
+    list "$prefix.out$index" "$prefix.released"
+}
+
+proc glue_synchronizers {ordered} {
+    set by_name [dict create]
+    foreach element $ordered { dict set by_name [base_name $element] $element }
+    set partner_of [dict create]
+    set seconds [dict create]
+    foreach element $ordered {
+        foreach candidate [first_stage_partners $element] {
+            if {[dict exists $by_name $candidate]} {
+                dict set partner_of [base_name $element] [dict get $by_name $candidate]
+                dict set seconds $candidate 1
+                break
+            }
+        }
+    }
+    set glued {}
+    foreach element $ordered {
+        set base [base_name $element]
+        if {[dict exists $seconds $base]} continue
+        lappend glued $element
+        if {[dict exists $partner_of $base]} { lappend glued [dict get $partner_of $base] }
+    }
+    return [list $glued [dict keys $partner_of] [dict keys $seconds]]
+}
+
+# Front-end registers head the chains. Where they outnumber one chain, they also fill the head of
+# the next, and each chain that turns from fe_clk to clk gets a lockup latch at the turn.
 set frontend [lmap e $elements { expr {[lindex $e 0] eq "fe_clk" ? $e : [continue]} }]
 set core     [lmap e $elements { expr {[lindex $e 0] ne "fe_clk" ? $e : [continue]} }]
-set ordered  [concat [serpentine $frontend] [serpentine $core]]
+lassign [glue_synchronizers [concat [serpentine $frontend] [serpentine $core]]] ordered first_stages second_stages
+puts "Scan chains: [llength $first_stages] synchronizer first stages followed by their second stage"
+
+# Chains differ by at most one element. A cut that would end a chain on a first stage is moved by
+# taking the element before the pair to the head of the next chain.
+set total [llength $ordered]
+set bounds {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    set last [expr {$start + $length - 1}]
+    if {[base_name [lindex $ordered $last]] in $first_stages} {
+        set before [lindex $ordered [expr {$last - 1}]]
+        if {[base_name $before] in [concat $first_stages $second_stages] || [lindex $before 0] ne [lindex $ordered $last 0]} {
+            error "scan chain $chain: cannot move the cut off first stage [lindex $ordered $last 5]"
+        }
+        set ordered [lreplace $ordered [expr {$last - 1}] [expr {$last + 1}] \
+                         [lindex $ordered $last] [lindex $ordered [expr {$last + 1}]] $before]
+    }
+    lappend bounds $start $length
+    incr start $length
+}
 
 proc net_of {iterm} {
     set net [$iterm getNet]
@@ -61,21 +122,25 @@ proc net_of {iterm} {
     return $net
 }
 
-# Chains differ by at most one element. A lockup latch on fe_clk follows the last front-end register.
-set total [llength $ordered]
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set report [open $report_dir/scan_chains.rpt w]
+puts $report [format "%-5s %-7s %-9s %-7s %s" chain length frontend lockup "head ... tail"]
+
+set chain 0
+foreach {start length} $bounds {
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
-    incr start $length
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_in_$chain"]
         [$block findBTerm "scan_in\[$chain\]"] connect $previous
     }
     set previous_domain ""
+    set lockups 0
+    set frontend_count 0
     foreach element $members {
         lassign $element domain x y scan_input output
+        if {$domain eq "fe_clk"} { incr frontend_count }
         if {$previous_domain eq "fe_clk" && $domain ne "fe_clk"} {
             set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$chain"]
             $latch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -84,6 +149,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             [$latch findITerm D] connect $previous
             set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
             [$latch findITerm Q] connect $previous
+            incr lockups
         }
         $scan_input connect $previous
         set previous [net_of $output]
@@ -98,5 +164,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
     }
-    puts "Scan chain $chain: $length elements"
+    puts $report [format "%-5d %-7d %-9d %-7d %s ... %s" $chain $length $frontend_count $lockups \
+                      [lindex $members 0 5] [lindex $members end 5]]
+    puts "Scan chain $chain: $length elements, $frontend_count on fe_clk, $lockups lockup latch"
+    incr chain
 }
+close $report

@@ -63,8 +63,13 @@ proc apply_dont_use {} {
 # Design loading
 # --------------------------------------------------------------------
 
+# Stages from the clock tree on read the constraints as on a built tree: clocks propagated, clock
+# wires on M5, and port delays counted from the registers' mean clock arrival.
 proc load_stage {stage} {
     read_db $::build_dir/$stage.odb
+    if {$stage ni {floorplan global place}} {
+        set ::clock_tree_built 1
+    }
     load_constraints
     apply_routing_layers
 }
@@ -73,13 +78,64 @@ proc load_stage {stage} {
 proc load_constraints {} {
     read_sdc constraints/schio_func.sdc
     unset_case_analysis [get_ports scan_en]
+    # scan_en changes only between shift and capture at the shift clock, so its own setup at the
+    # functional period is no real path; hold on the shift paths that it opens is still repaired.
+    set_false_path -setup -from [get_ports scan_en]
     source $::platform/setRC.tcl
+    # The platform leaves M8 and M9 without resistance, which stops drop analysis. These are the
+    # extraction rules' values; no signal is routed there.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        set_wire_rc -clock -layer M5
+    }
     apply_dont_use
 }
 
 proc save_stage {stage} {
     write_db  $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
+}
+
+# --------------------------------------------------------------------
+# Stage reports
+# --------------------------------------------------------------------
+
+# Setup at SS, hold at SS and FF, limits and a summary, with whatever parasitics are loaded.
+proc write_stage_reports {stage} {
+    set report_dir $::build_dir/reports
+    file mkdir $report_dir
+    set prefix $report_dir/$stage
+
+    report_checks -path_delay max -group_count 20 -corner ss -fields {slew cap fanout} -digits 1 > $prefix.setup_paths.rpt
+    report_checks -path_delay min -group_count 20 -corner ff -digits 1 > $prefix.hold_ff_paths.rpt
+    report_checks -path_delay min -group_count 20 -corner ss -digits 1 > $prefix.hold_ss_paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
+        incr cells
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+
+    set summary [open $prefix.summary.rpt w]
+    puts $summary [format "setup_wns_ss_ps  %9.1f" [sta::worst_slack -max -corner ss]]
+    puts $summary [format "setup_tns_ss_ps  %9.1f" [sta::total_negative_slack -max -corner ss]]
+    puts $summary [format "hold_wns_ss_ps   %9.1f" [sta::worst_slack -min -corner ss]]
+    puts $summary [format "hold_wns_ff_ps   %9.1f" [sta::worst_slack -min -corner ff]]
+    puts $summary [format "hold_tns_ps      %9.1f" [sta::total_negative_slack -min]]
+    puts $summary [format "cells            %9d"   $cells]
+    puts $summary [format "cell_area_um2    %9.1f" $cell_area]
+    close $summary
+    set handle [open $prefix.summary.rpt]
+    puts [read $handle]
+    close $handle
 }
 
 # --------------------------------------------------------------------

@@ -19,6 +19,7 @@ NOTCH_X = 0.6
 NOTCH_Y = 0.55
 UTILIZATION = (0.46, 0.50)
 PIN_KEEPOUT_UM = 10.0
+NOTCH_PIN_GAP_UM = 0.096
 SITE_UM = 0.054
 ROW_UM = 0.27
 CHAIN_COUNT = 16
@@ -225,7 +226,7 @@ def main():
         x1, y1, x2, y2 = x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu
         if not layer.startswith("M") or int(layer[1:]) > TOP_SIGNAL_LAYER:
             failures.append(f"pins: {pin} on {layer}")
-        side = {"notch": abs(x2 - notch_left) < 0.01 and y1 >= notch_bottom,
+        side = {"notch": 0 <= notch_left - x2 <= NOTCH_PIN_GAP_UM + 0.01 and y1 >= notch_bottom,
                 "south": abs(y1) < 0.01,
                 "west": abs(x1) < 0.01}
         for pattern, expected in PIN_SIDES:

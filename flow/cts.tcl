@@ -1,0 +1,81 @@
+# --------------------------------------------------------------------
+# cts.tcl
+# Clock trees, port budgets on the tree and timing repair
+# --------------------------------------------------------------------
+
+source flow/setup.tcl
+load_stage place
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------
+# Tree settings
+# --------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's average of
+# all layers, which has over twice the resistance.
+set_wire_rc -clock -layer M5
+
+# BUFx12 and BUFx8 in LVT drive the tree. The two largest buffers (BUFx16f, BUFx24) are left out
+# because the kit update bans them, so the ECO keeps the tree as built.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+
+# --------------------------------------------------------------------
+# SRAM clocks
+# --------------------------------------------------------------------
+
+# Every SRAM is clocked through a clock gate of its own, which the tree builder balances as a gated
+# branch of the register tree. An SRAM clock pin on a net with registers would instead get a macro
+# tree of its own, clocked well before those registers, so such a netlist is refused.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                error "SRAM [$inst getName] shares its clock net with [[$load getInst] getName]"
+            }
+        }
+    }
+}
+
+# --------------------------------------------------------------------
+# Clock tree synthesis
+# --------------------------------------------------------------------
+
+# Leaf clusters of at most 24 registers within 40 um keep the register clock slew near 80 ps at
+# SS, inside the sign-off limit of 60 ps at TT.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# --------------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------------
+
+# Port delays are read again so that at_mean_arrival refers them to the tree's mean arrival.
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+report_clock_skew
+
+# --------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------
+
+# The hold margin covers the gap between placement estimates and extraction at FF, where the
+# 8 ps uncertainty already sits in the constraints.
+set hold_margin 12
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage_reports cts
+save_stage cts
