@@ -1,0 +1,73 @@
+.. --------------------------------------------------------------------
+.. integration.rst
+.. Notes for placing schio in the receiver
+.. --------------------------------------------------------------------
+
+===============================
+Schio-LDPC Integration Notes
+===============================
+
+1 Block
+=======
+
+``schio`` is a hard block with an L-shaped outline. The frame distributor of the receiver
+owns the notch in the north-east corner (40% of the box width by 45% of its height) and
+feeds the next slice from there. The slot input pins face the distributor across the notch's
+west edge, and the decoded output leaves on the south edge. Twenty-four slices share one
+10 Gb/s feeder link, and the distributor deals frames to them round-robin.
+
+2 Views
+=======
+
+``make views`` builds the hand-off views below from the routed database. They are not
+committed, because they are generated.
+
+===============================  ==================================================
+View                             File
+===============================  ==================================================
+abstract                         ``build/views/schio.lef``
+timing model, slow corner        ``build/views/schio_SS.lib``
+timing model, fast corner        ``build/views/schio_FF.lib``
+timing model, typical corner     ``build/views/schio_TT.lib``
+netlist                          ``build/views/schio.v``
+parasitics                       ``build/views/schio_SS.spef`` and ``_FF``
+constraints                      ``constraints/schio_func.sdc``, ``schio_shift.sdc``
+layout                           ``build/views/schio.gds``
+pin order                        ``build/views/schio_pins.csv``
+===============================  ==================================================
+
+Each timing model is written in a session with only its own corner loaded, from constraints
+without the ports' driving cells, so that a fast model never carries slow clock-to-output
+times and the port driver is not counted twice.
+
+3 Pins and routing
+==================
+
+Signals use M1 to M7. M8 and M9 carry power only, and the block's VDD and VSS pins are its M9
+straps. The pin sides are listed below. The pin order along each edge is written by
+``make views`` as a table of name, layer, edge and position.
+
+=================================================  =========================================
+Ports                                              Edge
+=================================================  =========================================
+``s_*``, ``fe_clk``, ``fe_rst_n``                  notch's west-facing edge, M4
+``m_*``, ``clk``, ``rst_n``                        south edge, M5
+``scan_en``, ``scan_in``, ``scan_out``             west edge between the RAM groups, M4
+=================================================  =========================================
+
+4 Clocks and resets
+===================
+
+``clk`` (1.1 GHz) and ``fe_clk`` (400 MHz) are asynchronous, and the block expects no phase
+relation between them. Port budgets are counted from the mean clock arrival at the block's
+registers, which the timing models give as the clock pins' latency. Both resets are
+asynchronous, active low and synchronized inside the block. A reset must last at least three
+``fe_clk`` cycles with both clocks running.
+
+5 Power
+=======
+
+The block draws about 81 mW in the sustained workload at the typical corner, most of it in
+the SRAM macros (run of section 3 of the run records). Static drop inside the block is held to
+3% per rail with the feed points named in ``signoff/schio.toml``. The drop of the receiver's
+own grid adds to it, so the receiver's budget must leave room for the block's share.

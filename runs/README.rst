@@ -1,0 +1,22 @@
+.. --------------------------------------------------------------------
+.. README.rst
+.. Table of layout and sign-off runs of schio
+.. --------------------------------------------------------------------
+
+==========
+Run Table
+==========
+
+Each run of the design that decided something is listed below, with the stage it reached and
+its figures. Slack is the worst setup slack at SS and the worst hold slack at FF, in ps.
+Estimated figures (placement and global-route parasitics) are marked with e, extracted ones
+with x. Area is standard-cell area without macros. A run with a record has a file of its own.
+
+=====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
+Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC    Area um2    Record
+=====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
+1      3968f7e   synthesis       -85 (e)     n/a       n/a       n/a        n/a    n/a         ``01_first_synthesis.rst``
+2      97e411d   detailed route  +19.6 (e)   0         +11.4     0          0      10,908      ``02_first_layout.rst``
+3      97e411d   sign-off        +50.2 (x)   0         +12.3     0          0      10,832      ``03_static_drop.rst``
+4      b0af003   detailed route  +43.3 (x)   0         +14.2     0          0      10,832      ``04_hold_margin.rst``
+=====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
