@@ -50,7 +50,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build and write
 # --------------------------------------------------------------------
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/synth_cells.rpt
 report_checks -path_delay max -group_count 10 > $out_dir/synth_paths.rpt

@@ -22,3 +22,6 @@ picture = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 
 # four_state_sim DIR: the four-state reset check on the file list that reset_x_check.py wrote
 four_state_sim = $(SIMULATOR) sim -f $(1)/files.f --top schio_reset_x_tb -nospecify --seed 1
+
+# check_equivalence NETLIST STAGES_DIR WORK_DIR RTL_FILES: a netlist with scan against the RTL
+check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4)
