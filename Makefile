@@ -11,9 +11,12 @@ include tests/tests.mk
 # Settings
 # --------------------------------------------------------------------
 
+comma := ,
+
+FLOW_HOME            ?= /opt/orfs/flow
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export SCHIO_THREADS ?= 8
-export SCHIO_BUILD   := build/schio
+export SCHIO_BUILD   ?= build/schio
 PYTHON_EXE           ?= python3
 
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
@@ -21,6 +24,8 @@ SYNTH_DIR  := $(SCHIO_BUILD)/synth
 NETLIST    := $(SYNTH_DIR)/schio.v
 FUNC_SDC   := constraints/schio_func.sdc
 FLOW_SETUP := flow/setup.tcl constraints/schio_func.sdc
+FLOW_CHECKS := flow/checks.tcl
+VIEWS_DIR  ?= build/views
 
 export SCHIO_NETLIST := $(NETLIST)
 
@@ -46,8 +51,11 @@ define content_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place_report cts route final gds picture place_picture \
-        scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean
+.PHONY: synth floorplan place place_report cts route final gds picture readme_picture place_picture views \
+        sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
+        eqcheck eqcheck_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
+        scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
+        power_sources_check power_sources_check_bad early signoff ci clean
 
 # --------------------------------------------------------------------
 # Stages
@@ -60,11 +68,11 @@ synth:
 	    $(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)),$(SCHIO_BUILD)/synth.log)
 
 floorplan: synth
-	$(call content_stage,$(SCHIO_BUILD)/floorplan.stamp,$(NETLIST) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan_insert.tcl,\
+	$(call content_stage,$(SCHIO_BUILD)/floorplan.stamp,$(NETLIST) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan_insert.tcl $(FLOW_CHECKS),\
 	    $(call layout,flow/floorplan.tcl),$(SCHIO_BUILD)/floorplan.log)
 
 place: floorplan
-	$(call content_stage,$(SCHIO_BUILD)/place.stamp,$(SCHIO_BUILD)/floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl,\
+	$(call content_stage,$(SCHIO_BUILD)/place.stamp,$(SCHIO_BUILD)/floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl $(FLOW_CHECKS),\
 	    $(call layout,flow/place.tcl),$(SCHIO_BUILD)/place.log)
 
 place_report: place
@@ -93,8 +101,103 @@ gds: final
 picture: final
 	PICTURE_DEF=$(SCHIO_BUILD)/final.def PICTURE_PNG=$(abspath $(SCHIO_BUILD))/final.png $(call picture,flow/picture.tcl)
 
+# The small picture of the README, regenerated from the routed layout.
+readme_picture: final
+	PICTURE_DEF=$(SCHIO_BUILD)/final.def PICTURE_PNG=$(abspath doc/layout.png) PICTURE_RESOLUTION=0.6 \
+	    $(call picture,flow/picture.tcl)
+
 place_picture: place
 	PICTURE_DEF=$(SCHIO_BUILD)/place.def PICTURE_PNG=$(abspath $(SCHIO_BUILD))/place.png $(call picture,flow/picture.tcl)
+
+# --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+# Each corner's Liberty model and SPEF come from a session that loads that corner alone, with
+# the functional constraints less their set_driving_cell lines.
+VIEW_CORNERS := SS TT FF
+VIEW_SDC     := $(VIEWS_DIR)/schio_func.model.sdc
+
+views: gds
+	@mkdir -p $(VIEWS_DIR)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEW_SDC)
+	SCHIO_VIEWS=$(VIEWS_DIR) $(call layout,flow/abstract.tcl) > $(VIEWS_DIR)/abstract.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	    SCHIO_CORNER=$$corner SCHIO_VIEWS=$(VIEWS_DIR) SCHIO_VIEW_SDC=$(VIEW_SDC) \
+	        $(call layout,flow/timing_view.tcl) > $(VIEWS_DIR)/timing_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
+	done
+	cp $(SCHIO_BUILD)/final.v $(SCHIO_BUILD)/final.gds $(VIEWS_DIR)/
+	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
+
+# --------------------------------------------------------------------
+# Flow checks
+# --------------------------------------------------------------------
+
+# The checks of flow/checks.tcl run inside the floorplan and placement stages. Each bad case
+# below breaks a run-time copy of the placed design or its constraints, and its target fails
+# unless the checks stop on it with the expected message.
+CASES_DIR := $(SCHIO_BUILD)/cases
+
+# check_case NAME ENVIRONMENT MESSAGE
+define check_case
+	@mkdir -p $(CASES_DIR)
+	@if $(2) SCHIO_STAGE=place $(call layout,flow/check_stage.tcl) > $(CASES_DIR)/$(1).log 2>&1; then \
+	    echo "flow checks passed the bad case $(1)"; exit 1; \
+	elif grep -q "$(3)" $(CASES_DIR)/$(1).log; then \
+	    grep "FLOW CHECK FAIL\|unmatched objects" $(CASES_DIR)/$(1).log; \
+	    echo "flow checks rejected $(1) as expected"; \
+	else \
+	    tail -20 $(CASES_DIR)/$(1).log; echo "flow checks stopped on $(1) without reporting it"; exit 1; \
+	fi
+endef
+
+sdc_check_bad: place
+	@mkdir -p $(CASES_DIR)
+	cat $(FUNC_SDC) tests/cases/flow_unmatched.sdc > $(CASES_DIR)/flow_unmatched.sdc
+	$(call check_case,flow_unmatched,SCHIO_SDC=$(CASES_DIR)/flow_unmatched.sdc,warnings of unmatched objects)
+
+endpoint_check_bad: place
+	@mkdir -p $(CASES_DIR)
+	cat $(FUNC_SDC) tests/cases/flow_unconstrained.sdc > $(CASES_DIR)/flow_unconstrained.sdc
+	$(call check_case,flow_unconstrained,SCHIO_SDC=$(CASES_DIR)/flow_unconstrained.sdc,1 unconstrained endpoints)
+
+macro_check_bad: place
+	$(call check_case,flow_macros,SCHIO_CASE=tests/cases/flow_macros.tcl,overlaps)
+	@grep -q "outside the L-shaped core" $(CASES_DIR)/flow_macros.log && grep -q "off the site and row grid" $(CASES_DIR)/flow_macros.log \
+	    || { echo "the macro check missed a macro outside the core or off the grid"; exit 1; }
+
+supply_check_bad: place
+	$(call check_case,flow_supply,SCHIO_CASE=tests/cases/flow_supply.tcl,POWER pins are not on VDD)
+	@grep -q "grid of VSS is not connected" $(CASES_DIR)/flow_supply.log \
+	    || { echo "the supply check missed the floating VSS strap"; exit 1; }
+
+flow_checks_bad: sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad
+
+# --------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------
+
+# The placed netlist, with its scan chains stitched, against the RTL. Only a proof passes.
+eqcheck: place
+	$(call check_equivalence,$(SCHIO_BUILD)/place.v,$(SYNTH_DIR)/stages,$(SCHIO_BUILD)/eqcheck,$(RTL_FILES)) \
+	    > $(SCHIO_BUILD)/eqcheck.log 2>&1 || { tail -20 $(SCHIO_BUILD)/eqcheck.log; exit 1; }
+	@grep "Verdict" $(SCHIO_BUILD)/eqcheck.log
+
+# The output buffer of m_valid is turned into an inverter in a copy of the netlist. The target
+# fails unless the check answers with a difference (exit 1).
+eqcheck_bad: place
+	sed -E -z -f tests/cases/eqcheck_bad.sed $(SCHIO_BUILD)/place.v > $(SCHIO_BUILD)/eqcheck_bad.v
+	@! cmp -s $(SCHIO_BUILD)/place.v $(SCHIO_BUILD)/eqcheck_bad.v || { echo "eqcheck_bad.sed changed nothing"; exit 1; }
+	@$(call check_equivalence,$(SCHIO_BUILD)/eqcheck_bad.v,$(SYNTH_DIR)/stages,$(SCHIO_BUILD)/eqcheck_bad,$(RTL_FILES)) \
+	    > $(SCHIO_BUILD)/eqcheck_bad.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    grep "Verdict" $(SCHIO_BUILD)/eqcheck_bad.log; echo "the equivalence check found the inverted output as expected"; \
+	else \
+	    tail -20 $(SCHIO_BUILD)/eqcheck_bad.log; echo "the equivalence check ended with $$status on a broken netlist"; exit 1; \
+	fi
 
 # --------------------------------------------------------------------
 # Scan shift simulation
@@ -134,6 +237,61 @@ check_floorplan_bad:
 	    echo "check_floorplan rejected the bad floorplan as expected"; \
 	fi
 
+# The drop analysis feeds each rail at points that must lie on that rail's M9 straps alone.
+power_sources_check: floorplan
+	python3 scripts/check_power_sources.py --config signoff/schio.toml --def $(SCHIO_BUILD)/floorplan.def
+
+power_sources_check_bad: floorplan
+	@if python3 scripts/check_power_sources.py --config tests/cases/power_sources_bad.toml --def $(SCHIO_BUILD)/floorplan.def; then \
+	    echo "power_sources_check passed points off their straps"; exit 1; \
+	else \
+	    echo "power_sources_check rejected the misplaced points as expected"; \
+	fi
+
+# Also the routed layout, where utilization is reported but no longer held to the window of the
+# first placement.
+check_floorplan_routed: final
+	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/final.def --setup flow/setup.tcl --routed
+
+# --------------------------------------------------------------------
+# Targets that sign-off does not measure
+# --------------------------------------------------------------------
+
+slvt_check: final
+	python3 scripts/slvt_share.py --netlist $(SCHIO_BUILD)/final.v
+
+slvt_check_bad:
+	@if python3 scripts/slvt_share.py --netlist tests/cases/slvt_bad.v; then \
+	    echo "slvt_check passed a netlist with 33% SLVT"; exit 1; \
+	else \
+	    echo "slvt_check rejected the SLVT-heavy netlist as expected"; \
+	fi
+
+# The sign-off run's SPEF is used when it is newer than the routed database, else the script
+# extracts the database itself with the same rules.
+SIGNOFF_SPEF := build/signoff/schio/parasitics/SS.spef
+SLACK_SPEF    = $$( [ $(SIGNOFF_SPEF) -nt $(SCHIO_BUILD)/final.odb ] && echo $(SIGNOFF_SPEF) )
+
+decoder_slack: final
+	SCHIO_SPEF=$(SLACK_SPEF) $(call layout,scripts/decoder_slack.tcl) > $(SCHIO_BUILD)/decoder_slack.log 2>&1 \
+	    || { grep "DECODER\|Error" $(SCHIO_BUILD)/decoder_slack.log; exit 1; }
+	@grep "^Parasitics\|DECODER" $(SCHIO_BUILD)/decoder_slack.log
+
+# A constraint copy with 180 ps of setup uncertainty on clk takes 153 ps from every path of
+# both groups. The target fails unless the check then reports a group below its 40 ps.
+decoder_slack_bad: final
+	@mkdir -p $(CASES_DIR)
+	cat $(FUNC_SDC) tests/cases/decoder_slack_bad.sdc > $(CASES_DIR)/decoder_slack_bad.sdc
+	@if SCHIO_SDC=$(CASES_DIR)/decoder_slack_bad.sdc SCHIO_SLACK_REPORT=$(CASES_DIR)/decoder_slack_bad.rpt \
+	        SCHIO_SPEF=$(SLACK_SPEF) $(call layout,scripts/decoder_slack.tcl) \
+	        > $(CASES_DIR)/decoder_slack_bad.log 2>&1; then \
+	    echo "decoder_slack passed with 180 ps of uncertainty"; exit 1; \
+	elif grep -q "DECODER SLACK FAIL" $(CASES_DIR)/decoder_slack_bad.log; then \
+	    grep "DECODER SLACK" $(CASES_DIR)/decoder_slack_bad.log; echo "decoder_slack rejected the tightened clock as expected"; \
+	else \
+	    tail -20 $(CASES_DIR)/decoder_slack_bad.log; echo "decoder_slack stopped without judging the groups"; exit 1; \
+	fi
+
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
@@ -141,8 +299,41 @@ check_floorplan_bad:
 early: place
 	signoff run signoff/schio.toml --early $(SCHIO_BUILD)/place.def
 
-signoff: gds scan_check scan_check_bad check_floorplan check_floorplan_bad
-	signoff run signoff/schio.toml
+# The sign-off command runs first, so that the slack check can read its SPEF. The project's own
+# checks run even when it fails, and the target fails if anything did.
+OWN_CHECKS := scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
+              power_sources_check power_sources_check_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
+              reset_x_check reset_x_check_bad reset_x_check_netlist scoreboard_check scoreboard_check_bad \
+              vectors_config_check vectors_config_check_bad
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/schio.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------
+
+# ci_step NAME COMMAND runs one step and prints its time. The first failure stops the run.
+define ci_step
+	@echo "ci: $(1)"
+	@start=$$(date +%s); $(2) || { echo "ci: $(1) FAILED"; exit 1; }; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+ci:
+	$(call ci_step,model tests,$(MAKE) model-test)
+	$(call ci_step,model tables and vectors,$(MAKE) model-check)
+	$(call ci_step,sign-off of design and bench,signoff run signoff/schio.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	$(call ci_step,flow to placement with its checks,$(MAKE) place)
+	$(call ci_step,bad cases of the flow checks,$(MAKE) flow_checks_bad)
+	$(call ci_step,equivalence of the placed netlist,$(MAKE) eqcheck)
+	$(call ci_step,early sign-off of the placed layout,signoff run signoff/schio.toml --early $(SCHIO_BUILD)/place.def)
+	$(call ci_step,floorplan and scan targets,$(MAKE) check_floorplan check_floorplan_bad power_sources_check power_sources_check_bad)
 
 clean:
 	rm -rf $(SCHIO_BUILD)

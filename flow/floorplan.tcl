@@ -13,58 +13,46 @@ load_constraints
 # Outline sizing
 # --------------------------------------------------------------------
 
-# Box width in um. Empty sizes the box from the netlist, and a number freezes the outline.
-set box_width ""
-
-# The box is W x W/1.6 and the notch x > 0.6W, y > 0.55H is removed, so the L covers 82% of it.
-# Standard cells, taps and macros fill target_utilization of the L-shaped core at the first placement:
+# The outline was frozen at RTL freeze with the box sized so that standard cells, taps and
+# macros filled 48% of the L-shaped core at the first placement. The box is W x W/1.6 with the
+# notch x > 0.6W, y > 0.55H removed, and the core is the L less a 2.16 um margin. The figures
+# of the netlist at the freeze are listed below.
 #
-#   cell area   netlist cell area + flops x (SDFHx1 - DFFHQNx1), the growth from the scan swap
-#   tap area    one tap per tap_pitch of row, over the whole L
-#   macro area  LEF outlines of the 14 macros
-#   core area   (W - 2m)(H - 2m) - 0.18 W H, with m the core margin
-set target_utilization 0.48
-set aspect             1.6
-set notch_x            0.6
-set notch_y            0.55
-set core_margin        2.16
-set tap_pitch          25.0
-set row_height         0.27
+#   Item                                          Area (um2)
+#   Standard cells of the netlist                     8,231
+#   Scan growth, 14,417 flops x (SDFHx1 - DFFHQNx1)   1,051
+#   Taps, one 0.108 um cell per 25 um of row            175
+#   Macros, LEF outlines of the 14 SRAMs              9,972
+#   Sum                                              19,429
+#   L-shaped core, (W - 4.32)(H - 4.32) - 0.18 W H   40,477
+#   Utilization                                        48.0%
+set box_width   287.90
+set aspect      1.6
+set notch_x     0.6
+set notch_y     0.55
+set core_margin 2.16
+set tap_pitch   25.0
 
+# The netlist's own figure is printed, so that growth against the frozen outline shows in the log.
 set dbu [[ord::get_db] getDbuPerMicron]
 set block [ord::get_db_block]
-set lib_cell_area 0.0
+set fixed_area 0.0
 set flop_count 0
-set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set lib_cell_area [expr {$lib_cell_area + $area}]
-    }
+    set fixed_area [expr {$fixed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[string match DFFHQN* [$master getName]]} { incr flop_count }
 }
 set scan_flop  [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set plain_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
-set scan_growth [expr {$flop_count * double([$scan_flop getWidth] - [$plain_flop getWidth]) * [$plain_flop getHeight] / $dbu / $dbu}]
-set tap_area_per_um2 [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu / $tap_pitch / $row_height}]
-
-if {$box_width eq ""} {
-    set fixed_area [expr {$lib_cell_area + $scan_growth + $macro_area}]
-    set box_width 100.0
-    for {set i 0} {$i < 50} {incr i} {
-        set height [expr {$box_width / $aspect}]
-        set core_area [expr {($box_width - 2 * $core_margin) * ($height - 2 * $core_margin) \
-                              - (1 - $notch_x) * (1 - $notch_y) * $box_width * $height}]
-        set needed [expr {($fixed_area + $tap_area_per_um2 * $core_area) / $target_utilization}]
-        set box_width [expr {$box_width * sqrt($needed / $core_area)}]
-    }
-}
-puts [format "Outline: cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2, box width %.2f um" \
-          $lib_cell_area $scan_growth $flop_count $macro_area $box_width]
+set fixed_area [expr {$fixed_area + $flop_count * double([$scan_flop getWidth] - [$plain_flop getWidth]) * [$plain_flop getHeight] / $dbu / $dbu}]
+set box_height [expr {$box_width / $aspect}]
+set core_area [expr {($box_width - 2 * $core_margin) * ($box_height - 2 * $core_margin) \
+                      - (1 - $notch_x) * (1 - $notch_y) * $box_width * $box_height}]
+set tap_area [expr {$core_area * [$tap_master getWidth] / $dbu / $tap_pitch}]
+puts [format "Outline: box width %.2f um, L-shaped core %.0f um2, netlist with scan and taps %.1f%%" \
+          $box_width $core_area [expr {100 * ($fixed_area + $tap_area) / $core_area}]]
 
 # --------------------------------------------------------------------
 # Die and core
@@ -121,4 +109,14 @@ source flow/pins.tcl
 
 source flow/scan_insert.tcl
 
+# The scan flops and muxes are new instances, so their supply pins are joined here.
+global_connect
+
 save_stage floorplan
+
+# --------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------
+
+set check_stage floorplan
+source flow/checks.tcl

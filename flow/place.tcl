@@ -49,8 +49,18 @@ optimize_mirroring
 foreach guard $channel_guards {
     odb::dbBlockage_destroy $guard
 }
-check_placement -verbose
+
+# Scan lockup latches and repair buffers are new instances, so their supply pins are joined here.
+global_connect
 
 estimate_parasitics -placement
 write_stage_reports place
 save_stage place
+write_verilog -remove_cells {TAPCELL*} $build_dir/place.v
+
+# --------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------
+
+set check_stage place
+source flow/checks.tcl

@@ -27,8 +27,13 @@ foreach master $macro_masters {
 # --------------------------------------------------------------------
 
 # Setup is judged at SS (0.63 V, 100 C) and hold at FF. The macros have one typical view, read at both.
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# A hand-off timing view loads its own corner alone (SCHIO_CORNER), so no other corner leaks into it.
+set corners {ss SS ff FF}
+if {[info exists ::env(SCHIO_CORNER)]} {
+    set corners [list [string tolower $::env(SCHIO_CORNER)] $::env(SCHIO_CORNER)]
+}
+define_corners {*}[dict keys $corners]
+foreach {corner tag} $corners {
     foreach vt {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
@@ -74,9 +79,22 @@ proc load_stage {stage} {
     apply_routing_layers
 }
 
+# The functional mode file, or a run-time copy of it for the flow checks' bad cases.
+set sdc_file constraints/schio_func.sdc
+if {[info exists ::env(SCHIO_SDC)]} {
+    set sdc_file $::env(SCHIO_SDC)
+}
+
+# The timer only warns about a constraint that names a missing object, so the load stops on it.
 # scan_en is left free after the mode file has held it, so that repair also sees the shift paths.
 proc load_constraints {} {
-    read_sdc constraints/schio_func.sdc
+    utl::teeStringBegin
+    read_sdc $::sdc_file
+    set messages [utl::teeStringEnd]
+    set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|does nothing)} $messages]
+    if {$unmatched} {
+        error "constraints: $unmatched warnings of unmatched objects in $::sdc_file"
+    }
     unset_case_analysis [get_ports scan_en]
     # scan_en changes only between shift and capture at the shift clock, so its own setup at the
     # functional period is no real path; hold on the shift paths that it opens is still repaired.

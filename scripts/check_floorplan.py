@@ -43,6 +43,7 @@ GROUP_ORIENTATIONS = {
 # Repair may put repeaters and tie cells next to macro pins, where they serve those pins.
 REPEATERS = ("BUF", "HB", "INV")
 PIN_SIDE_CELLS = REPEATERS + ("TIEHI", "TIELO", "TAPCELL")
+FILL_CELLS = ("FILLER", "DECAP")
 
 DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -104,7 +105,8 @@ def read_def(path):
         for entry in section.group(1).split(";"):
             match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
             if match:
-                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+                # Connections come before the first '+', routing points after it.
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])
                 design["nets"][match.group(1)] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
     return design
 
@@ -134,6 +136,7 @@ def main():
     parser.add_argument("--macros", default="flow/macros.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--core-margin", type=float, default=2.16)
+    parser.add_argument("--routed", action="store_true", help="routed layout: utilization is reported, not held to the window")
     args = parser.parse_args()
 
     failures = []
@@ -170,11 +173,11 @@ def main():
         if master.startswith(("fakeram", "fakeregfile")):
             macro_area += w * h
             macros[name] = (master, x / dbu, y / dbu, w, h, orient)
-        elif not master.startswith(("FILLER", "DECAP")):
+        elif not master.startswith(FILL_CELLS):
             cell_area += w * h
     utilization = (cell_area + macro_area) / core_area
     print(f"utilization {utilization:.4f} (cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2, L core {core_area:.0f} um2)")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+    if not args.routed and not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         failures.append(f"utilization: {utilization:.3f} outside {UTILIZATION}")
 
     # Macro groups, orientations and places
@@ -202,13 +205,34 @@ def main():
     place("v2c", lambda x, y, w, h: x + w >= width - margin - 0.5 and y + h <= notch_bottom - margin + 0.01, "on the east edge below the notch")
     place("check", lambda x, y, w, h: x >= notch_left and y <= margin + 0.5, "on the south edge at the east end")
 
-    # Pin-side keep-out: no logic cell within PIN_KEEPOUT_UM of a macro's pin edge.
+    # Pin-side keep-out: no logic cell within PIN_KEEPOUT_UM of a macro's pin edge. The clock tree
+    # builder moves an SRAM's own clock gate next to its clock pin, which it serves as a repeater does.
+    outputs = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins if pin in ("GCLK", "Y")}
+    def end_loads(net, depth=0):
+        found = []
+        for inst, pin in design["nets"].get(net, []):
+            if pin in ("GCLK", "Y"):
+                continue
+            master = design["components"].get(inst, ("",))[0]
+            if master.startswith(REPEATERS) and depth < 8:
+                found += end_loads(outputs.get((inst, "Y")), depth + 1)
+            else:
+                found.append(inst)
+        return found
+    macro_clock_gates = set()
+    for (inst, pin), net in outputs.items():
+        if pin == "GCLK":
+            loads = end_loads(net)
+            if loads and all(load in macros for load in loads):
+                macro_clock_gates.add(inst)
     intruders = {}
     for name, (master, x, y, w, h, orient) in macros.items():
         edge = x if orient == "R0" else x + w
         band = (edge - PIN_KEEPOUT_UM, y, edge, y + h) if orient == "R0" else (edge, y, edge + PIN_KEEPOUT_UM, y + h)
         for other, (other_master, ox, oy, oo) in design["components"].items():
-            if other_master.startswith(("fakeram", "fakeregfile") + PIN_SIDE_CELLS) or other_master not in sizes:
+            if other_master.startswith(("fakeram", "fakeregfile") + PIN_SIDE_CELLS + FILL_CELLS) or other_master not in sizes:
+                continue
+            if other in macro_clock_gates:
                 continue
             ow, oh = sizes[other_master]
             ox, oy = ox / dbu, oy / dbu

@@ -182,3 +182,12 @@ VSS = [
     ["M9", 144.400, 119.000], ["M9", 144.400, 122.000], ["M9", 144.400, 125.000], ["M9", 144.400, 128.000], ["M9", 144.400, 131.000],
     ["M9", 153.040, 119.000], ["M9", 153.040, 122.000], ["M9", 153.040, 125.000], ["M9", 153.040, 128.000], ["M9", 153.040, 131.000],
 ]
+
+# --------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "schio_packet_parser"
+text   = ["default: begin"]
+reason = "the parser's state register holds only the four listed codes, so its default arm is unreachable"
