@@ -19,20 +19,21 @@ west edge, and the decoded output leaves on the south edge. Twenty-four slices s
 2 Views
 =======
 
-``make views`` builds the hand-off views below from the routed database. They are not
-committed, because they are generated.
+``make views`` builds the hand-off views below from the routed database of the original
+kit. They are not committed, because they are generated. The views of the updated kit follow
+the ECO, which has not been carried out.
 
 ===============================  ==================================================
 View                             File
 ===============================  ==================================================
 abstract                         ``build/views/schio.lef``
-timing model, slow corner        ``build/views/schio_SS.lib``
-timing model, fast corner        ``build/views/schio_FF.lib``
-timing model, typical corner     ``build/views/schio_TT.lib``
-netlist                          ``build/views/schio.v``
-parasitics                       ``build/views/schio_SS.spef`` and ``_FF``
-constraints                      ``constraints/schio_func.sdc``, ``schio_shift.sdc``
-layout                           ``build/views/schio.gds``
+timing model, slow corner        ``build/views/schio_ss.lib``
+timing model, typical corner     ``build/views/schio_tt.lib``
+timing model, fast corner        ``build/views/schio_ff.lib``
+netlist                          ``build/views/final.v``
+parasitics                       ``build/views/schio_ss.spef``, ``_tt``, ``_ff``
+constraints                      ``build/views/schio_func.sdc``, ``schio_shift.sdc``
+layout                           ``build/views/final.gds``
 pin order                        ``build/views/schio_pins.csv``
 ===============================  ==================================================
 
@@ -45,7 +46,7 @@ times and the port driver is not counted twice.
 
 Signals use M1 to M7. M8 and M9 carry power only, and the block's VDD and VSS pins are its M9
 straps. The pin sides are listed below. The pin order along each edge is written by
-``make views`` as a table of name, layer, edge and position.
+``make views`` as a table of name, direction, layer, edge and position (``schio_pins.csv``).
 
 =================================================  =========================================
 Ports                                              Edge
@@ -67,7 +68,7 @@ asynchronous, active low and synchronized inside the block. A reset must last at
 5 Power
 =======
 
-The block draws about 81 mW in the sustained workload at the typical corner, most of it in
-the SRAM macros (run of section 3 of the run records). Static drop inside the block is held to
+The block draws 81.5 mW in the sustained workload at the typical corner, 62.2 mW of it in the
+SRAM macros (run 5 of the run records). Static drop inside the block is held to
 3% per rail with the feed points named in ``signoff/schio.toml``. The drop of the receiver's
 own grid adds to it, so the receiver's budget must leave room for the block's share.
