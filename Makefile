@@ -6,6 +6,7 @@
 include tools/tools.mk
 include model/model.mk
 include tests/tests.mk
+include eco/eco.mk
 
 # --------------------------------------------------------------------
 # Settings
@@ -313,6 +314,7 @@ signoff: gds
 	@status=0; \
 	signoff run signoff/schio.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco_signoff || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------

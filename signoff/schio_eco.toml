@@ -1,0 +1,296 @@
+# --------------------------------------------------------------------
+# schio_eco.toml
+# Sign-off of the kit-update ECO of the slice
+# --------------------------------------------------------------------
+
+include = ["signoff/schio.limits.toml"]
+name    = "schio-eco"
+design  = "design.json"
+
+# The netlist of the frozen synthesis stays the reference, because the ECO changes no RTL.
+[files]
+synth = "build/schio/synth/schio.v"
+def   = "build/eco/eco.def"
+gds   = "build/eco/eco.gds"
+
+[frozen]
+start  = "build/schio/final.def"
+keep   = ["pins", "outline"]
+reason = "the kit update swaps banned masters, resizes and adds buffers and reroutes their nets, while the outline and pins stay as frozen"
+
+# --------------------------------------------------------------------
+# Updated kit
+# --------------------------------------------------------------------
+
+# The macros' views come with their [[macro]] entries. The retired LEF holds only the removed cells,
+# which the frozen layout still places, and no Liberty of the updated kit has them.
+[platform]
+lef = [
+    "build/kit/lef/asap7_tech_1x_201209.lef",
+    "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "build/kit/retired/asap7sc7p5t_retired.lef",
+]
+gds = [
+    "build/kit/gds/asap7sc7p5t_28_L_220121a.gds",
+    "build/kit/gds/asap7sc7p5t_28_R_220121a.gds",
+    "build/kit/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+# The SLVT sequential libraries hold no cell after the update and are left out.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx  = "build/kit/rcx_patterns.rules"
+lib  = [
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/fakeram_256x128.lib",
+    "build/kit/lib/NLDM/fakeram_256x64.lib",
+    "build/kit/lib/NLDM/fakeregfile_128x64.lib",
+    "build/kit/lib/NLDM/fakeregfile_64x64.lib",
+]
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx  = "build/kit/rcx_patterns.rules"
+lib  = [
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/fakeram_256x128.lib",
+    "build/kit/lib/NLDM/fakeram_256x64.lib",
+    "build/kit/lib/NLDM/fakeregfile_128x64.lib",
+    "build/kit/lib/NLDM/fakeregfile_64x64.lib",
+]
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx  = "build/kit/rcx_patterns.rules"
+lib  = [
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/fakeram_256x128.lib",
+    "build/kit/lib/NLDM/fakeram_256x64.lib",
+    "build/kit/lib/NLDM/fakeregfile_128x64.lib",
+    "build/kit/lib/NLDM/fakeregfile_64x64.lib",
+]
+
+# --------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/schio_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/schio_shift.sdc"]
+
+# --------------------------------------------------------------------
+# Ports
+# --------------------------------------------------------------------
+
+# The stream budgets stay in force in shift mode, where the SDC keeps them.
+[[timing.port]]
+name      = "s_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "m_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.36]
+
+# scan ports, core clock
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# Every port faces the neighbouring slice's or distributor's output stage and a short abutment wire.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# --------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------
+
+# The kit's register file models have other ports than their LEF, and none of the four has a
+# layout, so all are simulated from the project's models and checked as black boxes.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# --------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, their muxes, chains and lockup latches are added by the layout flow; scan_out is tied low in the RTL"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch on fe_clk where a scan chain turns from fe_clk to clk registers"
+
+# --------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------
+
+# Scan shift muxes bypass the reset synchronizers' clear path, so shift mode takes the resets
+# on their own entry.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "fe_rst_n"]
+modes  = ["shift"]
+reason = "scan shift mode: the reset pins are held inactive and the synchronizers shift through their scan muxes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "fe_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input.u_fifo.write_gray", "u_input.u_fifo.read_gray"]
+reason = "input FIFO Gray pointers, one bit changing per update, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input.u_front_reset_sync.released", "u_input.read_reset_q"]
+reason = "reset state of each domain passed to the other through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input.u_fifo.g_word*"]
+reason = "input FIFO words, read only after the synchronized write pointer has passed them"
+
+# --------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------
+
+# Bumps stand on a 50 um grid for each rail, in rows 25 um above the south edge and every 50 um
+# after, with VSS 25 um east of VDD. Each 16 um pad feeds the rail's M9 straps under it at five
+# points 3 um apart. The points follow the strap positions of the current outline.
+[power]
+mode = "func"
+
+[power.sources]
+VDD = [
+    ["M9", 26.040, 19.000], ["M9", 26.040, 22.000], ["M9", 26.040, 25.000], ["M9", 26.040, 28.000], ["M9", 26.040, 31.000],
+    ["M9", 69.240, 19.000], ["M9", 69.240, 22.000], ["M9", 69.240, 25.000], ["M9", 69.240, 28.000], ["M9", 69.240, 31.000],
+    ["M9", 77.880, 19.000], ["M9", 77.880, 22.000], ["M9", 77.880, 25.000], ["M9", 77.880, 28.000], ["M9", 77.880, 31.000],
+    ["M9", 121.080, 19.000], ["M9", 121.080, 22.000], ["M9", 121.080, 25.000], ["M9", 121.080, 28.000], ["M9", 121.080, 31.000],
+    ["M9", 129.720, 19.000], ["M9", 129.720, 22.000], ["M9", 129.720, 25.000], ["M9", 129.720, 28.000], ["M9", 129.720, 31.000],
+    ["M9", 172.920, 19.000], ["M9", 172.920, 22.000], ["M9", 172.920, 25.000], ["M9", 172.920, 28.000], ["M9", 172.920, 31.000],
+    ["M9", 181.560, 19.000], ["M9", 181.560, 22.000], ["M9", 181.560, 25.000], ["M9", 181.560, 28.000], ["M9", 181.560, 31.000],
+    ["M9", 224.760, 19.000], ["M9", 224.760, 22.000], ["M9", 224.760, 25.000], ["M9", 224.760, 28.000], ["M9", 224.760, 31.000],
+    ["M9", 267.960, 19.000], ["M9", 267.960, 22.000], ["M9", 267.960, 25.000], ["M9", 267.960, 28.000], ["M9", 267.960, 31.000],
+    ["M9", 276.600, 19.000], ["M9", 276.600, 22.000], ["M9", 276.600, 25.000], ["M9", 276.600, 28.000], ["M9", 276.600, 31.000],
+    ["M9", 26.040, 69.000], ["M9", 26.040, 72.000], ["M9", 26.040, 75.000], ["M9", 26.040, 78.000], ["M9", 26.040, 81.000],
+    ["M9", 69.240, 69.000], ["M9", 69.240, 72.000], ["M9", 69.240, 75.000], ["M9", 69.240, 78.000], ["M9", 69.240, 81.000],
+    ["M9", 77.880, 69.000], ["M9", 77.880, 72.000], ["M9", 77.880, 75.000], ["M9", 77.880, 78.000], ["M9", 77.880, 81.000],
+    ["M9", 121.080, 69.000], ["M9", 121.080, 72.000], ["M9", 121.080, 75.000], ["M9", 121.080, 78.000], ["M9", 121.080, 81.000],
+    ["M9", 129.720, 69.000], ["M9", 129.720, 72.000], ["M9", 129.720, 75.000], ["M9", 129.720, 78.000], ["M9", 129.720, 81.000],
+    ["M9", 172.920, 69.000], ["M9", 172.920, 72.000], ["M9", 172.920, 75.000], ["M9", 172.920, 78.000], ["M9", 172.920, 81.000],
+    ["M9", 181.560, 69.000], ["M9", 181.560, 72.000], ["M9", 181.560, 75.000], ["M9", 181.560, 78.000], ["M9", 181.560, 81.000],
+    ["M9", 224.760, 69.000], ["M9", 224.760, 72.000], ["M9", 224.760, 75.000], ["M9", 224.760, 78.000], ["M9", 224.760, 81.000],
+    ["M9", 267.960, 69.000], ["M9", 267.960, 72.000], ["M9", 267.960, 75.000], ["M9", 267.960, 78.000], ["M9", 267.960, 81.000],
+    ["M9", 276.600, 69.000], ["M9", 276.600, 72.000], ["M9", 276.600, 75.000], ["M9", 276.600, 78.000], ["M9", 276.600, 81.000],
+    ["M9", 26.040, 119.000], ["M9", 26.040, 122.000], ["M9", 26.040, 125.000], ["M9", 26.040, 128.000], ["M9", 26.040, 131.000],
+    ["M9", 69.240, 119.000], ["M9", 69.240, 122.000], ["M9", 69.240, 125.000], ["M9", 69.240, 128.000], ["M9", 69.240, 131.000],
+    ["M9", 77.880, 119.000], ["M9", 77.880, 122.000], ["M9", 77.880, 125.000], ["M9", 77.880, 128.000], ["M9", 77.880, 131.000],
+    ["M9", 121.080, 119.000], ["M9", 121.080, 122.000], ["M9", 121.080, 125.000], ["M9", 121.080, 128.000], ["M9", 121.080, 131.000],
+    ["M9", 129.720, 119.000], ["M9", 129.720, 122.000], ["M9", 129.720, 125.000], ["M9", 129.720, 128.000], ["M9", 129.720, 131.000],
+]
+VSS = [
+    ["M9", 49.360, 19.000], ["M9", 49.360, 22.000], ["M9", 49.360, 25.000], ["M9", 49.360, 28.000], ["M9", 49.360, 31.000],
+    ["M9", 101.200, 19.000], ["M9", 101.200, 22.000], ["M9", 101.200, 25.000], ["M9", 101.200, 28.000], ["M9", 101.200, 31.000],
+    ["M9", 144.400, 19.000], ["M9", 144.400, 22.000], ["M9", 144.400, 25.000], ["M9", 144.400, 28.000], ["M9", 144.400, 31.000],
+    ["M9", 153.040, 19.000], ["M9", 153.040, 22.000], ["M9", 153.040, 25.000], ["M9", 153.040, 28.000], ["M9", 153.040, 31.000],
+    ["M9", 196.240, 19.000], ["M9", 196.240, 22.000], ["M9", 196.240, 25.000], ["M9", 196.240, 28.000], ["M9", 196.240, 31.000],
+    ["M9", 204.880, 19.000], ["M9", 204.880, 22.000], ["M9", 204.880, 25.000], ["M9", 204.880, 28.000], ["M9", 204.880, 31.000],
+    ["M9", 248.080, 19.000], ["M9", 248.080, 22.000], ["M9", 248.080, 25.000], ["M9", 248.080, 28.000], ["M9", 248.080, 31.000],
+    ["M9", 256.720, 19.000], ["M9", 256.720, 22.000], ["M9", 256.720, 25.000], ["M9", 256.720, 28.000], ["M9", 256.720, 31.000],
+    ["M9", 49.360, 69.000], ["M9", 49.360, 72.000], ["M9", 49.360, 75.000], ["M9", 49.360, 78.000], ["M9", 49.360, 81.000],
+    ["M9", 101.200, 69.000], ["M9", 101.200, 72.000], ["M9", 101.200, 75.000], ["M9", 101.200, 78.000], ["M9", 101.200, 81.000],
+    ["M9", 144.400, 69.000], ["M9", 144.400, 72.000], ["M9", 144.400, 75.000], ["M9", 144.400, 78.000], ["M9", 144.400, 81.000],
+    ["M9", 153.040, 69.000], ["M9", 153.040, 72.000], ["M9", 153.040, 75.000], ["M9", 153.040, 78.000], ["M9", 153.040, 81.000],
+    ["M9", 196.240, 69.000], ["M9", 196.240, 72.000], ["M9", 196.240, 75.000], ["M9", 196.240, 78.000], ["M9", 196.240, 81.000],
+    ["M9", 204.880, 69.000], ["M9", 204.880, 72.000], ["M9", 204.880, 75.000], ["M9", 204.880, 78.000], ["M9", 204.880, 81.000],
+    ["M9", 248.080, 69.000], ["M9", 248.080, 72.000], ["M9", 248.080, 75.000], ["M9", 248.080, 78.000], ["M9", 248.080, 81.000],
+    ["M9", 256.720, 69.000], ["M9", 256.720, 72.000], ["M9", 256.720, 75.000], ["M9", 256.720, 78.000], ["M9", 256.720, 81.000],
+    ["M9", 49.360, 119.000], ["M9", 49.360, 122.000], ["M9", 49.360, 125.000], ["M9", 49.360, 128.000], ["M9", 49.360, 131.000],
+    ["M9", 101.200, 119.000], ["M9", 101.200, 122.000], ["M9", 101.200, 125.000], ["M9", 101.200, 128.000], ["M9", 101.200, 131.000],
+    ["M9", 144.400, 119.000], ["M9", 144.400, 122.000], ["M9", 144.400, 125.000], ["M9", 144.400, 128.000], ["M9", 144.400, 131.000],
+    ["M9", 153.040, 119.000], ["M9", 153.040, 122.000], ["M9", 153.040, 125.000], ["M9", 153.040, 128.000], ["M9", 153.040, 131.000],
+]
+
+# --------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "schio_packet_parser"
+text   = ["default: begin"]
+reason = "the parser's state register holds only the four listed codes, so its default arm is unreachable"
