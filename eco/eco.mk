@@ -8,7 +8,7 @@ ECO_BUILD     ?= build/eco
 FROZEN_BUILD  ?= build/schio
 INSTALLED_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_signoff eco_views
+.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views
 
 # --------------------------------------------------------------------
 # Updated kit
@@ -80,11 +80,17 @@ eco_check_bad:
 # Sign-off of the ECO
 # --------------------------------------------------------------------
 
+# The sign-off's reference netlist: the frozen RTL synthesized with the updated kit.
+eco_synth: $(KIT_DIR)/replacements.txt
+	@mkdir -p $(ECO_BUILD)/synth
+	PLATFORM_DIR=$(abspath $(KIT_DIR)) $(call synthesize,$(ECO_BUILD)/synth,$(FUNC_SDC),$(RTL_FILES)) \
+	    > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+
 # The whole sign-off of the ECO layout on the updated kit, then the ECO's own checks. The target
 # fails if anything did.
 ECO_CHECKS := kit_check kit_check_bad eco_check eco_check_bad
 
-eco_signoff: eco
+eco_signoff: eco eco_synth
 	@status=0; \
 	signoff run signoff/schio_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(ECO_CHECKS) || status=1; \

@@ -7,9 +7,10 @@ include = ["signoff/schio.limits.toml"]
 name    = "schio-eco"
 design  = "design.json"
 
-# The netlist of the frozen synthesis stays the reference, because the ECO changes no RTL.
+# The unchanged RTL synthesized with the updated kit is the reference, because the frozen
+# synthesis used cells that the update removes.
 [files]
-synth = "build/schio/synth/schio.v"
+synth = "build/eco/synth/schio.v"
 def   = "build/eco/eco.def"
 gds   = "build/eco/eco.gds"
 
