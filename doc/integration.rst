@@ -20,8 +20,9 @@ west edge, and the decoded output leaves on the south edge. Twenty-four slices s
 =======
 
 ``make views`` builds the hand-off views below from the routed database of the original
-kit. They are not committed, because they are generated. The views of the updated kit follow
-the ECO, which has not been carried out.
+kit, and ``make eco_views`` builds the same set from the ECO database with the updated kit
+into ``build/views_eco/`` (``eco.v`` and ``eco.gds`` for the netlist and layout). They are
+not committed, because they are generated.
 
 ===============================  ==================================================
 View                             File
