@@ -75,11 +75,12 @@ Bits        Field            Legal range  Default  Meaning
 3:0         exchanges        1 to 4       4        demapper exchange passes per frame
 7:4         iterations       1 to 4       2        decoder iterations after each exchange pass
 15:8        scale            1 to 255     16       slot metric scale, unsigned, 4 fraction bits
-39:16       correction       any          see 4.3  eight 3-bit max* correction entries
+39:16       correction       any          below    eight 3-bit max* correction entries
 ==========  ===============  ===========  =======  =============================================
 
-Correction entry i sits in bits 16+3i+2 to 16+3i. A beat with any field outside its legal
-range is discarded whole, and the previous values stay.
+Correction entry i sits in bits 16+3i+2 to 16+3i, and the default entries 0 to 7 are 5, 3, 2,
+1, 1, 0, 0, 0. A beat with any field outside its legal range is discarded whole, and the
+previous values stay.
 
 2.4 Acceptance rules
 --------------------
@@ -106,11 +107,13 @@ decoder.
 ------------------------
 
 Because every byte is a legal slot metric, a header cannot be recognised by content. The
-front-end side marks the first beat of each packet. After either reset is released the next
-accepted beat is marked, and after every accepted beat with ``s_last`` high the next accepted
-beat is marked. The core side discards beats until a marked beat after any reset, and a
-marked beat that arrives inside a packet ends that packet as malformed (early ``s_last`` on
-the previous beat cannot happen, so this only follows a front-end reset).
+front-end side marks the first beat of each packet. It follows ``s_last`` from the front-end
+reset on: the first beat accepted after ``fe_rst_n`` is released is marked, and after every
+accepted beat with ``s_last`` high the next accepted beat is marked. A core reset does not
+change this tracking, so a packet cut by a core reset is followed to its ``s_last``. The core
+side discards beats until a marked beat after any reset, so the rest of a cut packet is
+discarded. A marked beat that arrives inside a packet ends that packet as malformed (early
+``s_last`` on the previous beat cannot happen, so this only follows a front-end reset).
 
 3 Decoded stream
 ================
@@ -123,37 +126,64 @@ the information bits (block columns 0 to 95).
 4 Resets
 ========
 
-4.1 Core reset
+4.1 Reset sequence
+------------------
+
+Both reset pins are sampled by two-flop synchronizers on ``fe_clk``, and every step of a
+reset happens on a rising edge of one clock, so no output changes between clock edges. Edges
+are counted from the first rising edge of ``fe_clk`` after the pin falls or rises. Where a
+synchronizer's first stage resolves late, each step below comes one ``fe_clk`` edge later.
+
+====  ==============================================================================
+Edge  Step after the pin falls
+====  ==============================================================================
+1, 2  the pin is sampled; ``s_ready`` keeps its value, and a beat can be accepted
+3     ``s_ready`` is low from this edge until the release
+4     the core side is told; it enters reset 2 or 3 ``clk`` edges later
+====  ==============================================================================
+
+Beats accepted on edges 1 and 2 are accepted before the reset takes effect. The core side
+enters reset only after ``s_ready`` is low, so no beat is accepted while any logic behind the
+port is in reset. Until the core side enters reset it works on, and the output port can still
+transfer beats. The core side is in reset at the latest 10 ns plus four ``clk`` cycles after
+the pin falls.
+
+A reset must hold its pin low for at least three cycles of the slower clock (7.5 ns), with
+both clocks running. Once sampled, the request is held in ``fe_clk`` until the core side has
+answered, so both sides always complete the sequence. After power-up both pins must be
+asserted together, because only ``fe_rst_n`` sets up the packet start marking.
+
+When the later of the two pins rises, the core side leaves reset first, and the FIFO write
+side is released only after the front end has seen that, through a two-flop synchronizer.
+``s_ready`` rises within ten ``fe_clk`` cycles after the later pin rises. A beat offered on
+the first edge at which ``s_ready`` is high is accepted.
+
+4.2 Core reset
 --------------
 
 ``rst_n`` low clears every frame buffer, any frame in decoding or output, and the
-configuration (back to the defaults of section 2.3). It holds ``m_valid`` low, and clears the
-input FIFO on both sides. ``s_ready`` falls in the same ``fe_clk`` cycle in which ``rst_n``
-falls, because the FIFO's write side is reset asynchronously by either pin. After
-``rst_n`` rises, ``m_valid`` stays low until a new frame has been decoded, and the slot port
-accepts beats again once the write side has left reset (section 4.3).
+configuration (back to the defaults of section 2.3). It holds ``m_valid`` low from the edge
+at which the core side enters reset, and it clears the input FIFO on both sides. Every beat
+accepted before ``s_ready`` fell is therefore lost, including those on edges 1 and 2. After
+``rst_n`` rises, ``m_valid`` stays low until a new frame has been decoded.
 
-4.2 Front-end reset
+The sender does not see ``rst_n``. It keeps to the valid/ready rule and continues the packet
+in progress once ``s_ready`` is high again. The front end's packet tracking is not reset
+(section 2.5), so the rest of that packet is discarded and the next packet is decoded.
+
+4.3 Front-end reset
 -------------------
 
-``fe_rst_n`` low clears the input FIFO on both sides and drops a packet that is only partly
-received, releasing its frame buffer. The configuration, frames already fully received, a
-frame in decoding and the output port are not affected. ``s_ready`` is low while
-``fe_rst_n`` is low.
+``fe_rst_n`` low clears the input FIFO on both sides and drops the packet that the core side
+is receiving, releasing its frame buffer. Beats still held in the FIFO when the core side
+enters reset are dropped with it. The configuration, frames already fully received, a frame
+in decoding and the output port are not affected.
 
-4.3 Reset release
------------------
-
-Each domain's reset synchronizer asserts at once and releases after two edges of its own
-clock. ``s_ready`` is low while either side of the FIFO is in reset, so no beat is accepted
-then. The write side is released only after the read side has left reset, as seen through a
-two-flop synchronizer. The first beat accepted after any reset is treated as a packet's first
-beat. A reset must last at least three cycles of the slower clock (7.5 ns), with both clocks
-running. ``s_ready`` rises within eight ``fe_clk`` cycles after the later of the two resets
-rises, when the FIFO is empty.
-
-A beat offered in the first cycle in which ``s_ready`` is high is accepted, and is taken as a
-packet's first beat.
+``fe_rst_n`` resets the sender as well. The sender must hold ``s_valid`` low from the first
+``fe_clk`` edge after ``fe_rst_n`` falls until the pin rises, and the first beat that it offers
+afterwards must be a packet header. A packet cut by ``fe_rst_n`` is abandoned and never
+continued. A sender that continued it would have its next beat marked as a header (section
+2.5), so two remaining symbol beats could be taken as a configuration packet.
 
 5 Shared resources
 ==================
