@@ -73,7 +73,10 @@
    "+test=core_reset +seed=1",
    "+test=core_reset +seed=2",
    "+test=parser_reset",
-   "+test=fe_reset"
+   "+test=fe_reset",
+   "+test=reset_sweep +seed=1",
+   "+test=core_lure",
+   "+test=fe_lure"
   ]
  },
  "spec": "doc/specification.rst",

@@ -16,9 +16,11 @@ module schio_tb;
   localparam int         MAX_FRAMES        = 16;
   localparam int         FIFO_DEPTH        = 8;
   localparam int         FRAME_LIMIT       = 7248;
-  localparam int         RELEASE_LIMIT     = 8;
+  localparam int         RELEASE_LIMIT     = 10;
+  localparam int         LOW_EDGE          = 3;
   localparam int         STALL_LIMIT       = 40000;
   localparam int         ERROR_LIMIT       = 8;
+  localparam int         SWEEP_POINTS      = 24;
 
   localparam int         SET_DEFAULT       = 0;
   localparam int         SET_ALT           = 1;
@@ -35,6 +37,9 @@ module schio_tb;
   localparam real        SAMPLE_LEAD_NS    = 0.02;
   localparam real        DRIVE_LAG_NS      = 0.02;
   localparam real        DEFAULT_PERIOD_NS = 0.909;
+  localparam real        LATE_MARGIN_NS    = 0.1;
+  localparam real        CORE_ENTRY_NS     = 10.0;
+  localparam int         CORE_ENTRY_CYCLES = 4;
 
   // ------------------------------------------------------------------
   // Device under test
@@ -316,8 +321,10 @@ module schio_tb;
   // gated clocks inside the block.
   event     core_edge;
   event     fe_edge;
-  longint   core_cycle = 0;
-  longint   fe_cycle   = 0;
+  longint   core_cycle   = 0;
+  longint   fe_cycle     = 0;
+  real      core_rise_ns = -1.0;
+  real      fe_rise_ns   = FE_PHASE_NS - FE_PERIOD_NS / 2.0;
 
   initial begin : core_clock
     clk = 1'b0;
@@ -326,7 +333,8 @@ module schio_tb;
       #(clk_low_ns - SAMPLE_LEAD_NS);
       core_sample();
       #(SAMPLE_LEAD_NS);
-      clk = 1'b1;
+      core_rise_ns = $realtime;
+      clk          = 1'b1;
       core_cycle++;
       #(DRIVE_LAG_NS);
       core_drive();
@@ -343,7 +351,8 @@ module schio_tb;
       #(FE_PERIOD_NS / 2.0 - SAMPLE_LEAD_NS);
       fe_sample();
       #(SAMPLE_LEAD_NS);
-      fe_clk = 1'b1;
+      fe_rise_ns = $realtime;
+      fe_clk     = 1'b1;
       fe_cycle++;
       #(DRIVE_LAG_NS);
       fe_drive();
@@ -354,15 +363,80 @@ module schio_tb;
   end
 
   // ------------------------------------------------------------------
+  // Reset sequence state
+  // ------------------------------------------------------------------
+
+  // A reset episode opens when a pin falls while both are high. Its edges
+  // are counted from the first fe_clk rising edge after that fall.
+  bit     checks_armed      = 0;
+  bit     output_armed      = 0;
+  bit     timing_armed      = 0;
+  longint episode_edge      = 0;
+  real    episode_fall_ns   = 0.0;
+  bit     episode_late      = 0;
+  int     episode_accepted  = 0;
+  bit     core_reset_open   = 0;
+  real    core_deadline_ns  = 0.0;
+  int     core_resets       = 0;
+  int     front_resets      = 0;
+
+  // A fall this close before edge 1 may be resolved one edge late
+  function automatic int first_low_edge();
+    return episode_late ? LOW_EDGE + 1 : LOW_EDGE;
+  endfunction
+
+  function automatic void open_episode();
+    if (rst_n === 1'b1 && fe_rst_n === 1'b1) begin
+      episode_edge     = fe_cycle;
+      episode_fall_ns  = $realtime;
+      episode_late     = fe_rise_ns + FE_PERIOD_NS - $realtime < LATE_MARGIN_NS;
+      episode_accepted = 0;
+    end
+    timing_armed = 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Output timing
+  // ------------------------------------------------------------------
+
+  // Every output must change in the time step of a rising edge of its own
+  // clock, so a change at any other time is a reset step taken between
+  // edges.
+  real s_ready_low_ns = -1.0;
+
+  always @(s_ready) begin
+    if (s_ready === 1'b0)
+      s_ready_low_ns = $realtime;
+    if (timing_armed && $realtime != fe_rise_ns)
+      fail($sformatf("s_ready changed to %b between fe_clk edges (last edge %0.3f ns)", s_ready,
+                     fe_rise_ns));
+  end
+
+  always @(m_valid or m_data or m_last) begin
+    if (timing_armed && $realtime != core_rise_ns)
+      fail($sformatf("m_valid/m_data/m_last changed to %b/%h/%b between clk edges (last edge %0.3f ns)",
+                     m_valid, m_data, m_last, core_rise_ns));
+  end
+
+  // ------------------------------------------------------------------
   // Slot stream driver
   // ------------------------------------------------------------------
 
+  // The beat on the bus is kept apart from the queue, because a beat that
+  // the bench withdraws can still be accepted at the next edge.
   logic [64:0] beat_queue [$];
   int          tag_queue  [$];
+  logic [64:0] bus_beat;
+  int          bus_tag;
+  bit          bus_valid          = 0;
+  bit          bus_withdrawn      = 0;
+  bit          hold_valid         = 0;
+  bit          sender_open        = 0;
+  bit          sender_reset       = 0;
+  logic        sampled_s_ready    = 1'b0;
   int          gap_percent        = 0;
   int          gap_run            = 0;
   longint      beats_accepted     = 0;
-  bit          checks_armed       = 0;
   bit          release_pending    = 0;
   int          release_edges      = 0;
   int          s_ready_low_cycles = 0;
@@ -380,14 +454,63 @@ module schio_tb;
   function automatic void flush_beats();
     beat_queue.delete();
     tag_queue.delete();
+    if (s_valid === 1'b1)
+      bus_withdrawn = 1;
+    else
+      bus_valid = 0;
+  endfunction
+
+  // The sender finishes the packet in progress and withdraws the rest
+  function automatic void flush_after_packet();
+    int keep = 0;
+
+    if (!sender_open) begin
+      flush_beats();
+      return;
+    end
+    if (!(bus_valid && bus_beat[64])) begin
+      while (keep < beat_queue.size() && !beat_queue[keep][64])
+        keep++;
+      keep++;
+    end
+    while (beat_queue.size() > keep) begin
+      void'(beat_queue.pop_back());
+      void'(tag_queue.pop_back());
+    end
+  endfunction
+
+  // A sender in front-end reset drops the rest of its open packet
+  function automatic void abandon_packet();
+    bit done;
+
+    if (!sender_open)
+      return;
+    done      = bus_valid && bus_beat[64];
+    bus_valid = 0;
+    while (!done && beat_queue.size() > 0) begin
+      done = beat_queue[0][64];
+      void'(beat_queue.pop_front());
+      void'(tag_queue.pop_front());
+    end
+    sender_open = 0;
+  endfunction
+
+  // Called just past a rising edge of fe_clk
+  function automatic void hold_stream();
+    hold_valid = 1;
+    s_valid    = 1'b0;
   endfunction
 
   task automatic fe_sample();
-    bit in_reset = (rst_n !== 1'b1) || (fe_rst_n !== 1'b1);
+    bit     pins_low    = (rst_n !== 1'b1) || (fe_rst_n !== 1'b1);
+    longint edge_number = fe_cycle + 1 - episode_edge;
 
-    if (in_reset) begin
-      if (checks_armed && s_ready !== 1'b0)
-        fail($sformatf("s_ready is %b while a reset is asserted", s_ready));
+    sampled_s_ready = s_ready;
+
+    if (pins_low) begin
+      if (checks_armed && edge_number >= first_low_edge() && s_ready !== 1'b0)
+        fail($sformatf("s_ready is %b at fe_clk edge %0d after a reset pin fell at %0.3f ns", s_ready,
+                       edge_number, episode_fall_ns));
       release_pending = 1;
       release_edges   = 0;
     end else begin
@@ -406,17 +529,55 @@ module schio_tb;
 
     s_ready_low_cycles = (s_ready === 1'b1) ? 0 : s_ready_low_cycles + 1;
 
-    if (s_valid && s_ready === 1'b1 && !in_reset) begin
-      logic [64:0] beat = beat_queue.pop_front();
-      int          tag  = tag_queue.pop_front();
+    if (s_valid === 1'b1 && s_ready === 1'b1) begin
+      logic [64:0] beat = bus_beat;
+      int          tag  = bus_tag;
+      bit          marked;
+
+      if (!bus_valid)
+        bench_error("s_valid high with no beat on the bus");
+      bus_valid     = 0;
+      bus_withdrawn = 0;
       beats_accepted++;
-      accept_beat(beat[63:0], beat[64], tag);
+
+      if (pins_low) begin
+        episode_accepted++;
+        if (checks_armed && episode_accepted > first_low_edge() - 1)
+          fail($sformatf("%0d beats accepted after a reset pin fell at %0.3f ns", episode_accepted,
+                         episode_fall_ns));
+      end
+
+      // A beat accepted after rst_n rose comes after the core side's reset
+      if (core_reset_open && rst_n === 1'b1)
+        apply_core_reset();
+
+      marked      = mark_next;
+      mark_next   = beat[64];
+      sender_open = !beat[64];
+      accept_beat(beat[63:0], beat[64], tag, marked);
     end
   endtask
 
   task automatic fe_drive();
     logic [63:0] noise = fe_random();
     bit          gap   = 0;
+
+    if (bus_withdrawn) begin
+      bus_valid     = 0;
+      bus_withdrawn = 0;
+    end
+
+    // The sender is held in reset by fe_rst_n from the first edge on
+    if (fe_rst_n !== 1'b1) begin
+      if (!sender_reset)
+        abandon_packet();
+      sender_reset = 1;
+      s_valid      = 1'b0;
+      s_data       = noise;
+      s_last       = noise[11];
+      return;
+    end
+    sender_reset = 0;
 
     if (gap_run > 0) begin
       gap = 1;
@@ -426,14 +587,19 @@ module schio_tb;
       gap_run = fe_pick(0, 6);
     end
 
-    if (beat_queue.size() > 0 && !gap) begin
-      s_valid = 1'b1;
-      s_data  = beat_queue[0][63:0];
-      s_last  = beat_queue[0][64];
-    end else begin
+    if (gap || hold_valid || (!bus_valid && beat_queue.size() == 0)) begin
       s_valid = 1'b0;
       s_data  = noise;
       s_last  = noise[11];
+    end else begin
+      if (!bus_valid) begin
+        bus_beat  = beat_queue.pop_front();
+        bus_tag   = tag_queue.pop_front();
+        bus_valid = 1;
+      end
+      s_valid = 1'b1;
+      s_data  = bus_beat[63:0];
+      s_last  = bus_beat[64];
     end
   endtask
 
@@ -441,11 +607,13 @@ module schio_tb;
   // Reference packet parser
   // ------------------------------------------------------------------
 
-  // Runs on every accepted beat and decides, by interface section 2.4,
-  // which frames the block must send and under which configuration.
-  typedef enum int {PARSE_FIRST, PARSE_FRAME, PARSE_CONFIG, PARSE_DISCARD} parse_state_t;
+  // Runs on every accepted beat and decides, by interface sections 2.4 and
+  // 2.5, which frames the block must send and under which configuration.
+  // The first-beat mark follows s_last from the front-end reset alone.
+  typedef enum int {PARSE_SYNC, PARSE_FIRST, PARSE_FRAME, PARSE_CONFIG, PARSE_DISCARD} parse_state_t;
 
-  parse_state_t parse_state     = PARSE_FIRST;
+  parse_state_t parse_state     = PARSE_SYNC;
+  bit           mark_next       = 0;
   int           parse_count     = 0;
   int           parse_tag       = -1;
   logic [39:0]  parse_config;
@@ -453,9 +621,11 @@ module schio_tb;
   int           expected_queue  [$];
   int           frames_promised = 0;
   int           frames_dropped  = 0;
+  int           frames_lost     = 0;
   int           configs_taken   = 0;
   int           configs_dropped = 0;
   int           unknown_packets = 0;
+  int           beats_discarded = 0;
 
   function automatic void promise_frame();
     int set = config_set(parse_config);
@@ -471,8 +641,22 @@ module schio_tb;
     frames_promised++;
   endfunction
 
-  function automatic void accept_beat(logic [63:0] data, logic last, int tag);
+  function automatic void accept_beat(logic [63:0] data, logic last, int tag, bit marked);
+    // A marked beat ends an open packet as malformed
+    if (marked) begin
+      if (parse_state == PARSE_FRAME)
+        frames_dropped++;
+      if (parse_state == PARSE_CONFIG)
+        configs_dropped++;
+      parse_state = PARSE_FIRST;
+    end else if (parse_state == PARSE_FIRST)
+      bench_error("the parser model expects a packet start on an unmarked beat");
+
     case (parse_state)
+      PARSE_SYNC: begin
+        beats_discarded++;
+      end
+
       PARSE_FIRST: begin
         case (data[63:56])
           TYPE_FRAME: begin
@@ -529,11 +713,14 @@ module schio_tb;
     endcase
   endfunction
 
-  // A packet cut by a reset is dropped whole
+  // A packet open at a reset is dropped whole, and the core side discards
+  // beats up to the next marked one
   function automatic void parser_reset();
     if (parse_state == PARSE_FRAME)
       frames_dropped++;
-    parse_state = PARSE_FIRST;
+    if (parse_state == PARSE_CONFIG)
+      configs_dropped++;
+    parse_state = PARSE_SYNC;
   endfunction
 
   // ------------------------------------------------------------------
@@ -551,29 +738,56 @@ module schio_tb;
   bit          hold_pending    = 0;
   logic [63:0] held_data;
   logic        held_last;
-  int          reset_edges     = 0;
   longint      output_beats    = 0;
+  longint      ready_resume_cycle = -1;
+
+  // The bench's view of the core side follows a core reset at the latest
+  // time at which the block may enter it, or at the first beat accepted
+  // after the release, whichever comes first.
+  function automatic void apply_core_reset();
+    core_reset_open = 0;
+    frames_lost     += expected_queue.size();
+    frames_promised -= expected_queue.size();
+    expected_queue.delete();
+    output_beat     = 0;
+    active_config   = set_config[SET_DEFAULT];
+    parser_reset();
+    output_armed    = 1;
+  endfunction
 
   task automatic core_sample();
-    if (rst_n !== 1'b1) begin
+    bit core_reset_active = core_reset_open || (rst_n !== 1'b1);
+
+    if (output_armed && m_valid !== 1'b0 && m_valid !== 1'b1)
+      fail("m_valid is unknown");
+
+    // A stalled beat may only be cut by a core reset that has already
+    // lowered s_ready
+    if (hold_pending) begin
+      if (m_valid !== 1'b1) begin
+        if (!core_reset_active)
+          fail("m_valid fell before its beat was accepted");
+        else if (!(s_ready === 1'b0 && s_ready_low_ns < core_rise_ns))
+          fail($sformatf("m_valid fell at %0.3f ns in core reset while s_ready was still high",
+                         core_rise_ns));
+      end else if (m_data !== held_data || m_last !== held_last)
+        fail($sformatf("beat changed while stalled: %h/%b became %h/%b", held_data, held_last,
+                       m_data, m_last));
+    end
+
+    if (core_reset_open && $realtime > core_deadline_ns)
+      apply_core_reset();
+
+    if (!output_armed) begin
       hold_pending = 0;
-      if (checks_armed && reset_edges >= 2 && m_valid !== 1'b0)
-        fail($sformatf("m_valid is %b during core reset", m_valid));
       return;
     end
 
-    if (!checks_armed)
+    if (!core_reset_open && rst_n !== 1'b1) begin
+      if (m_valid !== 1'b0)
+        fail($sformatf("m_valid is %b during core reset", m_valid));
+      hold_pending = 0;
       return;
-
-    if (m_valid !== 1'b0 && m_valid !== 1'b1)
-      fail("m_valid is unknown");
-
-    if (hold_pending) begin
-      if (m_valid !== 1'b1)
-        fail("m_valid fell before its beat was accepted");
-      else if (m_data !== held_data || m_last !== held_last)
-        fail($sformatf("beat changed while stalled: %h/%b became %h/%b", held_data, held_last,
-                       m_data, m_last));
     end
 
     if (m_valid === 1'b1 && expected_queue.size() == 0)
@@ -611,10 +825,10 @@ module schio_tb;
   endfunction
 
   task automatic core_drive();
-    if (rst_n !== 1'b1)
-      reset_edges++;
-    else
-      reset_edges = 0;
+    if (ready_mode == READY_LOW && ready_resume_cycle >= 0 && core_cycle >= ready_resume_cycle) begin
+      ready_mode         = READY_HIGH;
+      ready_resume_cycle = -1;
+    end
 
     case (ready_mode)
       READY_HIGH: m_ready = 1'b1;
@@ -649,6 +863,10 @@ module schio_tb;
   longint progress_cycle = 0;
   longint last_progress  = 0;
 
+  function automatic bit work_pending();
+    return beat_queue.size() > 0 || bus_valid || expected_queue.size() > 0;
+  endfunction
+
   initial begin : watchdog
     forever begin
       @(core_edge);
@@ -660,8 +878,7 @@ module schio_tb;
         $display("BENCH FAIL: watchdog, %0d clk cycles reached (test %s)", cycle_limit, test_name);
         $fatal(1);
       end
-      if ((beat_queue.size() > 0 || expected_queue.size() > 0) &&
-          core_cycle - progress_cycle > longint'(STALL_LIMIT)) begin
+      if (work_pending() && core_cycle - progress_cycle > longint'(STALL_LIMIT)) begin
         $display("BENCH FAIL: watchdog, no beat moved for %0d clk cycles (queued %0d, frames due %0d, test %s)",
                  STALL_LIMIT, beat_queue.size(), expected_queue.size(), test_name);
         $fatal(1);
@@ -701,6 +918,18 @@ module schio_tb;
       push_beat(fe_random(), beat == beats - 1, -1);
   endfunction
 
+  // A frame whose last two symbol beats form a legal configuration packet
+  function automatic void send_lure_frame(int set, int frame, logic [39:0] word);
+    logic [63:0] lure = fe_random();
+
+    lure[39:0] = word;
+    push_beat(header(TYPE_FRAME), 1'b0, -1);
+    for (int beat = 0; beat < SYMBOL_BEATS - 2; beat++)
+      push_beat(symbol_beat(set, frame, beat), 1'b0, -1);
+    push_beat(header(TYPE_CONFIG), 1'b0, -1);
+    push_beat(lure, 1'b1, -1);
+  endfunction
+
   // ------------------------------------------------------------------
   // Scenario helpers
   // ------------------------------------------------------------------
@@ -719,8 +948,13 @@ module schio_tb;
   endtask
 
   task automatic wait_drained();
-    while (beat_queue.size() > 0 || expected_queue.size() > 0)
+    while (work_pending())
       @(core_edge);
+  endtask
+
+  task automatic wait_s_ready_low();
+    while (sampled_s_ready !== 1'b0)
+      @(fe_edge);
   endtask
 
   // Called just past a rising edge of clk, so that m_ready changes away
@@ -730,24 +964,28 @@ module schio_tb;
     m_ready    = 1'b0;
   endfunction
 
-  // The bench's view of the block follows every reset at once
-  function automatic void note_core_reset();
-    frames_promised -= expected_queue.size();
-    expected_queue.delete();
-    output_beat   = 0;
-    active_config = set_config[SET_DEFAULT];
-    parser_reset();
-  endfunction
-
   // Reset edges are placed just after a front-end rising edge, far from
-  // the next sampling point of s_ready.
+  // the next sampling point of s_ready, unless a run sweeps the offset.
   function automatic void assert_core_reset();
-    rst_n = 1'b0;
-    note_core_reset();
+    open_episode();
+    rst_n            = 1'b0;
+    core_reset_open  = 1;
+    core_deadline_ns = $realtime + CORE_ENTRY_NS + CORE_ENTRY_CYCLES * period_ns;
+    core_resets++;
   endfunction
 
-  function automatic void assert_fe_reset();
+  // Returns after the first edge, at which the sender lets go of the bus
+  task automatic assert_fe_reset();
+    open_episode();
     fe_rst_n = 1'b0;
+    front_resets++;
+    @(fe_edge);
+  endtask
+
+  // The first beat accepted after the release is marked
+  function automatic void release_fe_reset();
+    fe_rst_n  = 1'b1;
+    mark_next = 1;
     parser_reset();
   endfunction
 
@@ -755,9 +993,10 @@ module schio_tb;
     rst_n    = 1'b1;
     fe_rst_n = 1'b1;
     #(0.1);
-    rst_n    = 1'b0;
+    checks_armed = 1;
+    assert_core_reset();
     fe_rst_n = 1'b0;
-    note_core_reset();
+    front_resets++;
     fork
       begin
         wait_fe(core_release);
@@ -765,11 +1004,7 @@ module schio_tb;
       end
       begin
         wait_fe(fe_release);
-        fe_rst_n = 1'b1;
-      end
-      begin
-        wait_fe(3);
-        checks_armed = 1;
+        release_fe_reset();
       end
     join
   endtask
@@ -781,9 +1016,9 @@ module schio_tb;
       fail("a packet was left open at the end of the run");
     if (frames_received != frames_promised)
       fail($sformatf("%0d frames received, %0d due", frames_received, frames_promised));
-    $display("summary: %0d frames decoded, %0d frames dropped, %0d configurations taken, %0d dropped, %0d unknown packets, %0d clk cycles",
-             frames_received, frames_dropped, configs_taken, configs_dropped, unknown_packets,
-             core_cycle);
+    $display("summary: %0d frames decoded, %0d dropped, %0d lost in core reset, %0d configurations taken, %0d dropped, %0d unknown packets, %0d beats discarded after reset, %0d core and %0d front-end resets, %0d clk cycles",
+             frames_received, frames_dropped, frames_lost, configs_taken, configs_dropped,
+             unknown_packets, beats_discarded, core_resets, front_resets, core_cycle);
     if (error_count > 0) begin
       $display("BENCH FAIL: %0d errors", error_count);
       $fatal(1);
@@ -964,9 +1199,10 @@ module schio_tb;
   // Core reset in mid-traffic
   // ------------------------------------------------------------------
 
-  // The output is stalled with m_valid high when the reset falls. The
-  // next frame is offered throughout the reset, so its header meets the
-  // first cycle in which s_ready is high.
+  // The output is stalled with m_valid high when the reset falls, and
+  // m_ready rises three cycles later, so that beats of the stalled frame
+  // can still leave until the core side enters reset. The sender finishes
+  // its open packet after the release and then offers the next frame.
   task automatic test_core_reset();
     int stall_beat = (seed == 1) ? 20 : fe_pick(1, OUTPUT_BEATS - 2);
 
@@ -990,7 +1226,7 @@ module schio_tb;
 
     @(fe_edge);
     assert_core_reset();
-    flush_beats();
+    flush_after_packet();
     send_frame(SET_DEFAULT, (seed == 1) ? 3 : 5);
     if (seed == 1) begin
       send_config(set_config[SET_ALT]);
@@ -1008,8 +1244,9 @@ module schio_tb;
   // ------------------------------------------------------------------
 
   // Symbol beats 601 and 602 of the cut frame look like a configuration
-  // packet that would select the short configuration. The rest of the
-  // frame is offered after the reset.
+  // packet that would select the short configuration. They are offered on
+  // edges 1 and 2 after the fall and lost with the reset, and the rest of
+  // the frame is offered after the release.
   task automatic test_parser_reset();
     logic [63:0] lure;
     longint      cut;
@@ -1032,8 +1269,8 @@ module schio_tb;
     wait_accepted(cut);
     assert_core_reset();
     wait_fe(fe_pick(3, 6));
-    if (beats_accepted != cut)
-      fail("a beat was accepted during core reset");
+    if (beats_accepted - cut > longint'(first_low_edge() - 1))
+      fail($sformatf("%0d beats accepted during core reset", beats_accepted - cut));
     rst_n = 1'b1;
 
     send_frame(SET_DEFAULT, 2);
@@ -1062,8 +1299,8 @@ module schio_tb;
     send_frame(SET_SHORT, 0);
     @(core_edge);
     stall_output();
-    wait_fe(fe_pick(3, 6));
-    fe_rst_n = 1'b1;
+    wait_fe(fe_pick(2, 5));
+    release_fe_reset();
 
     // Frame held in the FIFO while one frame is in output and one waits
     wait_accepted(base + 1025 + 1);
@@ -1074,8 +1311,8 @@ module schio_tb;
     assert_fe_reset();
     flush_beats();
     send_frame(SET_SHORT, 1);
-    wait_fe(fe_pick(3, 6));
-    fe_rst_n = 1'b1;
+    wait_fe(fe_pick(2, 5));
+    release_fe_reset();
     wait_core(200);
     ready_mode = READY_HIGH;
     wait_drained();
@@ -1085,15 +1322,157 @@ module schio_tb;
     send_frame(SET_SHORT, 1);
     wait_accepted(beats_accepted + 1025 + 200);
     assert_fe_reset();
-    wait_fe(2);
+    wait_fe(1);
     assert_core_reset();
     flush_beats();
     send_config(set_config[SET_SHORT]);
     send_frame(SET_SHORT, 1);
     wait_fe(4);
-    fe_rst_n = 1'b1;
+    release_fe_reset();
     wait_fe(3);
     rst_n = 1'b1;
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset at swept offsets
+  // ------------------------------------------------------------------
+
+  // Each point cuts a configuration packet while its s_last beat is
+  // offered, with rst_n falling 0.02 ns to 2.47 ns after an fe_clk edge.
+  // The short configuration would spoil the default frame sent behind it,
+  // so a beat kept from edges 1 and 2 shows in the output. The frame's
+  // header follows after zero to two idle edges. When it is taken before
+  // s_ready falls, the frame is cut and sent again. At odd points a short
+  // frame is also in output, stalled, when the pin falls.
+  task automatic test_reset_sweep();
+    real slot = (FE_PERIOD_NS - 0.05) / SWEEP_POINTS;
+
+    cycle_limit = 400000;
+    start_resets(5, 5);
+
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      real    offset      = 0.02 + slot * (point + fe_pick(0, 999) / 1000.0);
+      int     frame       = (point % 2 == 0) ? 1 : 9;
+      int     tail_gap    = fe_pick(0, 2);
+      int     hold        = fe_pick(2, 5);
+      int     ready_delay = core_pick(0, 16);
+      bit     cut_output  = point % 2 == 1;
+      longint start_count;
+      int     taken;
+      int     decoded;
+
+      if (cut_output) begin
+        int target     = frames_received;
+        int stall_beat = core_pick(1, OUTPUT_BEATS - 2);
+
+        send_config(set_config[SET_SHORT]);
+        send_frame(SET_SHORT, (point % 4 == 1) ? 1 : 3);
+        while (!(frames_received == target && output_beat == stall_beat))
+          @(core_edge);
+        stall_output();
+        while (m_valid !== 1'b1)
+          @(core_edge);
+      end
+
+      // Pin falls while the configuration beat with s_last is offered
+      @(fe_edge);
+      send_config(set_config[SET_SHORT]);
+      start_count = beats_accepted;
+      wait_accepted(start_count + 1);
+      #(offset - DRIVE_LAG_NS);
+      offset = $realtime - fe_rise_ns;
+      assert_core_reset();
+      gap_run = tail_gap;
+      send_frame(SET_DEFAULT, frame);
+      if (cut_output)
+        ready_resume_cycle = core_cycle + ready_delay;
+
+      // s_ready keeps its value on edges 1 and 2
+      for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+        @(fe_edge);
+        if (sampled_s_ready !== 1'b1)
+          fail($sformatf("sweep point %0d: s_ready is %b at fe_clk edge %0d after rst_n fell", point,
+                         sampled_s_ready, edge_number));
+      end
+      wait_s_ready_low();
+      taken = int'(beats_accepted - start_count - 1);
+      $display("sweep point %0d: rst_n fell %0.3f ns after an fe_clk edge, %0d beats accepted after the fall, header gap %0d",
+               point, offset, taken, tail_gap);
+      if (taken > first_low_edge() - 1)
+        fail($sformatf("sweep point %0d: %0d beats accepted after rst_n fell", point, taken));
+      if (taken >= 2)
+        send_frame(SET_DEFAULT, frame);
+      wait_fe(hold);
+      rst_n = 1'b1;
+
+      // The frame sent after the reset must be decoded
+      while (core_reset_open)
+        @(core_edge);
+      decoded = frames_received;
+      wait_drained();
+      if (frames_received != decoded + 1)
+        fail($sformatf("sweep point %0d: %0d frames decoded after the reset, 1 due", point,
+                       frames_received - decoded));
+    end
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Configuration lure in the last two symbol beats
+  // ------------------------------------------------------------------
+
+  // Symbol beats 1,022 and 1,023 of the cut frame form a legal packet that
+  // would select the short configuration, while the alternative one is
+  // active. The alternative frame ahead of it is still decoding. The
+  // sender pauses until s_ready is low, so both beats meet the port
+  // after the core reset. The frames that follow must decode under the
+  // default configuration.
+  task automatic test_core_lure();
+    longint cut;
+
+    cycle_limit = 60000;
+    start_resets(5, 5);
+
+    send_config(set_config[SET_ALT]);
+    send_frame(SET_ALT, 4);
+    send_lure_frame(SET_ALT, 5, set_config[SET_SHORT]);
+    cut = beats_accepted + 2 + 1025 + 1 + 1022;
+    wait_accepted(cut);
+    hold_stream();
+    assert_core_reset();
+    wait_s_ready_low();
+    hold_valid = 0;
+    wait_fe(fe_pick(2, 4));
+    if (beats_accepted != cut)
+      fail($sformatf("%0d beats accepted during core reset while s_valid was low",
+                     beats_accepted - cut));
+    rst_n = 1'b1;
+
+    send_frame(SET_DEFAULT, 9);
+    send_frame(SET_DEFAULT, 1);
+    finish_run();
+  endtask
+
+  // The same cut by the front-end reset. The sender abandons the frame and
+  // restarts with a header, and the alternative configuration stays.
+  task automatic test_fe_lure();
+    longint cut;
+
+    cycle_limit = 60000;
+    start_resets(5, 5);
+
+    send_config(set_config[SET_ALT]);
+    send_frame(SET_ALT, 4);
+    send_lure_frame(SET_ALT, 5, set_config[SET_SHORT]);
+    cut = beats_accepted + 2 + 1025 + 1 + 1022;
+    wait_accepted(cut);
+    assert_fe_reset();
+    flush_beats();
+    send_frame(SET_ALT, 5);
+    send_frame(SET_ALT, 4);
+    wait_fe(fe_pick(2, 5));
+    release_fe_reset();
     finish_run();
   endtask
 
@@ -1123,6 +1502,9 @@ module schio_tb;
       "core_reset":   test_core_reset();
       "parser_reset": test_parser_reset();
       "fe_reset":     test_fe_reset();
+      "reset_sweep":  test_reset_sweep();
+      "core_lure":    test_core_lure();
+      "fe_lure":      test_fe_lure();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
   end
