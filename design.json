@@ -20,7 +20,6 @@
   "rtl/schio_posterior_memory.sv",
   "rtl/schio_regfile_128x64.sv",
   "rtl/schio_regfile_64x64.sv",
-  "rtl/schio_reset_sync.sv",
   "rtl/schio_scheduler.sv",
   "rtl/schio_slot_memory.sv",
   "rtl/schio_sram_256x128.sv",

@@ -86,11 +86,12 @@ set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 # Asynchronous resets
 # --------------------------------------------------------------------
 
-# Both resets assert the reset synchronizers asynchronously. Their arrival is bounded by one core
-# period so that the assertion reaches every synchronizer within a cycle, and removal is checked
-# inside the synchronizers, not at the pins.
+# Both reset pins are sampled on fe_clk by two-flop synchronizers, so they are referred to fe_clk
+# and bounded by one core period rather than timed as data. The bound keeps the two pins' skew
+# small, so that a reset of both reaches the two first stages at the same edge.
+set_input_delay  {*}$frontend_outside 0 [get_ports {rst_n fe_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n fe_rst_n}]
-# Assertion is asynchronous, so there is no hold relation to the pins.
+# The pins are asynchronous, so there is no hold relation to them.
 set_false_path -hold -from [get_ports {rst_n fe_rst_n}]
 
 # --------------------------------------------------------------------

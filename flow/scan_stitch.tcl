@@ -21,17 +21,11 @@ proc clock_root {iterm} {
     [lindex [$net getBTerms] 0] getName
 }
 
-# Scan elements: {domain x y scan_input output name}; an async reset flop scans through its mux.
+# Scan elements: {domain x y scan_input output name}
 set elements {}
 foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name]} {
-        set scan_input [$inst findITerm SI]
-    } elseif {[string match DFFASRHQN* $master_name]} {
-        set scan_input [[$block findInst "[$inst getName]_scan_mux"] findITerm B1]
-    } else {
-        continue
-    }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set scan_input [$inst findITerm SI]
     lassign [$inst getLocation] x y
     lappend elements [list [clock_root [$inst findITerm CLK]] [expr {$x / $dbu}] [expr {$y / $dbu}] \
                           $scan_input [$inst findITerm QN] [$inst getName]]
@@ -51,7 +45,7 @@ proc serpentine {items} {
 
 # A synchronizer's first stage is followed in its chain by its own second stage, so that its output
 # feeds nothing but the next stage, and no chain ends on it. The stages are found by the register
-# names of schio_sync (stage, out) and schio_reset_sync (stage, released).
+# names of schio_sync (stage, out).
 proc base_name {element} {
     regsub {\$.*$} [lindex $element 5] "" base
     return $base
@@ -59,7 +53,7 @@ proc base_name {element} {
 
 proc first_stage_partners {element} {
     if {![regexp {^(.*)\.stage((\\?\[[0-9]+\\?\])?)$} [base_name $element] -> prefix index]} { return {} }
-    list "$prefix.out$index" "$prefix.released"
+    list "$prefix.out$index"
 }
 
 proc glue_synchronizers {ordered} {

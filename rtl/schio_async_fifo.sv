@@ -59,7 +59,7 @@ module schio_async_fifo #(
     if (write_reset) begin
       write_pointer <= 4'd0;
       write_gray    <= 4'd0;
-      write_ready_q <= 1'b0;
+      write_ready_q <= 1'b1;
     end else begin
       write_pointer <= write_pointer_next;
       write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);

@@ -411,11 +411,11 @@ module schio_decoder
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(turnaround_last[9] && !(write && write_column == turnaround_column[9])))
     else $error("schio_decoder: last read of a layer not written back 10 edges later");
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(writeback_start && writeback_slot != 4'd0))
     else $error("schio_decoder: write-back of two layers overlaps");
 

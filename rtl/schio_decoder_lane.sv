@@ -198,7 +198,7 @@ module schio_decoder_lane (
     checked_min2 <= expected_min2;
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(checked && (min1 != checked_min1 || min2 != checked_min2)))
     else $error("schio_decoder_lane: two-minimum update not complete in one cycle");
 

@@ -30,50 +30,79 @@ module schio_input (
 );
 
   // --------------------------------------------------------------------
-  // Reset sequencing
+  // Reset requests
   // --------------------------------------------------------------------
 
-  logic front_reset;
-  logic front_reset_seen;
+  logic core_pin;
+  logic front_pin;
+  logic core_request;
+  logic front_request;
+  logic reset_request;
+
+  // Both pins are sampled on fe_clk, so that s_ready and the packet marking change only on
+  // fe_clk edges.
+  schio_sync u_core_request_sync (
+    .clk (fe_clk),
+    .in  (rst_n),
+    .out (core_pin)
+  );
+
+  schio_sync u_front_request_sync (
+    .clk (fe_clk),
+    .in  (fe_rst_n),
+    .out (front_pin)
+  );
+
+  assign core_request  = ~core_pin;
+  assign front_request = ~front_pin;
+  assign reset_request = core_request | front_request;
+
+  // --------------------------------------------------------------------
+  // Reset handshake
+  // --------------------------------------------------------------------
+
+  logic handshake;
+  logic core_hold;
+  logic handshake_seen;
   logic read_reset;
   logic read_reset_q;
   logic read_reset_seen;
   logic write_reset;
 
-  schio_reset_sync u_core_reset_sync (
-    .clk     (clk),
-    .reset_n (rst_n),
-    .reset   (reset)
-  );
+  // A request stays open until the core side has been seen in reset, so a short pulse still
+  // takes both sides through the whole sequence.
+  always_ff @(posedge fe_clk) begin
+    handshake <= reset_request | (handshake & ~read_reset_seen);
+    core_hold <= core_request | (core_hold & ~read_reset_seen);
+  end
 
-  // Either pin clears the write side at once, so s_ready falls in the same fe_clk
-  // cycle as the pin.
-  schio_reset_sync u_front_reset_sync (
-    .clk     (fe_clk),
-    .reset_n (rst_n & fe_rst_n),
-    .reset   (front_reset)
-  );
-
-  schio_sync u_front_reset_crossing (
+  schio_sync u_handshake_sync (
     .clk (clk),
-    .in  (front_reset),
-    .out (front_reset_seen)
+    .in  (handshake),
+    .out (handshake_seen)
   );
 
-  assign read_reset = reset | front_reset_seen;
+  schio_sync u_core_hold_sync (
+    .clk (clk),
+    .in  (core_hold),
+    .out (reset)
+  );
+
+  assign read_reset = reset | handshake_seen;
 
   always_ff @(posedge clk) begin
     read_reset_q <= read_reset;
   end
 
-  schio_sync u_read_reset_crossing (
+  schio_sync u_read_reset_sync (
     .clk (fe_clk),
     .in  (read_reset_q),
     .out (read_reset_seen)
   );
 
-  // The write side leaves reset only after the read side has.
-  assign write_reset = front_reset | read_reset_seen;
+  // The write side enters reset with the request, before the core side, and leaves it only
+  // after the core side has.
+  assign write_reset = reset_request | handshake | read_reset_seen;
 
   // --------------------------------------------------------------------
   // Packet start marking
@@ -84,8 +113,10 @@ module schio_input (
 
   assign accept = s_valid & s_ready;
 
+  // Only the front-end reset restarts the marking. The sender does not see a core reset and
+  // continues its packet, whose rest must then stay unmarked.
   always_ff @(posedge fe_clk) begin
-    if (write_reset) begin
+    if (front_request) begin
       packet_start <= 1'b1;
     end else if (accept) begin
       packet_start <= s_last;

@@ -180,7 +180,7 @@ module schio_output (
   // Assertions
   // --------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(push && write_pointer[1:0] == read_pointer[1:0] && !empty))
     else $error("schio_output: skid buffer overflow");
 
@@ -192,7 +192,7 @@ module schio_output (
     held_beat <= {m_last, m_data};
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(held && !(m_valid && {m_last, m_data} == held_beat)))
     else $error("schio_output: beat changed before it was taken");
 

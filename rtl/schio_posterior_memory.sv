@@ -101,12 +101,12 @@ module schio_posterior_memory (
   assign decoder_access  = decoder_read || decoder_write;
   assign readout_access  = readout_read;
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(exchange_access && decoder_access) && !(exchange_access && readout_access)
     && !(decoder_access && readout_access))
     else $error("schio_posterior_memory: two phases access the memory in one cycle");
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(exchange_access && !phase_exchange) && !(decoder_access && !phase_decoder)
     && !(readout_access && !phase_readout))
     else $error("schio_posterior_memory: access outside its phase");
@@ -122,11 +122,11 @@ module schio_posterior_memory (
                    | (decoder_read ? (128'd1 << decoder_read_column) : 128'd0);
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(phase_decoder && decoder_read && outstanding[decoder_read_column]))
     else $error("schio_posterior_memory: decoder read of a column with a write pending");
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(phase_decoder && decoder_write && !outstanding[decoder_write_column]))
     else $error("schio_posterior_memory: decoder write without a read");
 

@@ -338,10 +338,10 @@ module schio_scheduler
   // Assertions
   // --------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (reset) !(run_start && active))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(run_start && active))
     else $error("schio_scheduler: decoder run started while one is active");
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(writeback_clear && !pending[writeback_clear_column]))
     else $error("schio_scheduler: write-back of a column that was not pending");
 

@@ -23,7 +23,7 @@ module schio_sram_256x64 (
   );
 
   // single port, so a read and a write never share a cycle
-  assert property (@(posedge clk) disable iff (reset) !(read && write))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read && write))
     else $error("schio_sram_256x64: read and write in one cycle");
 
 endmodule

@@ -56,7 +56,7 @@ module schio_v2c_buffer (
   // Assertions
   // --------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (reset) !(read && write_address == read_address))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read && write_address == read_address))
     else $error("schio_v2c_buffer: read of an empty buffer");
 
 endmodule

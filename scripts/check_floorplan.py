@@ -274,7 +274,7 @@ def main():
 def check_chains(design):
     failures = []
     components = design["components"]
-    scan_flops = {n for n, c in components.items() if c[0].startswith(("SDFH", "DFFASRHQN"))}
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
     if not scan_flops:
         return ["scan: no scan flops"]
     driven_by = {}
@@ -304,13 +304,11 @@ def check_chains(design):
         ends = []
         for _ in range(len(components)):
             ends = sinks(net)
-            step = [(i, p) for i, p in ends if p == "SI" or (p == "B1" and i.endswith("_scan_mux"))
+            step = [(i, p) for i, p in ends if p == "SI"
                     or (p == "D" and components.get(i, ("",))[0].startswith("DLL"))]
             if not step:
                 break
             inst, pin = step[0]
-            if pin == "B1":
-                inst = next(i for i, p in sinks(driven_by[(inst, "Y")]) if p == "D")
             if components[inst][0].startswith("DLL"):
                 net = driven_by.get((inst, "Q"))
                 continue

@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 CHAINS = 16
-SCAN_FLOP = re.compile(r"^\s*(SDFH\w+|DFFASRHQN\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 CLOCK_GATE = re.compile(r"^\s*(ICGx\w+)\s", re.M)
 MODELS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"]
 

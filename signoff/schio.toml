@@ -93,19 +93,19 @@ reason = "lockup latch on fe_clk where a scan chain turns from fe_clk to clk reg
 # Crossings
 # --------------------------------------------------------------------
 
-# Scan shift muxes bypass the reset synchronizers' clear path, so shift mode takes the resets
-# on their own entry.
+# In shift mode the synchronizers' first stages take scan data, so the reset pins have an entry of
+# their own there.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "fe_rst_n"]
 modes  = ["shift"]
-reason = "scan shift mode: the reset pins are held inactive and the synchronizers shift through their scan muxes"
+reason = "scan shift mode: the reset pins are held inactive and their synchronizers shift scan data"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "fe_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through two-flop reset synchronizers"
+reason = "asynchronous reset pins, sampled on fe_clk by two-flop synchronizers for assertion and release alike"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,8 +114,8 @@ reason = "input FIFO Gray pointers, one bit changing per update, through two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_input.u_front_reset_sync.released", "u_input.read_reset_q"]
-reason = "reset state of each domain passed to the other through two-flop synchronizers"
+from   = ["u_input.handshake", "u_input.core_hold", "u_input.read_reset_q"]
+reason = "reset handshake between the domains, each flag held until the other side has answered, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -16,10 +16,12 @@ module schio_reset_x_tb;
   localparam real        FE_PHASE_NS    = 0.613;
   localparam real        SAMPLE_LEAD_NS = 0.02;
   localparam int         SYMBOL_BEATS   = 1024;
-  localparam int         RESET_FE_EDGES = 4;
-  localparam int         SETTLE_EDGES   = 2;
+  localparam int         LONG_FE_EDGES  = 8;
+  localparam int         SHORT_FE_EDGES = 3;
+  localparam int         READY_LOW_EDGE = 3;
+  localparam int         CORE_EDGES     = 16;
   localparam int         QUIET_CYCLES   = 400;
-  localparam int         RELEASE_LIMIT  = 8;
+  localparam int         RELEASE_LIMIT  = 10;
   localparam int         DECODE_LIMIT   = 20000;
   localparam int         ERROR_LIMIT    = 10;
 
@@ -106,10 +108,13 @@ module schio_reset_x_tb;
   // Output checks
   // ------------------------------------------------------------------
 
-  // Checks start once a core reset has seen SETTLE_EDGES clk edges, and
-  // stay on from then to the end of the run.
-  bit     armed       = 0;
-  int     reset_edges = 0;
+  // The core side must be in reset 10 ns plus four clk cycles after rst_n
+  // falls (CORE_EDGES), and s_ready low from the third fe_clk edge after
+  // either pin falls. Each group of checks starts there and stays on.
+  bit     core_armed  = 0;
+  bit     front_armed = 0;
+  int     core_edges  = 0;
+  int     pin_edges   = 0;
   int     errors      = 0;
   longint core_cycle  = 0;
 
@@ -125,29 +130,38 @@ module schio_reset_x_tb;
   always @(core_sample) begin
     core_cycle++;
     if (rst_n === 1'b0)
-      reset_edges++;
+      core_edges++;
     else
-      reset_edges = 0;
-    if (reset_edges >= SETTLE_EDGES)
-      armed = 1;
+      core_edges = 0;
 
-    if (armed) begin
+    if (core_edges >= CORE_EDGES)
+      core_armed = 1;
+
+    if (core_armed) begin
       if ($isunknown(m_valid))
         report($sformatf("m_valid is %b", m_valid));
       if ($isunknown(m_last))
         report($sformatf("m_last is %b", m_last));
       if ($isunknown(m_data))
         report($sformatf("m_data is %h", m_data));
-      if (reset_edges >= SETTLE_EDGES && m_valid !== 1'b0)
+      if (core_edges >= CORE_EDGES && m_valid !== 1'b0)
         report($sformatf("m_valid is %b in core reset", m_valid));
     end
   end
 
   always @(fe_sample) begin
-    if (armed) begin
+    if (rst_n !== 1'b1 || fe_rst_n !== 1'b1)
+      pin_edges++;
+    else
+      pin_edges = 0;
+
+    if (pin_edges >= READY_LOW_EDGE)
+      front_armed = 1;
+
+    if (front_armed) begin
       if ($isunknown(s_ready))
         report($sformatf("s_ready is %b", s_ready));
-      if ((rst_n !== 1'b1 || fe_rst_n !== 1'b1) && s_ready !== 1'b0)
+      if (pin_edges >= READY_LOW_EDGE && s_ready !== 1'b0)
         report($sformatf("s_ready is %b in reset", s_ready));
     end
   end
@@ -174,14 +188,14 @@ module schio_reset_x_tb;
       drive_beat({4{16'(beat * 40503 + 12345)}}, beat == SYMBOL_BEATS - 1);
   endtask
 
-  task automatic hold_reset(bit core, bit front_end);
+  task automatic hold_reset(bit core, bit front_end, int edges);
     @(posedge fe_clk);
     #(SAMPLE_LEAD_NS);
     if (core)
       rst_n = 1'b0;
     if (front_end)
       fe_rst_n = 1'b0;
-    repeat (RESET_FE_EDGES)
+    repeat (edges)
       @(posedge fe_clk);
     #(SAMPLE_LEAD_NS);
     rst_n    = 1'b1;
@@ -217,7 +231,7 @@ module schio_reset_x_tb;
     s_valid  = 1'b0;
     s_data   = '0;
     s_last   = 1'b0;
-    repeat (RESET_FE_EDGES)
+    repeat (LONG_FE_EDGES)
       @(posedge fe_clk);
     #(SAMPLE_LEAD_NS);
     rst_n    = 1'b1;
@@ -241,14 +255,15 @@ module schio_reset_x_tb;
              $realtime);
     repeat (20)
       @(core_sample);
-    hold_reset(1, 0);
+    // A pulse of the shortest length must still clear the held beat.
+    hold_reset(1, 0, SHORT_FE_EDGES);
     check_quiet("the core reset with m_valid high and m_ready low");
     $display("reset_x: outputs known after the core reset with the output stalled");
 
     // Front-end reset alone, then both
-    hold_reset(0, 1);
+    hold_reset(0, 1, SHORT_FE_EDGES);
     check_quiet("the front-end reset");
-    hold_reset(1, 1);
+    hold_reset(1, 1, LONG_FE_EDGES);
     check_quiet("both resets");
 
     if (errors == 0)
