@@ -376,7 +376,9 @@ module schio_tb;
   bit     episode_late      = 0;
   int     episode_accepted  = 0;
   bit     core_reset_open   = 0;
+  real    core_fall_ns      = 0.0;
   real    core_deadline_ns  = 0.0;
+  longint core_fall_beats   = 0;
   int     core_resets       = 0;
   int     front_resets      = 0;
 
@@ -401,21 +403,33 @@ module schio_tb;
 
   // Every output must change in the time step of a rising edge of its own
   // clock, so a change at any other time is a reset step taken between
-  // edges.
-  real s_ready_low_ns = -1.0;
+  // edges. The last value seen is kept, because the simulator may wake a
+  // watcher without a change.
+  logic        s_ready_seen   = 1'bx;
+  logic [65:0] output_seen    = 'x;
+  real         s_ready_low_ns = -1.0;
+  real         m_valid_low_ns = -1.0;
 
   always @(s_ready) begin
-    if (s_ready === 1'b0)
-      s_ready_low_ns = $realtime;
-    if (timing_armed && $realtime != fe_rise_ns)
-      fail($sformatf("s_ready changed to %b between fe_clk edges (last edge %0.3f ns)", s_ready,
-                     fe_rise_ns));
+    if (s_ready !== s_ready_seen) begin
+      if (s_ready === 1'b0)
+        s_ready_low_ns = $realtime;
+      if (timing_armed && $realtime != fe_rise_ns)
+        fail($sformatf("s_ready changed to %b between fe_clk edges (last edge %0.3f ns)", s_ready,
+                       fe_rise_ns));
+    end
+    s_ready_seen = s_ready;
   end
 
   always @(m_valid or m_data or m_last) begin
-    if (timing_armed && $realtime != core_rise_ns)
-      fail($sformatf("m_valid/m_data/m_last changed to %b/%h/%b between clk edges (last edge %0.3f ns)",
-                     m_valid, m_data, m_last, core_rise_ns));
+    if ({m_valid, m_last, m_data} !== output_seen) begin
+      if (m_valid === 1'b0 && output_seen[65] !== 1'b0)
+        m_valid_low_ns = $realtime;
+      if (timing_armed && $realtime != core_rise_ns)
+        fail($sformatf("m_valid/m_data/m_last changed to %b/%h/%b between clk edges (last edge %0.3f ns)",
+                       m_valid, m_data, m_last, core_rise_ns));
+    end
+    output_seen = {m_valid, m_last, m_data};
   end
 
   // ------------------------------------------------------------------
@@ -744,7 +758,17 @@ module schio_tb;
   // The bench's view of the core side follows a core reset at the latest
   // time at which the block may enter it, or at the first beat accepted
   // after the release, whichever comes first.
+  function automatic string time_after_fall(real time_ns);
+    if (time_ns < core_fall_ns)
+      return "before";
+    return $sformatf("%0.3f ns", time_ns - core_fall_ns);
+  endfunction
+
   function automatic void apply_core_reset();
+    if (output_armed)
+      $display("core reset: rst_n fell at %0.3f ns, s_ready low %s, m_valid low %s, %0d output beats after the fall",
+               core_fall_ns, time_after_fall(s_ready_low_ns), time_after_fall(m_valid_low_ns),
+               output_beats - core_fall_beats);
     core_reset_open = 0;
     frames_lost     += expected_queue.size();
     frames_promised -= expected_queue.size();
@@ -970,6 +994,8 @@ module schio_tb;
     open_episode();
     rst_n            = 1'b0;
     core_reset_open  = 1;
+    core_fall_ns     = $realtime;
+    core_fall_beats  = output_beats;
     core_deadline_ns = $realtime + CORE_ENTRY_NS + CORE_ENTRY_CYCLES * period_ns;
     core_resets++;
   endfunction
@@ -984,6 +1010,9 @@ module schio_tb;
 
   // The first beat accepted after the release is marked
   function automatic void release_fe_reset();
+    if (output_armed)
+      $display("front-end reset: released at %0.3f ns, %0d beats accepted after the fall",
+               $realtime, episode_accepted);
     fe_rst_n  = 1'b1;
     mark_next = 1;
     parser_reset();
