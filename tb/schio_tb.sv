@@ -1373,7 +1373,8 @@ module schio_tb;
   // so a beat kept from edges 1 and 2 shows in the output. The frame's
   // header follows after zero to two idle edges. When it is taken before
   // s_ready falls, the frame is cut and sent again. At odd points a short
-  // frame is also in output, stalled, when the pin falls.
+  // frame is also in output, stalled, when the pin falls. The pin rises on
+  // edge 4 to 7, so some pulses end before the core side has entered reset.
   task automatic test_reset_sweep();
     real slot = (FE_PERIOD_NS - 0.05) / SWEEP_POINTS;
 
@@ -1384,7 +1385,7 @@ module schio_tb;
       real    offset      = 0.02 + slot * (point + fe_pick(0, 999) / 1000.0);
       int     frame       = (point % 2 == 0) ? 1 : 9;
       int     tail_gap    = fe_pick(0, 2);
-      int     hold        = fe_pick(2, 5);
+      int     hold        = fe_pick(1, 4);
       int     ready_delay = core_pick(0, 16);
       bit     cut_output  = point % 2 == 1;
       longint start_count;
@@ -1426,14 +1427,14 @@ module schio_tb;
       end
       wait_s_ready_low();
       taken = int'(beats_accepted - start_count - 1);
-      $display("sweep point %0d: rst_n fell %0.3f ns after an fe_clk edge, %0d beats accepted after the fall, header gap %0d",
-               point, offset, taken, tail_gap);
       if (taken > first_low_edge() - 1)
         fail($sformatf("sweep point %0d: %0d beats accepted after rst_n fell", point, taken));
       if (taken >= 2)
         send_frame(SET_DEFAULT, frame);
       wait_fe(hold);
       rst_n = 1'b1;
+      $display("sweep point %0d: rst_n fell %0.3f ns after an fe_clk edge for %0.3f ns, %0d beats accepted after the fall, header gap %0d",
+               point, offset, $realtime - core_fall_ns, taken, tail_gap);
 
       // The frame sent after the reset must be decoded
       while (core_reset_open)
