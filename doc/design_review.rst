@@ -12,7 +12,9 @@ Design Review Findings
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each finding was fixed in the plan, and the table below names the test or run that
-covers it. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
+covers it. R9 and R10 came from a later review of the plan's reset text. Both held for the
+design as built, and each was shown by a bench run that failed before the fix. Bench runs are
+named by their plusargs (``tb/schio_tb.sv``).
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +49,9 @@ covers it. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
        sees it later and accepts beats that are then erased. A short ``fe_rst_n`` pulse can
        reset the read pointer without the write pointer.
      - medium
-     - Reset synchronizers assert asynchronously, either pin resets the FIFO write side and
-       lowers ``s_ready`` at once, the write side is released after the read side, and a
-       reset lasts at least three cycles of the slower clock.
+     - Either pin lowers ``s_ready`` before the core side enters reset, the write side is
+       released after the read side, and a reset lasts at least three cycles of the slower
+       clock. The first form of this fix, asynchronous assertion, was replaced under R9.
      - bench runs ``test=core_reset`` and ``test=fe_reset`` (each reset alone in
        mid-traffic, no beat accepted during reset, a beat offered in the first cycle after
        release)
@@ -94,3 +96,30 @@ covers it. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
      - The latency from LLR read to LLR write is odd.
      - assertions in the RAM wrappers that no single-port RAM sees a read and a write
        request in one cycle, active in every bench run
+   * - R9
+     - Either pin lowered ``s_ready`` through the reset synchronizers' asynchronous clear, so
+       ``s_ready`` could fall just before an ``fe_clk`` edge. The sender could then see the
+       beat with ``s_last`` accepted while the packet marking did not, and a frame sent after
+       the reset would get no first mark. Because a core reset also restarted the marking, a
+       sender that continued a packet cut by ``rst_n`` had its next beat marked as a header, so
+       two remaining symbol beats could be applied as a configuration.
+     - high
+     - Both pins are sampled on ``fe_clk`` by two-flop synchronizers, ``s_ready`` falls on an
+       edge, and the core side enters reset only after ``s_ready`` is low, through a request
+       held until the core side answers. Only the front-end reset restarts the packet
+       marking (interface sections 2.5 and 4.1).
+     - bench check that ``s_ready`` and the ``m_*`` outputs change only on their clock's
+       edges (every run), ``test=reset_sweep`` (core reset at 24 offsets in the ``fe_clk``
+       period while a beat with ``s_last`` is offered) and ``test=core_lure``, both failing
+       on the former RTL, the crossing check of the sign-off command, and the four-state
+       check with a reset of the shortest length
+   * - R10
+     - The plan did not say what the sender does after ``fe_rst_n``. A sender that continued
+       a cut frame after the reset would have its next symbol beat marked as a header, and
+       two remaining beats could be applied as a configuration.
+     - medium
+     - The sender is reset by ``fe_rst_n``, holds ``s_valid`` low while it is low and starts
+       with a header afterwards, never continuing a cut packet (interface section 4.3 and
+       integration notes section 4). The block cannot tell a continued packet from a new one.
+     - ``test=fe_lure`` (front-end reset with two symbol beats of a frame left, shaped as a
+       legal configuration, and a sender that follows the rule)

@@ -63,8 +63,16 @@ Ports                                              Edge
 ``clk`` (1.1 GHz) and ``fe_clk`` (400 MHz) are asynchronous, and the block expects no phase
 relation between them. Port budgets are counted from the mean clock arrival at the block's
 registers, which the timing models give as the clock pins' latency. Both resets are
-asynchronous, active low and synchronized inside the block. A reset must last at least three
-``fe_clk`` cycles with both clocks running.
+asynchronous, active low and sampled on ``fe_clk`` inside the block. A reset must last at least
+three ``fe_clk`` cycles with both clocks running, and both must be asserted together after
+power-up. The block's outputs change only on clock edges, and its core side enters reset up to
+10 ns plus four ``clk`` cycles after ``rst_n`` falls (interface section 4.1).
+
+The slot stream's sender must be reset by ``fe_rst_n``. It must hold ``s_valid`` low while
+``fe_rst_n`` is low and start with a packet header afterwards, never continuing a packet that
+the reset cut (interface section 4.3). The sender does not need to see ``rst_n``: across a
+core reset it keeps to the valid/ready rule, and the block discards the rest of the cut
+packet.
 
 5 Power
 =======

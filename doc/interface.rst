@@ -131,15 +131,16 @@ the information bits (block columns 0 to 95).
 
 Both reset pins are sampled by two-flop synchronizers on ``fe_clk``, and every step of a
 reset happens on a rising edge of one clock, so no output changes between clock edges. Edges
-are counted from the first rising edge of ``fe_clk`` after the pin falls or rises. Where a
-synchronizer's first stage resolves late, each step below comes one ``fe_clk`` edge later.
+are counted from the first rising edge of ``fe_clk`` after the pin falls or rises, and a step
+at an edge is the value seen at that edge. Where a synchronizer's first stage resolves late,
+each step below comes one ``fe_clk`` edge later.
 
 ====  ==============================================================================
 Edge  Step after the pin falls
 ====  ==============================================================================
-1, 2  the pin is sampled; ``s_ready`` keeps its value, and a beat can be accepted
-3     ``s_ready`` is low from this edge until the release
-4     the core side is told; it enters reset 2 or 3 ``clk`` edges later
+1, 2  the pin is sampled, ``s_ready`` keeps its value, and a beat can be accepted
+3     ``s_ready`` is seen low from this edge until the release, and the core side is
+      told, whose registers are reset on the third or fourth ``clk`` edge after it
 ====  ==============================================================================
 
 Beats accepted on edges 1 and 2 are accepted before the reset takes effect. The core side

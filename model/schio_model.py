@@ -423,6 +423,71 @@ def frame_schedule(layer_columns, config):
 
 
 # --------------------------------------------------------------------
+# Slot stream packets
+# --------------------------------------------------------------------
+
+TYPE_FRAME  = 0x01
+TYPE_CONFIG = 0x02
+
+
+class StreamParser:
+    # Every accepted beat is taken to reach the parser before a later reset, as it does while
+    # the input FIFO drains. Beats held in a full FIFO at a front-end reset are lost in the
+    # block but not here.
+    def __init__(self):
+        self.config     = Config()
+        self.received   = []
+        self.next_first = True
+        self.state      = "seek"
+        self.symbols    = []
+        self.captured   = None
+
+    def accept(self, data, last):
+        first = self.next_first
+        self.next_first = bool(last)
+        if first:
+            self.start(data, last)
+        elif self.state == "frame":
+            self.symbols.append(data)
+            if last:
+                if len(self.symbols) == SYMBOLS:
+                    self.received.append((self.symbols, self.captured))
+                self.state = "seek"
+            elif len(self.symbols) == SYMBOLS:
+                self.state = "skip"
+        elif self.state == "config":
+            candidate = Config.from_beat(data & ((1 << 40) - 1))
+            if last and candidate.valid():
+                self.config = candidate
+            self.state = "seek" if last else "skip"
+        elif self.state == "skip" and last:
+            self.state = "seek"
+
+    def start(self, data, last):
+        packet_type = (data >> 56) & 0xFF
+        self.symbols = []
+        if last:
+            self.state = "seek"
+        elif packet_type == TYPE_FRAME:
+            self.state    = "frame"
+            self.captured = self.config
+        elif packet_type == TYPE_CONFIG:
+            self.state = "config"
+        else:
+            self.state = "skip"
+
+    # The sender does not see a core reset, so the packet marking runs on.
+    def core_reset(self):
+        self.config   = Config()
+        self.received = []
+        self.state    = "seek"
+
+    def front_end_reset(self):
+        self.state      = "seek"
+        self.next_first = True
+
+
+# --------------------------------------------------------------------
 # Command line
 # --------------------------------------------------------------------
 

@@ -349,6 +349,73 @@ def test_schedule_limits():
 
 
 # --------------------------------------------------------------------
+# Slot stream packets
+# --------------------------------------------------------------------
+
+LURE = model.Config(1, 1, 200, (7,) * 8)
+
+
+def cut_frame_stream(reset):
+    # Symbol beats 1,022 and 1,023 of a frame look like a configuration packet with a legal beat.
+    stream = model.StreamParser()
+    stream.accept(model.TYPE_FRAME << 56, False)
+    for beat in range(1022):
+        stream.accept(beat, False)
+    reset(stream)
+    return stream
+
+
+def continue_frame(stream):
+    stream.accept(model.TYPE_CONFIG << 56, False)
+    stream.accept(LURE.beat(), True)
+    stream.accept(model.TYPE_FRAME << 56, False)
+    for beat in range(model.SYMBOLS):
+        stream.accept(beat, beat == model.SYMBOLS - 1)
+
+
+def test_stream_frame_and_config():
+    stream = model.StreamParser()
+    stream.accept(model.TYPE_CONFIG << 56, False)
+    stream.accept(LURE.beat(), True)
+    stream.accept(model.TYPE_FRAME << 56, False)
+    for beat in range(model.SYMBOLS):
+        stream.accept(beat, beat == model.SYMBOLS - 1)
+    assert stream.config == LURE
+    assert [config for _, config in stream.received] == [LURE]
+
+
+def test_stream_core_reset_discards_rest_of_packet():
+    stream = cut_frame_stream(model.StreamParser.core_reset)
+    continue_frame(stream)
+    assert stream.config == model.Config()
+    assert [config for _, config in stream.received] == [model.Config()]
+
+
+def test_stream_front_end_reset_sender_restarts():
+    stream = model.StreamParser()
+    stream.accept(model.TYPE_CONFIG << 56, False)
+    stream.accept(model.Config(exchanges=2).beat(), True)
+    stream.accept(model.TYPE_FRAME << 56, False)
+    for beat in range(1022):
+        stream.accept(beat, False)
+    stream.front_end_reset()
+    stream.accept(model.TYPE_FRAME << 56, False)
+    for beat in range(model.SYMBOLS):
+        stream.accept(beat, beat == model.SYMBOLS - 1)
+    assert stream.config == model.Config(exchanges=2)
+    assert [config for _, config in stream.received] == [model.Config(exchanges=2)]
+
+
+def test_stream_front_end_reset_continued_packet_breaks_rule():
+    # A sender that continues the cut packet breaks interface section 4.3, and its remainder is
+    # taken as a configuration packet.
+    stream = cut_frame_stream(model.StreamParser.front_end_reset)
+    continue_frame(stream)
+    assert stream.config == LURE
+    assert [config for _, config in stream.received] == [LURE]
+
+
+# --------------------------------------------------------------------
 # Runner
 # --------------------------------------------------------------------
 

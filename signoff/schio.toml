@@ -93,14 +93,6 @@ reason = "lockup latch on fe_clk where a scan chain turns from fe_clk to clk reg
 # Crossings
 # --------------------------------------------------------------------
 
-# In shift mode the synchronizers' first stages take scan data, so the reset pins have an entry of
-# their own there.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "fe_rst_n"]
-modes  = ["shift"]
-reason = "scan shift mode: the reset pins are held inactive and their synchronizers shift scan data"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "fe_rst_n"]
