@@ -78,6 +78,6 @@ packet.
 =======
 
 The block draws 81.5 mW in the sustained workload at the typical corner, 62.2 mW of it in the
-SRAM macros (run 5 of the run records). Static drop inside the block is held to
+SRAM macros (run 7 of the run records). Static drop inside the block is held to
 3% per rail with the feed points named in ``signoff/schio.toml``. The drop of the receiver's
 own grid adds to it, so the receiver's budget must leave room for the block's share.

@@ -21,4 +21,6 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 4      b0af003   detailed route  +43.3 (x)   0         +14.2     0          0      10,832      ``04_hold_margin.rst``
 5      b796a67   sign-off        +51.5 (x)   0         +10.3     0          0      10,707      ``05_frozen_signoff.rst``
 6      0375f7d   ECO sign-off    +47.1 (x)   0         +10.6     0          0      10,706      ``06_kit_update_eco.rst``
+7      a6436b0   sign-off        +35.2 (x)   0         +9.8      0          0      10,636      ``07_reset_signoff.rst``
+8      a6436b0   ECO sign-off    +30.4 (x)   0         +9.6      0          0      10,635      ``07_reset_signoff.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
