@@ -25,3 +25,6 @@ four_state_sim = $(SIMULATOR) sim -f $(1)/files.f --top schio_reset_x_tb -nospec
 
 # check_equivalence NETLIST STAGES_DIR WORK_DIR RTL_FILES: a netlist with scan against the RTL
 check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4)
+
+# equivalence_result LOG: the verdict line of an equivalence log
+equivalence_result = grep "Verdict" $(1)
