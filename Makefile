@@ -54,7 +54,7 @@ endef
 
 .PHONY: synth floorplan place place_report cts route final gds picture readme_picture place_picture views \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
-        eqcheck eqcheck_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
+        equivalence equivalence_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
         scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
         power_sources_check power_sources_check_bad early signoff ci clean
 
@@ -182,22 +182,22 @@ flow_checks_bad: sdc_check_bad endpoint_check_bad macro_check_bad supply_check_b
 # --------------------------------------------------------------------
 
 # The placed netlist, with its scan chains stitched, against the RTL. Only a proof passes.
-eqcheck: place
-	$(call check_equivalence,$(SCHIO_BUILD)/place.v,$(SYNTH_DIR)/stages,$(SCHIO_BUILD)/eqcheck,$(RTL_FILES)) \
-	    > $(SCHIO_BUILD)/eqcheck.log 2>&1 || { tail -20 $(SCHIO_BUILD)/eqcheck.log; exit 1; }
-	@grep "Verdict" $(SCHIO_BUILD)/eqcheck.log
+equivalence: place
+	$(call check_equivalence,$(SCHIO_BUILD)/place.v,$(SYNTH_DIR)/stages,$(SCHIO_BUILD)/equivalence,$(RTL_FILES)) \
+	    > $(SCHIO_BUILD)/equivalence.log 2>&1 || { tail -20 $(SCHIO_BUILD)/equivalence.log; exit 1; }
+	@$(call equivalence_result,$(SCHIO_BUILD)/equivalence.log)
 
 # The output buffer of m_valid is turned into an inverter in a copy of the netlist. The target
 # fails unless the check answers with a difference (exit 1).
-eqcheck_bad: place
-	sed -E -z -f tests/cases/eqcheck_bad.sed $(SCHIO_BUILD)/place.v > $(SCHIO_BUILD)/eqcheck_bad.v
-	@! cmp -s $(SCHIO_BUILD)/place.v $(SCHIO_BUILD)/eqcheck_bad.v || { echo "eqcheck_bad.sed changed nothing"; exit 1; }
-	@$(call check_equivalence,$(SCHIO_BUILD)/eqcheck_bad.v,$(SYNTH_DIR)/stages,$(SCHIO_BUILD)/eqcheck_bad,$(RTL_FILES)) \
-	    > $(SCHIO_BUILD)/eqcheck_bad.log 2>&1; status=$$?; \
+equivalence_bad: place
+	sed -E -z -f tests/cases/equivalence_bad.sed $(SCHIO_BUILD)/place.v > $(SCHIO_BUILD)/equivalence_bad.v
+	@! cmp -s $(SCHIO_BUILD)/place.v $(SCHIO_BUILD)/equivalence_bad.v || { echo "equivalence_bad.sed changed nothing"; exit 1; }
+	@$(call check_equivalence,$(SCHIO_BUILD)/equivalence_bad.v,$(SYNTH_DIR)/stages,$(SCHIO_BUILD)/equivalence_bad,$(RTL_FILES)) \
+	    > $(SCHIO_BUILD)/equivalence_bad.log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	    grep "Verdict" $(SCHIO_BUILD)/eqcheck_bad.log; echo "the equivalence check found the inverted output as expected"; \
+	    $(call equivalence_result,$(SCHIO_BUILD)/equivalence_bad.log); echo "the equivalence check found the inverted output as expected"; \
 	else \
-	    tail -20 $(SCHIO_BUILD)/eqcheck_bad.log; echo "the equivalence check ended with $$status on a broken netlist"; exit 1; \
+	    tail -20 $(SCHIO_BUILD)/equivalence_bad.log; echo "the equivalence check ended with $$status on a broken netlist"; exit 1; \
 	fi
 
 # --------------------------------------------------------------------
@@ -333,7 +333,7 @@ ci:
 	$(call ci_step,sign-off of design and bench,signoff run signoff/schio.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	$(call ci_step,flow to placement with its checks,$(MAKE) place)
 	$(call ci_step,bad cases of the flow checks,$(MAKE) flow_checks_bad)
-	$(call ci_step,equivalence of the placed netlist,$(MAKE) eqcheck)
+	$(call ci_step,equivalence of the placed netlist,$(MAKE) equivalence)
 	$(call ci_step,early sign-off of the placed layout,signoff run signoff/schio.toml --early $(SCHIO_BUILD)/place.def)
 	$(call ci_step,floorplan and scan targets,$(MAKE) check_floorplan check_floorplan_bad power_sources_check power_sources_check_bad)
 

@@ -43,7 +43,7 @@ named by their plusargs (``tb/schio_tb.sv``).
      - Every clock gate's enable includes its domain's reset, and the reset synchronizers
        are never gated.
      - bench run ``test=core_reset`` (reset asserted while the output is stalled), and the
-       four-state reset check in Poppy started from that state
+       four-state reset check in the simulator, started from that state
    * - R3
      - ``rst_n`` falls. The core side is in reset after two ``clk`` edges, but the front end
        sees it later and accepts beats that are then erased. A short ``fe_rst_n`` pulse can
