@@ -75,3 +75,8 @@ output_ns = [0.0, 0.36]
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 7248
+
+# outline fixed at RTL freeze: the 1.6:1 box whose L-shaped core is 48% used at first placement
+[[goal]]
+figure = "die_area_um2"
+max    = 51737
