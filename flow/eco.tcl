@@ -46,7 +46,7 @@ set frozen_placement [placement_state $block]
 # --------------------------------------------------------------------
 
 # Each banned master is swapped in place to the nearest allowed one of the same function, from
-# the kit's replacement table. The smaller cell keeps its origin inside the old footprint.
+# the kit's replacement table. The smaller cell stays inside the old footprint.
 set replacement [dict create]
 set handle [open $kit/replacements.txt]
 foreach {banned allowed} [read $handle] {
@@ -60,18 +60,20 @@ foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![dict exists $replacement $name]} continue
     set master [$db findMaster [dict get $replacement $name]]
+    set location [$inst getLocation]
     if {$master eq "NULL" || ![$inst swapMaster $master]} {
         lappend unswapped "[$inst getName] ($name)"
         continue
     }
+    # A mirrored cell keeps its own origin across the swap, so its box would shift by the change
+    # in width. Its lower-left corner is put back, which keeps the narrower cell on the same sites.
+    $inst setLocation {*}$location
     incr swapped
 }
 puts "ECO: $swapped banned instances swapped"
 if {[llength $unswapped]} {
     error "ECO: [llength $unswapped] banned instances could not be swapped: [lrange $unswapped 0 9]"
 }
-
-set swapped_placement [placement_state $block]
 
 # SCHIO_ECO_MEASURE stops here, after extraction with the new rules, so that the swapped frozen
 # layout is timed as sign-off sees it. Extraction drops the router's patches, so this session
@@ -96,12 +98,11 @@ write_stage_reports eco_swapped
 # Repair
 # --------------------------------------------------------------------
 
-# Every frozen cell that kept its master is locked before repair, because the repair's own
-# legalization otherwise shifts neighbours of the cells it adds. Only new and swapped cells move.
+# Every frozen cell is locked before repair, swapped ones too, because the repair's own
+# legalization otherwise shifts neighbours of the cells it adds. Only new cells move. A swapped
+# cell is never wider than its banned master, so it stays legal at its origin.
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[lindex [dict get $swapped_placement $name] 0] ne [lindex [dict get $frozen_placement $name] 0]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

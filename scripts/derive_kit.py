@@ -31,6 +31,7 @@ RELATIVE_TOLERANCE = 1e-6
 
 CELL_NAME = re.compile(r"^(?P<family>[A-Z0-9]+?)(?P<prefix>\d*)x(?P<whole>\d*)(?:p(?P<fraction>\d+))?(?P<suffix>f|DC)?_ASAP7_75t_(?P<vt>L|R|SL|SRAM)$")
 LIB_CELL = re.compile(r"^[ \t]*cell[ \t]*\([ \t]*\"?(?P<name>[A-Za-z0-9_]+)\"?[ \t]*\)[ \t]*\{", re.M)
+LIB_NAME = re.compile(r"^[ \t]*library[ \t]*\([ \t]*\"?(?P<name>[A-Za-z0-9_]+)\"?[ \t]*\)", re.M)
 LIB_TOKEN = re.compile(r"\"(?:[^\"\\]|\\.)*\"|/\*.*?\*/|[{}]", re.S)
 LEF_MACRO = re.compile(r"^MACRO[ \t]+(?P<name>\S+)[^\n]*\n.*?^END[ \t]+(?P=name)[ \t]*\n", re.M | re.S)
 SEQUENTIAL_BODY = re.compile(r"^\s*(ff|ff_bank|latch|latch_bank)\s*\(|clock_gating_integrated_cell", re.M)
@@ -259,6 +260,10 @@ def derive(platform, out_dir):
         manifest["files"][folder + "/"] = {"action": "copied"}
 
     # Liberty
+    retired_lib_dir = os.path.join(out_dir, "retired", "lib")
+    if os.path.isdir(retired_lib_dir):
+        shutil.rmtree(retired_lib_dir)
+    os.makedirs(retired_lib_dir)
     lib_source = os.path.join(platform, "lib", "NLDM")
     lib_target = os.path.join(out_dir, "lib", "NLDM")
     os.makedirs(lib_target, exist_ok=True)
@@ -277,16 +282,28 @@ def derive(platform, out_dir):
             continue
         removed = []
         kept = []
+        retired_cells = []
         position = 0
-        for start, end, name in cell_spans(text):
+        spans = cell_spans(text)
+        for start, end, name in spans:
             if name in banned:
                 kept.append(text[position:start])
+                retired_cells.append(text[start:end])
                 position = end
                 removed.append(name)
         kept.append(text[position:])
         write_text(target, "".join(kept))
         manifest["files"]["lib/NLDM/" + file_name] = {"action": "cells removed", "cells": removed,
                                                       "source_sha256": file_digest(source)}
+
+        # The removed cells keep their library's header under a name of their own, so that a
+        # reader of the frozen netlist can load them beside the updated library.
+        header = LIB_NAME.sub(lambda match: match.group(0).replace(match.group("name"), match.group("name") + "_retired"),
+                              text[:spans[0][0]], count=1)
+        retired_name = re.sub(r"\.gz$", "", file_name)
+        write_text(os.path.join(out_dir, "retired", "lib", retired_name), header + "".join(retired_cells) + "}\n")
+        manifest["files"]["retired/lib/" + retired_name] = {"action": "removed cells, for reading the frozen netlist",
+                                                            "cells": removed}
 
     # LEF
     lef_source = os.path.join(platform, "lef")

@@ -16,8 +16,8 @@ gds   = "build/eco/eco.gds"
 
 [frozen]
 start  = "build/schio/final.def"
-keep   = ["pins", "outline"]
-reason = "the kit update swaps banned masters, resizes and adds buffers and reroutes their nets, while the outline and pins stay as frozen"
+keep   = ["logic", "placement", "clock_tree", "pin_order", "ports", "pins", "outline"]
+reason = "the kit update swaps banned masters in place and adds slew buffers, so logic changes only in sizes and buffers, no frozen cell moves, and the clock tree, ports and pins stay as frozen"
 
 # --------------------------------------------------------------------
 # Updated kit
@@ -39,7 +39,9 @@ gds = [
     "build/kit/gds/asap7sc7p5t_28_SL_220121a.gds",
 ]
 
-# The SLVT sequential libraries hold no cell after the update and are left out.
+# The SLVT sequential libraries hold no cell after the update and are left out. The retired
+# buffers and inverters are read beside each corner only so that the frozen netlist, which still
+# holds them, can be compared with the ECO's. The ECO's netlist has none of them.
 [[corner]]
 name = "SS"
 role = "slow"
@@ -63,6 +65,11 @@ lib  = [
     "build/kit/lib/NLDM/fakeram_256x64.lib",
     "build/kit/lib/NLDM/fakeregfile_128x64.lib",
     "build/kit/lib/NLDM/fakeregfile_64x64.lib",
+]
+extra_lib = [
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib",
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib",
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
 ]
 
 [[corner]]
@@ -89,6 +96,11 @@ lib  = [
     "build/kit/lib/NLDM/fakeregfile_128x64.lib",
     "build/kit/lib/NLDM/fakeregfile_64x64.lib",
 ]
+extra_lib = [
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib",
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib",
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib",
+]
 
 [[corner]]
 name = "FF"
@@ -113,6 +125,11 @@ lib  = [
     "build/kit/lib/NLDM/fakeram_256x64.lib",
     "build/kit/lib/NLDM/fakeregfile_128x64.lib",
     "build/kit/lib/NLDM/fakeregfile_64x64.lib",
+]
+extra_lib = [
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib",
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib",
+    "build/kit/retired/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib",
 ]
 
 # --------------------------------------------------------------------
