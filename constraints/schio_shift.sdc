@@ -7,11 +7,12 @@
 # Clocks
 # --------------------------------------------------------------------
 
-set core_period     10000
-set frontend_period 10000
+# The tester drives both clocks from one 100 MHz waveform, in phase, so the two trees are timed
+# against each other as related clocks. This times the lockup latch turns for setup and hold.
+set shift_period 10000
 
-create_clock -name clk    -period $core_period     [get_ports clk]
-create_clock -name fe_clk -period $frontend_period [get_ports fe_clk]
+create_clock -name clk    -period $shift_period -waveform {0 5000} [get_ports clk]
+create_clock -name fe_clk -period $shift_period -waveform {0 5000} [get_ports fe_clk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks fe_clk]
@@ -83,25 +84,28 @@ set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
 # --------------------------------------------------------------------
-# Asynchronous resets
+# Reset pins (fe_clk)
 # --------------------------------------------------------------------
 
-# Both reset pins are sampled on fe_clk by two-flop synchronizers, so they are referred to fe_clk
-# and bounded by one core period rather than timed as data. The bound keeps the two pins' skew
-# small, so that a reset of both reaches the two first stages at the same edge.
-set_input_delay  {*}$frontend_outside 0 [get_ports {rst_n fe_rst_n}]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n fe_rst_n}]
-# The pins are asynchronous, so there is no hold relation to them.
-set_false_path -hold -from [get_ports {rst_n fe_rst_n}]
+# The tester holds both reset pins high through shift. Their only loads are the first stages of
+# the reset synchronizers, whose D pins are not captured while scan_en is high, so they have no
+# hold relation in this mode. Setup stays timed against the tester's edge.
+set reset_pins [get_ports {rst_n fe_rst_n}]
+set_input_delay  {*}$frontend_outside -max 300 $reset_pins
+set_input_delay  {*}$frontend_outside -min 0   $reset_pins
+set_false_path -hold -from $reset_pins
 
 # --------------------------------------------------------------------
-# Input FIFO crossing (fe_clk <-> clk)
+# Input FIFO crossing (fe_clk to clk)
 # --------------------------------------------------------------------
 
-# Gray pointers pass through two-flop synchronizers and the FIFO words are read only after their
-# pointer has been synchronized. One core period keeps the pointer skew below a single update.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fe_clk]
-# The crossing has no hold relation between the asynchronous clocks.
-set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks fe_clk]
+# The functional crossing still reaches the clk registers' D pins in this mode, and the clk tree
+# lands about 100 ps after the fe_clk tree. Every such register is a scan flop that captures
+# scan_in while scan_en is high, so its D pin has no hold relation during shift. Only the D
+# pins of the receiving registers are named, so the scan paths through the same registers and
+# through the lockup latch keep their hold checks.
+set crossing_receivers [get_pins {u_input.u_fifo.read_data*/D
+                                  u_input.u_fifo.u_write_gray_sync.stage*/D
+                                  u_input.u_handshake_sync.stage*/D
+                                  u_input.u_core_hold_sync.stage*/D}]
+set_false_path -hold -from [get_clocks fe_clk] -to $crossing_receivers
