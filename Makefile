@@ -55,7 +55,7 @@ endef
 .PHONY: synth floorplan place place_report cts route final gds picture readme_picture place_picture views \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
         equivalence equivalence_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
-        scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
+        scan_check scan_check_bad shift_paths check_floorplan check_floorplan_bad check_floorplan_routed \
         power_sources_check power_sources_check_bad early signoff ci clean
 
 # --------------------------------------------------------------------
@@ -223,6 +223,14 @@ scan_check_bad: final
 	    tail -20 $(SCAN_DIR)/broken/sim.log; echo "scan_check did not report the broken chain"; exit 1; \
 	fi
 
+# Slack of the lockup latch turn and the scan ports in shift mode, at SS and FF, as a report.
+SHIFT_SDC ?= constraints/schio_shift.sdc
+
+shift_paths: final
+	SCHIO_SHIFT_SDC=$(SHIFT_SDC) $(call layout,scripts/shift_paths.tcl) > $(SCHIO_BUILD)/shift_paths.log 2>&1 \
+	    || { tail -20 $(SCHIO_BUILD)/shift_paths.log; exit 1; }
+	@grep "^SHIFT" $(SCHIO_BUILD)/shift_paths.log
+
 # --------------------------------------------------------------------
 # Floorplan check
 # --------------------------------------------------------------------
@@ -302,7 +310,7 @@ early: place
 
 # The sign-off command runs first, so that the slack check can read its SPEF. The project's own
 # checks run even when it fails, and the target fails if anything did.
-OWN_CHECKS := scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
+OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorplan_bad check_floorplan_routed \
               power_sources_check power_sources_check_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
               reset_x_check reset_x_check_bad reset_x_check_netlist scoreboard_check scoreboard_check_bad \
               vectors_config_check vectors_config_check_bad
