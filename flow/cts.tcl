@@ -61,6 +61,28 @@ estimate_parasitics -placement
 report_clock_skew
 
 # --------------------------------------------------------------------
+# Macro inputs
+# --------------------------------------------------------------------
+
+# The SRAMs need 50 ps of hold on every input. Where a macro pin shares its net with registers
+# or logic, hold repair pads the shared net and so delays every load, the decoder lanes' minimum
+# update among them. Such a pin gets a buffer of its own first, so that padding lands on its
+# branch alone.
+set isolated 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] <= 2} continue
+        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name macro_input -net_name macro_input
+        incr isolated
+    }
+}
+puts "Macro inputs: $isolated pins on shared nets given a buffer of their own"
+
+# --------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------
 
