@@ -13,9 +13,6 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64
 }
 read_def $::env(PICTURE_DEF)
 
-# Supply straps hide the cells, so only instances, pins and blockages are drawn, at
-# resolution um per pixel.
-set resolution 0.25
-if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
-save_image -resolution $resolution \
+# Supply straps hide the cells, so only instances, pins and blockages are drawn.
+save_image -resolution 0.25 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
