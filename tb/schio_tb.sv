@@ -37,7 +37,7 @@ module schio_tb;
   localparam real        SAMPLE_LEAD_NS    = 0.02;
   localparam real        DRIVE_LAG_NS      = 0.02;
   localparam real        DEFAULT_PERIOD_NS = 0.909;
-  localparam real        LATE_MARGIN_NS    = 0.1;
+  localparam real        DEFAULT_LATE_NS   = 0.1;
   localparam real        CORE_ENTRY_NS     = 10.0;
   localparam int         CORE_ENTRY_CYCLES = 4;
 
@@ -90,6 +90,7 @@ module schio_tb;
   string       cases_dir;
   int          seed;
   real         period_ns;
+  real         late_margin_ns;
   real         clk_high_ns;
   real         clk_low_ns;
   longint      cycle_limit;
@@ -103,6 +104,8 @@ module schio_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = DEFAULT_PERIOD_NS;
+    if (!$value$plusargs("late_margin_ns=%f", late_margin_ns))
+      late_margin_ns = DEFAULT_LATE_NS;
     clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns  = period_ns - clk_high_ns;
     cycle_limit = 200000;
@@ -382,7 +385,9 @@ module schio_tb;
   int     core_resets       = 0;
   int     front_resets      = 0;
 
-  // A fall this close before edge 1 may be resolved one edge late
+  // A fall less than late_margin_ns before edge 1 may be resolved one edge
+  // late. Runs with the late-resolving synchronizer model widen the margin
+  // to match the model's.
   function automatic int first_low_edge();
     return episode_late ? LOW_EDGE + 1 : LOW_EDGE;
   endfunction
@@ -391,7 +396,7 @@ module schio_tb;
     if (rst_n === 1'b1 && fe_rst_n === 1'b1) begin
       episode_edge     = fe_cycle;
       episode_fall_ns  = $realtime;
-      episode_late     = fe_rise_ns + FE_PERIOD_NS - $realtime < LATE_MARGIN_NS;
+      episode_late     = fe_rise_ns + FE_PERIOD_NS - $realtime < late_margin_ns;
       episode_accepted = 0;
     end
     timing_armed = 1;
@@ -1520,7 +1525,8 @@ module schio_tb;
     #(0.0005);
     fe_random_state   = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
     core_random_state = 64'hc2b2_ae3d_27d4_eb4f ^ (64'(seed) << 7);
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk period %0.3f ns, late margin %0.3f ns", test_name, seed, period_ns,
+             late_margin_ns);
     load_vectors();
     active_config = set_config[SET_DEFAULT];
 
