@@ -10,12 +10,14 @@ CLOCK_NS    ?= 0.909
 BENCH_RTL   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(wildcard tb/models/*.v) tb/schio_tb.sv
 
+BENCH_JOBS  ?= 8
+
 # bench_build OBJ_DIR RTL_FILES
-bench_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 8 \
+bench_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
     --top-module schio_tb -Mdir $(1) $(2) $(BENCH_FILES)
 
 .PHONY: vectors_config_check vectors_config_check_bad scoreboard_check scoreboard_check_bad \
-        reset_x_check reset_x_check_bad reset_x_check_netlist
+        reset_x_check reset_x_check_bad reset_x_check_netlist sync_jitter_check sync_jitter_check_bad
 
 # --------------------------------------------------------------------
 # Configuration sensitivity of the vectors
@@ -121,3 +123,58 @@ reset_x_check_bad:
 	    grep -m 2 "reset_x: m_valid" $(RESET_X_DIR)/bad/sim.log; \
 	    echo "reset_x_check rejected the register without reset as expected"; \
 	fi
+
+# --------------------------------------------------------------------
+# Late synchronizer resolution
+# --------------------------------------------------------------------
+
+# The jitter model takes the place of rtl/schio_sync.sv in a copy of the file list only, so
+# synthesis and the sign-off runs keep the plain two-flop RTL.
+JITTER_DIR   := $(TESTS_BUILD)/sync_jitter
+JITTER_MODEL := tb/models/schio_sync_jitter.sv
+JITTER_RTL   := $(filter-out rtl/schio_sync.sv,$(BENCH_RTL))
+JITTER_CHECK  = $(PYTHON) scripts/check_sync_jitter.py --period $(CLOCK_NS) --jobs $(BENCH_JOBS)
+
+# reset and crossing runs, TEST:SEED
+JITTER_RUNS  := core_reset:1 core_reset:2 parser_reset:1 fe_reset:1 reset_sweep:1 core_lure:1 \
+                fe_lure:1 backpressure:1 backpressure:2
+
+# Sweep seeds whose last point falls within 0.1 ns of edge 1
+JITTER_CLOSE := reset_sweep:2 reset_sweep:3
+
+# jitter_build DIR MODEL
+define jitter_build
+	@test "$(filter rtl/schio_sync.sv,$(BENCH_RTL))" = rtl/schio_sync.sv \
+	    || { echo "rtl/schio_sync.sv is not in the bench's file list"; exit 1; }
+	rm -rf $(1)/obj
+	mkdir -p $(1)
+	$(call bench_build,$(1)/obj,$(JITTER_RTL) $(2)) > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+$(JITTER_DIR)/obj/Vschio_tb: $(BENCH_RTL) $(BENCH_FILES) $(JITTER_MODEL)
+	$(call jitter_build,$(JITTER_DIR),$(JITTER_MODEL))
+
+# Every change may resolve late at the full front-end period, and the bench allows the later
+# step at every reset. At 0.1 ns the model and the bench keep the bench's usual margin.
+sync_jitter_check: $(JITTER_DIR)/obj/Vschio_tb
+	$(JITTER_CHECK) --sim $< --out $(JITTER_DIR)/every --margin 2.5 --jitter-seeds 1 2 3 \
+	    --runs $(JITTER_RUNS) --require-late all
+	$(JITTER_CHECK) --sim $< --out $(JITTER_DIR)/close --margin 0.1 --jitter-seeds 1 2 3 \
+	    --runs $(JITTER_RUNS) $(JITTER_CLOSE) --require-late u_input.u_core_request_sync
+
+# A copy of the model whose late edges last two edges, one more than interface section 4.1
+# allows. The target fails if the bench passes every run on it.
+JITTER_BAD_DIR := $(JITTER_DIR)/bad
+
+$(JITTER_BAD_DIR)/obj/Vschio_tb: $(BENCH_RTL) $(BENCH_FILES) $(JITTER_MODEL) tests/cases/sync_jitter_bad.sed
+	mkdir -p $(JITTER_BAD_DIR)
+	sed -f tests/cases/sync_jitter_bad.sed $(JITTER_MODEL) > $(JITTER_BAD_DIR)/schio_sync_jitter.sv
+	@grep -q "LATE_EDGES = 2;" $(JITTER_BAD_DIR)/schio_sync_jitter.sv \
+	    || { echo "sync_jitter_bad.sed did not apply"; exit 1; }
+	$(call jitter_build,$(JITTER_BAD_DIR),$(JITTER_BAD_DIR)/schio_sync_jitter.sv)
+
+sync_jitter_check_bad: $(JITTER_BAD_DIR)/obj/Vschio_tb
+	$(JITTER_CHECK) --sim $< --out $(JITTER_BAD_DIR)/runs --margin 2.5 --jitter-seeds 1 2 3 \
+	    --runs core_reset:1 core_reset:2 parser_reset:1 fe_reset:1 reset_sweep:1 core_lure:1 fe_lure:1 \
+	    --expect-reject
