@@ -1237,8 +1237,13 @@ module schio_tb;
   // m_ready rises three cycles later, so that beats of the stalled frame
   // can still leave until the core side enters reset. The sender finishes
   // its open packet after the release and then offers the next frame.
+  // A second reset falls in the first exchange pass of a lone frame, 40
+  // to 300 cycles after its last beat, while the stream is idle. The next
+  // frame is offered from the first edge at which s_ready is high again.
   task automatic test_core_reset();
-    int stall_beat = (seed == 1) ? 20 : fe_pick(1, OUTPUT_BEATS - 2);
+    int     stall_beat = (seed == 1) ? 20 : fe_pick(1, OUTPUT_BEATS - 2);
+    int     pass_delay = (seed == 1) ? 200 : core_pick(40, 300);
+    longint cut;
 
     cycle_limit = 70000;
     start_resets(14, 4);
@@ -1268,6 +1273,22 @@ module schio_tb;
     end
     wait_core(3);
     ready_mode = READY_HIGH;
+    wait_fe(fe_pick(3, 8));
+    rst_n = 1'b1;
+
+    // Core reset during an exchange pass, frame offered at the release
+    wait_drained();
+    cut = beats_accepted + 1 + SYMBOL_BEATS;
+    if (seed == 1)
+      send_frame(SET_ALT, 3);
+    else
+      send_frame(SET_DEFAULT, 9);
+    wait_accepted(cut);
+    wait_core(pass_delay);
+    @(fe_edge);
+    assert_core_reset();
+    wait_s_ready_low();
+    send_frame(SET_DEFAULT, 9);
     wait_fe(fe_pick(3, 8));
     rst_n = 1'b1;
     finish_run();
