@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------
 # tests.mk
-# Vector, scoreboard and four-state reset checks
+# Vector, scoreboard, reset and synchronizer checks
 # --------------------------------------------------------------------
 
 PYTHON      ?= python3
@@ -178,3 +178,38 @@ sync_jitter_check_bad: $(JITTER_BAD_DIR)/obj/Vschio_tb
 	$(JITTER_CHECK) --sim $< --out $(JITTER_BAD_DIR)/runs --margin 2.5 --jitter-seeds 1 2 3 \
 	    --runs core_reset:1 core_reset:2 parser_reset:1 fe_reset:1 reset_sweep:1 core_lure:1 fe_lure:1 \
 	    --expect-reject
+
+# --------------------------------------------------------------------
+# Reset-value mutants
+# --------------------------------------------------------------------
+
+# Each mutant is rebuilt in an RTL copy without assertions, as the sign-off command simulates its
+# mutants, and every run of design.json is made on it with reset-entry probes bound in. The
+# unchanged copy must pass every run and show a core reset entered during an exchange pass and
+# during a check memory sequence, the case on which the testbench document's argument for these
+# mutants rests (section 9). The mutant copies print which runs catch them.
+RESET_MUTANT_DIR := $(TESTS_BUILD)/reset_mutants
+RESET_MUTANT_RUN  = $(PYTHON) scripts/reset_mutant_runs.py --jobs $(BENCH_JOBS)
+RESET_CASES      := --require "pass_active 1" --require "step ([1-9]|1[0-2])$$"
+
+.PHONY: reset_mutant_runs reset_mutant_runs_bad
+
+reset_mutant_runs:
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/unchanged $(RESET_CASES)
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/pass_flag --file rtl/schio_exchange.sv \
+	    --sed tests/cases/mutant_pass_flag.sed
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/check_step --file rtl/schio_check_memory.sv \
+	    --sed tests/cases/mutant_check_step.sed
+
+# Without the core reset runs no reset lands in an exchange pass. The target fails if the
+# probe check passes.
+reset_mutant_runs_bad:
+	@mkdir -p $(RESET_MUTANT_DIR)
+	@if $(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/bad --skip core_reset $(RESET_CASES) \
+	        > $(RESET_MUTANT_DIR)/bad.log 2>&1; then \
+	    echo "the probe check passed runs that never reset the core during a pass"; exit 1; \
+	elif grep "no probe line matches 'pass_active 1'" $(RESET_MUTANT_DIR)/bad.log; then \
+	    echo "the probe check found no reset during a pass without the core reset runs, as expected"; \
+	else \
+	    tail -20 $(RESET_MUTANT_DIR)/bad.log; echo "the probe check did not run"; exit 1; \
+	fi
