@@ -1,6 +1,6 @@
 # --------------------------------------------------------------------
 # tests.mk
-# Vector, scoreboard and four-state reset checks
+# Vector, scoreboard, reset and synchronizer checks
 # --------------------------------------------------------------------
 
 PYTHON      ?= python3
@@ -10,12 +10,14 @@ CLOCK_NS    ?= 0.909
 BENCH_RTL   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(wildcard tb/models/*.v) tb/schio_tb.sv
 
+BENCH_JOBS  ?= 8
+
 # bench_build OBJ_DIR RTL_FILES
-bench_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 8 \
+bench_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
     --top-module schio_tb -Mdir $(1) $(2) $(BENCH_FILES)
 
 .PHONY: vectors_config_check vectors_config_check_bad scoreboard_check scoreboard_check_bad \
-        reset_x_check reset_x_check_bad reset_x_check_netlist
+        reset_x_check reset_x_check_bad reset_x_check_netlist sync_jitter_check sync_jitter_check_bad
 
 # --------------------------------------------------------------------
 # Configuration sensitivity of the vectors
@@ -120,4 +122,94 @@ reset_x_check_bad:
 	else \
 	    grep -m 2 "reset_x: m_valid" $(RESET_X_DIR)/bad/sim.log; \
 	    echo "reset_x_check rejected the register without reset as expected"; \
+	fi
+
+# --------------------------------------------------------------------
+# Late synchronizer resolution
+# --------------------------------------------------------------------
+
+# The jitter model takes the place of rtl/schio_sync.sv in a copy of the file list only, so
+# synthesis and the sign-off runs keep the plain two-flop RTL.
+JITTER_DIR   := $(TESTS_BUILD)/sync_jitter
+JITTER_MODEL := tb/models/schio_sync_jitter.sv
+JITTER_RTL   := $(filter-out rtl/schio_sync.sv,$(BENCH_RTL))
+JITTER_CHECK  = $(PYTHON) scripts/check_sync_jitter.py --period $(CLOCK_NS) --jobs $(BENCH_JOBS)
+
+# reset and crossing runs, TEST:SEED
+JITTER_RUNS  := core_reset:1 core_reset:2 parser_reset:1 fe_reset:1 reset_sweep:1 core_lure:1 \
+                fe_lure:1 backpressure:1 backpressure:2
+
+# Sweep seeds whose last point falls within 0.1 ns of edge 1
+JITTER_CLOSE := reset_sweep:2 reset_sweep:3
+
+# jitter_build DIR MODEL
+define jitter_build
+	@test "$(filter rtl/schio_sync.sv,$(BENCH_RTL))" = rtl/schio_sync.sv \
+	    || { echo "rtl/schio_sync.sv is not in the bench's file list"; exit 1; }
+	rm -rf $(1)/obj
+	mkdir -p $(1)
+	$(call bench_build,$(1)/obj,$(JITTER_RTL) $(2)) > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+$(JITTER_DIR)/obj/Vschio_tb: $(BENCH_RTL) $(BENCH_FILES) $(JITTER_MODEL)
+	$(call jitter_build,$(JITTER_DIR),$(JITTER_MODEL))
+
+# Every change may resolve late at the full front-end period, and the bench allows the later
+# step at every reset. At 0.1 ns the model and the bench keep the bench's usual margin.
+sync_jitter_check: $(JITTER_DIR)/obj/Vschio_tb
+	$(JITTER_CHECK) --sim $< --out $(JITTER_DIR)/every --margin 2.5 --jitter-seeds 1 2 3 \
+	    --runs $(JITTER_RUNS) --require-late all
+	$(JITTER_CHECK) --sim $< --out $(JITTER_DIR)/close --margin 0.1 --jitter-seeds 1 2 3 \
+	    --runs $(JITTER_RUNS) $(JITTER_CLOSE) --require-late u_input.u_core_request_sync
+
+# A copy of the model whose late edges last two edges, one more than interface section 4.1
+# allows. The target fails if the bench passes every run on it.
+JITTER_BAD_DIR := $(JITTER_DIR)/bad
+
+$(JITTER_BAD_DIR)/obj/Vschio_tb: $(BENCH_RTL) $(BENCH_FILES) $(JITTER_MODEL) tests/cases/sync_jitter_bad.sed
+	mkdir -p $(JITTER_BAD_DIR)
+	sed -f tests/cases/sync_jitter_bad.sed $(JITTER_MODEL) > $(JITTER_BAD_DIR)/schio_sync_jitter.sv
+	@grep -q "LATE_EDGES = 2;" $(JITTER_BAD_DIR)/schio_sync_jitter.sv \
+	    || { echo "sync_jitter_bad.sed did not apply"; exit 1; }
+	$(call jitter_build,$(JITTER_BAD_DIR),$(JITTER_BAD_DIR)/schio_sync_jitter.sv)
+
+sync_jitter_check_bad: $(JITTER_BAD_DIR)/obj/Vschio_tb
+	$(JITTER_CHECK) --sim $< --out $(JITTER_BAD_DIR)/runs --margin 2.5 --jitter-seeds 1 2 3 \
+	    --runs core_reset:1 core_reset:2 parser_reset:1 fe_reset:1 reset_sweep:1 core_lure:1 fe_lure:1 \
+	    --expect-reject
+
+# --------------------------------------------------------------------
+# Reset-value mutants
+# --------------------------------------------------------------------
+
+# Each mutant is rebuilt in an RTL copy without assertions, as the sign-off command simulates its
+# mutants, and every run of design.json is made on it with reset-entry probes bound in. The
+# unchanged copy must pass every run and show a core reset entered during an exchange pass and
+# during a check memory sequence, the case on which the testbench document's argument for these
+# mutants rests (section 9). The mutant copies print which runs catch them.
+RESET_MUTANT_DIR := $(TESTS_BUILD)/reset_mutants
+RESET_MUTANT_RUN  = $(PYTHON) scripts/reset_mutant_runs.py --jobs $(BENCH_JOBS)
+RESET_CASES      := --require "pass_active 1" --require "step ([1-9]|1[0-2])$$"
+
+.PHONY: reset_mutant_runs reset_mutant_runs_bad
+
+reset_mutant_runs:
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/unchanged $(RESET_CASES)
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/pass_flag --file rtl/schio_exchange.sv \
+	    --sed tests/cases/mutant_pass_flag.sed
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/check_step --file rtl/schio_check_memory.sv \
+	    --sed tests/cases/mutant_check_step.sed
+
+# Without the core reset runs no reset lands in an exchange pass. The target fails if the
+# probe check passes.
+reset_mutant_runs_bad:
+	@mkdir -p $(RESET_MUTANT_DIR)
+	@if $(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/bad --skip core_reset $(RESET_CASES) \
+	        > $(RESET_MUTANT_DIR)/bad.log 2>&1; then \
+	    echo "the probe check passed runs that never reset the core during a pass"; exit 1; \
+	elif grep "no probe line matches 'pass_active 1'" $(RESET_MUTANT_DIR)/bad.log; then \
+	    echo "the probe check found no reset during a pass without the core reset runs, as expected"; \
+	else \
+	    tail -20 $(RESET_MUTANT_DIR)/bad.log; echo "the probe check did not run"; exit 1; \
 	fi
