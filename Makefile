@@ -247,12 +247,17 @@ check_floorplan_bad:
 	fi
 
 # The drop analysis feeds each rail at points that must lie on that rail's M9 straps alone.
+# Both sign-off configurations must also list exactly the points of the bump model.
 power_sources_check: floorplan
 	python3 scripts/check_power_sources.py --config signoff/schio.toml --def $(SCHIO_BUILD)/floorplan.def
+	python3 scripts/power_sources.py --def $(SCHIO_BUILD)/floorplan.def --config signoff/schio.toml
+	python3 scripts/power_sources.py --def $(SCHIO_BUILD)/floorplan.def --config signoff/schio_eco.toml
 
 power_sources_check_bad: floorplan
 	@if python3 scripts/check_power_sources.py --config tests/cases/power_sources_bad.toml --def $(SCHIO_BUILD)/floorplan.def; then \
 	    echo "power_sources_check passed points off their straps"; exit 1; \
+	elif python3 scripts/power_sources.py --def $(SCHIO_BUILD)/floorplan.def --config tests/cases/power_sources_bad.toml; then \
+	    echo "power_sources_check took two points for the bump model"; exit 1; \
 	else \
 	    echo "power_sources_check rejected the misplaced points as expected"; \
 	fi

@@ -14,16 +14,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-# M7 to M9 straps follow the M6 pitch. At four times that pitch on M7 a register file (8.4 um
-# wide) could lie between two straps, and its supply then reached it along M8 and M6. M8 and M9
-# are thin for their width (MAXWIDTH 2 um), so the drop from the bumps is held by the pitch.
+# M7 straps follow the M6 pitch. At four times that pitch on M7 a register file (8.4 um wide)
+# could lie between two straps, and its supply then reached it along M8 and M6. M8 and M9 are
+# thin for their width (MAXWIDTH 2 um), so the drop from the bumps is held by their pitch. The
+# VSS bumps stand 25 um east of the VDD ones, so the east end of the die has no VSS bump column
+# and its register files draw VSS sideways along M8 from the bumps 30 um west. M8 and M9 are
+# therefore half again as dense as M7, which also puts two or three straps of each rail under
+# every pad.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64  -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64  -offset 6.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 8.64  -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 8.64  -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.76  -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.76  -offset 4.0
 
 # The kit's deck wants wider via spacing than the default arrays give between M6 and M7 and
 # between M8 and M9, so those connections get a cut pitch.

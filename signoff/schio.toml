@@ -120,59 +120,84 @@ reason = "input FIFO words, read only after the synchronized write pointer has p
 
 # Bumps stand on a 50 um grid for each rail, in rows 25 um above the south edge and every 50 um
 # after, with VSS 25 um east of VDD. Each 16 um pad feeds the rail's M9 straps under it at five
-# points 3 um apart. The points follow the strap positions of the current outline.
+# points 3 um apart. The points below follow the strap positions of the floorplan and are
+# written by scripts/power_sources.py, which power_sources_check compares with this list.
 [power]
 mode = "func"
 
 [power.sources]
 VDD = [
+    ["M9", 20.280, 19.000], ["M9", 20.280, 22.000], ["M9", 20.280, 25.000], ["M9", 20.280, 28.000], ["M9", 20.280, 31.000],
     ["M9", 26.040, 19.000], ["M9", 26.040, 22.000], ["M9", 26.040, 25.000], ["M9", 26.040, 28.000], ["M9", 26.040, 31.000],
-    ["M9", 69.240, 19.000], ["M9", 69.240, 22.000], ["M9", 69.240, 25.000], ["M9", 69.240, 28.000], ["M9", 69.240, 31.000],
+    ["M9", 31.800, 19.000], ["M9", 31.800, 22.000], ["M9", 31.800, 25.000], ["M9", 31.800, 28.000], ["M9", 31.800, 31.000],
+    ["M9", 72.120, 19.000], ["M9", 72.120, 22.000], ["M9", 72.120, 25.000], ["M9", 72.120, 28.000], ["M9", 72.120, 31.000],
     ["M9", 77.880, 19.000], ["M9", 77.880, 22.000], ["M9", 77.880, 25.000], ["M9", 77.880, 28.000], ["M9", 77.880, 31.000],
-    ["M9", 121.080, 19.000], ["M9", 121.080, 22.000], ["M9", 121.080, 25.000], ["M9", 121.080, 28.000], ["M9", 121.080, 31.000],
+    ["M9", 118.200, 19.000], ["M9", 118.200, 22.000], ["M9", 118.200, 25.000], ["M9", 118.200, 28.000], ["M9", 118.200, 31.000],
+    ["M9", 123.960, 19.000], ["M9", 123.960, 22.000], ["M9", 123.960, 25.000], ["M9", 123.960, 28.000], ["M9", 123.960, 31.000],
     ["M9", 129.720, 19.000], ["M9", 129.720, 22.000], ["M9", 129.720, 25.000], ["M9", 129.720, 28.000], ["M9", 129.720, 31.000],
-    ["M9", 172.920, 19.000], ["M9", 172.920, 22.000], ["M9", 172.920, 25.000], ["M9", 172.920, 28.000], ["M9", 172.920, 31.000],
+    ["M9", 170.040, 19.000], ["M9", 170.040, 22.000], ["M9", 170.040, 25.000], ["M9", 170.040, 28.000], ["M9", 170.040, 31.000],
+    ["M9", 175.800, 19.000], ["M9", 175.800, 22.000], ["M9", 175.800, 25.000], ["M9", 175.800, 28.000], ["M9", 175.800, 31.000],
     ["M9", 181.560, 19.000], ["M9", 181.560, 22.000], ["M9", 181.560, 25.000], ["M9", 181.560, 28.000], ["M9", 181.560, 31.000],
-    ["M9", 224.760, 19.000], ["M9", 224.760, 22.000], ["M9", 224.760, 25.000], ["M9", 224.760, 28.000], ["M9", 224.760, 31.000],
+    ["M9", 221.880, 19.000], ["M9", 221.880, 22.000], ["M9", 221.880, 25.000], ["M9", 221.880, 28.000], ["M9", 221.880, 31.000],
+    ["M9", 227.640, 19.000], ["M9", 227.640, 22.000], ["M9", 227.640, 25.000], ["M9", 227.640, 28.000], ["M9", 227.640, 31.000],
     ["M9", 267.960, 19.000], ["M9", 267.960, 22.000], ["M9", 267.960, 25.000], ["M9", 267.960, 28.000], ["M9", 267.960, 31.000],
-    ["M9", 276.600, 19.000], ["M9", 276.600, 22.000], ["M9", 276.600, 25.000], ["M9", 276.600, 28.000], ["M9", 276.600, 31.000],
+    ["M9", 273.720, 19.000], ["M9", 273.720, 22.000], ["M9", 273.720, 25.000], ["M9", 273.720, 28.000], ["M9", 273.720, 31.000],
+    ["M9", 279.480, 19.000], ["M9", 279.480, 22.000], ["M9", 279.480, 25.000], ["M9", 279.480, 28.000], ["M9", 279.480, 31.000],
+    ["M9", 20.280, 69.000], ["M9", 20.280, 72.000], ["M9", 20.280, 75.000], ["M9", 20.280, 78.000], ["M9", 20.280, 81.000],
     ["M9", 26.040, 69.000], ["M9", 26.040, 72.000], ["M9", 26.040, 75.000], ["M9", 26.040, 78.000], ["M9", 26.040, 81.000],
-    ["M9", 69.240, 69.000], ["M9", 69.240, 72.000], ["M9", 69.240, 75.000], ["M9", 69.240, 78.000], ["M9", 69.240, 81.000],
+    ["M9", 31.800, 69.000], ["M9", 31.800, 72.000], ["M9", 31.800, 75.000], ["M9", 31.800, 78.000], ["M9", 31.800, 81.000],
+    ["M9", 72.120, 69.000], ["M9", 72.120, 72.000], ["M9", 72.120, 75.000], ["M9", 72.120, 78.000], ["M9", 72.120, 81.000],
     ["M9", 77.880, 69.000], ["M9", 77.880, 72.000], ["M9", 77.880, 75.000], ["M9", 77.880, 78.000], ["M9", 77.880, 81.000],
-    ["M9", 121.080, 69.000], ["M9", 121.080, 72.000], ["M9", 121.080, 75.000], ["M9", 121.080, 78.000], ["M9", 121.080, 81.000],
+    ["M9", 118.200, 69.000], ["M9", 118.200, 72.000], ["M9", 118.200, 75.000], ["M9", 118.200, 78.000], ["M9", 118.200, 81.000],
+    ["M9", 123.960, 69.000], ["M9", 123.960, 72.000], ["M9", 123.960, 75.000], ["M9", 123.960, 78.000], ["M9", 123.960, 81.000],
     ["M9", 129.720, 69.000], ["M9", 129.720, 72.000], ["M9", 129.720, 75.000], ["M9", 129.720, 78.000], ["M9", 129.720, 81.000],
-    ["M9", 172.920, 69.000], ["M9", 172.920, 72.000], ["M9", 172.920, 75.000], ["M9", 172.920, 78.000], ["M9", 172.920, 81.000],
+    ["M9", 170.040, 69.000], ["M9", 170.040, 72.000], ["M9", 170.040, 75.000], ["M9", 170.040, 78.000], ["M9", 170.040, 81.000],
+    ["M9", 175.800, 69.000], ["M9", 175.800, 72.000], ["M9", 175.800, 75.000], ["M9", 175.800, 78.000], ["M9", 175.800, 81.000],
     ["M9", 181.560, 69.000], ["M9", 181.560, 72.000], ["M9", 181.560, 75.000], ["M9", 181.560, 78.000], ["M9", 181.560, 81.000],
-    ["M9", 224.760, 69.000], ["M9", 224.760, 72.000], ["M9", 224.760, 75.000], ["M9", 224.760, 78.000], ["M9", 224.760, 81.000],
+    ["M9", 221.880, 69.000], ["M9", 221.880, 72.000], ["M9", 221.880, 75.000], ["M9", 221.880, 78.000], ["M9", 221.880, 81.000],
+    ["M9", 227.640, 69.000], ["M9", 227.640, 72.000], ["M9", 227.640, 75.000], ["M9", 227.640, 78.000], ["M9", 227.640, 81.000],
     ["M9", 267.960, 69.000], ["M9", 267.960, 72.000], ["M9", 267.960, 75.000], ["M9", 267.960, 78.000], ["M9", 267.960, 81.000],
-    ["M9", 276.600, 69.000], ["M9", 276.600, 72.000], ["M9", 276.600, 75.000], ["M9", 276.600, 78.000], ["M9", 276.600, 81.000],
+    ["M9", 273.720, 69.000], ["M9", 273.720, 72.000], ["M9", 273.720, 75.000], ["M9", 273.720, 78.000], ["M9", 273.720, 81.000],
+    ["M9", 279.480, 69.000], ["M9", 279.480, 72.000], ["M9", 279.480, 75.000], ["M9", 279.480, 78.000], ["M9", 279.480, 81.000],
+    ["M9", 20.280, 119.000], ["M9", 20.280, 122.000], ["M9", 20.280, 125.000], ["M9", 20.280, 128.000], ["M9", 20.280, 131.000],
     ["M9", 26.040, 119.000], ["M9", 26.040, 122.000], ["M9", 26.040, 125.000], ["M9", 26.040, 128.000], ["M9", 26.040, 131.000],
-    ["M9", 69.240, 119.000], ["M9", 69.240, 122.000], ["M9", 69.240, 125.000], ["M9", 69.240, 128.000], ["M9", 69.240, 131.000],
+    ["M9", 31.800, 119.000], ["M9", 31.800, 122.000], ["M9", 31.800, 125.000], ["M9", 31.800, 128.000], ["M9", 31.800, 131.000],
+    ["M9", 72.120, 119.000], ["M9", 72.120, 122.000], ["M9", 72.120, 125.000], ["M9", 72.120, 128.000], ["M9", 72.120, 131.000],
     ["M9", 77.880, 119.000], ["M9", 77.880, 122.000], ["M9", 77.880, 125.000], ["M9", 77.880, 128.000], ["M9", 77.880, 131.000],
-    ["M9", 121.080, 119.000], ["M9", 121.080, 122.000], ["M9", 121.080, 125.000], ["M9", 121.080, 128.000], ["M9", 121.080, 131.000],
+    ["M9", 118.200, 119.000], ["M9", 118.200, 122.000], ["M9", 118.200, 125.000], ["M9", 118.200, 128.000], ["M9", 118.200, 131.000],
+    ["M9", 123.960, 119.000], ["M9", 123.960, 122.000], ["M9", 123.960, 125.000], ["M9", 123.960, 128.000], ["M9", 123.960, 131.000],
     ["M9", 129.720, 119.000], ["M9", 129.720, 122.000], ["M9", 129.720, 125.000], ["M9", 129.720, 128.000], ["M9", 129.720, 131.000],
 ]
 VSS = [
-    ["M9", 49.360, 19.000], ["M9", 49.360, 22.000], ["M9", 49.360, 25.000], ["M9", 49.360, 28.000], ["M9", 49.360, 31.000],
-    ["M9", 101.200, 19.000], ["M9", 101.200, 22.000], ["M9", 101.200, 25.000], ["M9", 101.200, 28.000], ["M9", 101.200, 31.000],
+    ["M9", 46.480, 19.000], ["M9", 46.480, 22.000], ["M9", 46.480, 25.000], ["M9", 46.480, 28.000], ["M9", 46.480, 31.000],
+    ["M9", 52.240, 19.000], ["M9", 52.240, 22.000], ["M9", 52.240, 25.000], ["M9", 52.240, 28.000], ["M9", 52.240, 31.000],
+    ["M9", 98.320, 19.000], ["M9", 98.320, 22.000], ["M9", 98.320, 25.000], ["M9", 98.320, 28.000], ["M9", 98.320, 31.000],
+    ["M9", 104.080, 19.000], ["M9", 104.080, 22.000], ["M9", 104.080, 25.000], ["M9", 104.080, 28.000], ["M9", 104.080, 31.000],
     ["M9", 144.400, 19.000], ["M9", 144.400, 22.000], ["M9", 144.400, 25.000], ["M9", 144.400, 28.000], ["M9", 144.400, 31.000],
-    ["M9", 153.040, 19.000], ["M9", 153.040, 22.000], ["M9", 153.040, 25.000], ["M9", 153.040, 28.000], ["M9", 153.040, 31.000],
+    ["M9", 150.160, 19.000], ["M9", 150.160, 22.000], ["M9", 150.160, 25.000], ["M9", 150.160, 28.000], ["M9", 150.160, 31.000],
+    ["M9", 155.920, 19.000], ["M9", 155.920, 22.000], ["M9", 155.920, 25.000], ["M9", 155.920, 28.000], ["M9", 155.920, 31.000],
     ["M9", 196.240, 19.000], ["M9", 196.240, 22.000], ["M9", 196.240, 25.000], ["M9", 196.240, 28.000], ["M9", 196.240, 31.000],
-    ["M9", 204.880, 19.000], ["M9", 204.880, 22.000], ["M9", 204.880, 25.000], ["M9", 204.880, 28.000], ["M9", 204.880, 31.000],
+    ["M9", 202.000, 19.000], ["M9", 202.000, 22.000], ["M9", 202.000, 25.000], ["M9", 202.000, 28.000], ["M9", 202.000, 31.000],
     ["M9", 248.080, 19.000], ["M9", 248.080, 22.000], ["M9", 248.080, 25.000], ["M9", 248.080, 28.000], ["M9", 248.080, 31.000],
-    ["M9", 256.720, 19.000], ["M9", 256.720, 22.000], ["M9", 256.720, 25.000], ["M9", 256.720, 28.000], ["M9", 256.720, 31.000],
-    ["M9", 49.360, 69.000], ["M9", 49.360, 72.000], ["M9", 49.360, 75.000], ["M9", 49.360, 78.000], ["M9", 49.360, 81.000],
-    ["M9", 101.200, 69.000], ["M9", 101.200, 72.000], ["M9", 101.200, 75.000], ["M9", 101.200, 78.000], ["M9", 101.200, 81.000],
+    ["M9", 253.840, 19.000], ["M9", 253.840, 22.000], ["M9", 253.840, 25.000], ["M9", 253.840, 28.000], ["M9", 253.840, 31.000],
+    ["M9", 46.480, 69.000], ["M9", 46.480, 72.000], ["M9", 46.480, 75.000], ["M9", 46.480, 78.000], ["M9", 46.480, 81.000],
+    ["M9", 52.240, 69.000], ["M9", 52.240, 72.000], ["M9", 52.240, 75.000], ["M9", 52.240, 78.000], ["M9", 52.240, 81.000],
+    ["M9", 98.320, 69.000], ["M9", 98.320, 72.000], ["M9", 98.320, 75.000], ["M9", 98.320, 78.000], ["M9", 98.320, 81.000],
+    ["M9", 104.080, 69.000], ["M9", 104.080, 72.000], ["M9", 104.080, 75.000], ["M9", 104.080, 78.000], ["M9", 104.080, 81.000],
     ["M9", 144.400, 69.000], ["M9", 144.400, 72.000], ["M9", 144.400, 75.000], ["M9", 144.400, 78.000], ["M9", 144.400, 81.000],
-    ["M9", 153.040, 69.000], ["M9", 153.040, 72.000], ["M9", 153.040, 75.000], ["M9", 153.040, 78.000], ["M9", 153.040, 81.000],
+    ["M9", 150.160, 69.000], ["M9", 150.160, 72.000], ["M9", 150.160, 75.000], ["M9", 150.160, 78.000], ["M9", 150.160, 81.000],
+    ["M9", 155.920, 69.000], ["M9", 155.920, 72.000], ["M9", 155.920, 75.000], ["M9", 155.920, 78.000], ["M9", 155.920, 81.000],
     ["M9", 196.240, 69.000], ["M9", 196.240, 72.000], ["M9", 196.240, 75.000], ["M9", 196.240, 78.000], ["M9", 196.240, 81.000],
-    ["M9", 204.880, 69.000], ["M9", 204.880, 72.000], ["M9", 204.880, 75.000], ["M9", 204.880, 78.000], ["M9", 204.880, 81.000],
+    ["M9", 202.000, 69.000], ["M9", 202.000, 72.000], ["M9", 202.000, 75.000], ["M9", 202.000, 78.000], ["M9", 202.000, 81.000],
     ["M9", 248.080, 69.000], ["M9", 248.080, 72.000], ["M9", 248.080, 75.000], ["M9", 248.080, 78.000], ["M9", 248.080, 81.000],
-    ["M9", 256.720, 69.000], ["M9", 256.720, 72.000], ["M9", 256.720, 75.000], ["M9", 256.720, 78.000], ["M9", 256.720, 81.000],
-    ["M9", 49.360, 119.000], ["M9", 49.360, 122.000], ["M9", 49.360, 125.000], ["M9", 49.360, 128.000], ["M9", 49.360, 131.000],
-    ["M9", 101.200, 119.000], ["M9", 101.200, 122.000], ["M9", 101.200, 125.000], ["M9", 101.200, 128.000], ["M9", 101.200, 131.000],
+    ["M9", 253.840, 69.000], ["M9", 253.840, 72.000], ["M9", 253.840, 75.000], ["M9", 253.840, 78.000], ["M9", 253.840, 81.000],
+    ["M9", 46.480, 119.000], ["M9", 46.480, 122.000], ["M9", 46.480, 125.000], ["M9", 46.480, 128.000], ["M9", 46.480, 131.000],
+    ["M9", 52.240, 119.000], ["M9", 52.240, 122.000], ["M9", 52.240, 125.000], ["M9", 52.240, 128.000], ["M9", 52.240, 131.000],
+    ["M9", 98.320, 119.000], ["M9", 98.320, 122.000], ["M9", 98.320, 125.000], ["M9", 98.320, 128.000], ["M9", 98.320, 131.000],
+    ["M9", 104.080, 119.000], ["M9", 104.080, 122.000], ["M9", 104.080, 125.000], ["M9", 104.080, 128.000], ["M9", 104.080, 131.000],
     ["M9", 144.400, 119.000], ["M9", 144.400, 122.000], ["M9", 144.400, 125.000], ["M9", 144.400, 128.000], ["M9", 144.400, 131.000],
-    ["M9", 153.040, 119.000], ["M9", 153.040, 122.000], ["M9", 153.040, 125.000], ["M9", 153.040, 128.000], ["M9", 153.040, 131.000],
+    ["M9", 150.160, 119.000], ["M9", 150.160, 122.000], ["M9", 150.160, 125.000], ["M9", 150.160, 128.000], ["M9", 150.160, 131.000],
+    ["M9", 155.920, 119.000], ["M9", 155.920, 122.000], ["M9", 155.920, 125.000], ["M9", 155.920, 128.000], ["M9", 155.920, 131.000],
 ]
 
 # --------------------------------------------------------------------

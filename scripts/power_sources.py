@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+# --------------------------------------------------------------------
+# power_sources.py
+# Bump feed points on the M9 straps
+# --------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+from check_power_sources import read_straps
+
+BUMP_PITCH = 50.0
+FIRST_ROW = 25.0
+RAIL_OFFSET = {"VDD": 0.0, "VSS": 25.0}
+PAD = 16.0
+POINT_STEP = 3.0
+POINTS = 5
+LAYER = "M9"
+
+
+def read_outline(path):
+    text = open(path).read()
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    area = re.search(r"DIEAREA\s+(.*?);", text).group(1)
+    return [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area)]
+
+
+def inside(polygon, x, y):
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(polygon, polygon[1:] + polygon[:1]):
+        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def pad_inside(polygon, x, y):
+    half = PAD / 2
+    return all(inside(polygon, x + dx, y + dy) for dx in (-half, half) for dy in (-half, half))
+
+
+def feed_points(def_path):
+    polygon = read_outline(def_path)
+    straps = read_straps(def_path)
+    width = max(x for x, _ in polygon)
+    height = max(y for _, y in polygon)
+    sources = {}
+    for net, offset in RAIL_OFFSET.items():
+        # Straps are upright on M9, so each one that lies wholly under a pad feeds it.
+        columns = sorted({(box[0] + box[2]) / 2 for layer, box in straps.get(net, []) if layer == LAYER
+                          and box[3] - box[1] > box[2] - box[0]})
+        columns = [(x, next(box for layer, box in straps[net] if layer == LAYER and abs((box[0] + box[2]) / 2 - x) < 1e-6))
+                   for x in columns]
+        points = []
+        y = FIRST_ROW
+        while y + PAD / 2 <= height:
+            x = FIRST_ROW + offset
+            while x + PAD / 2 <= width:
+                if pad_inside(polygon, x, y):
+                    for center, box in columns:
+                        if x - PAD / 2 <= box[0] and box[2] <= x + PAD / 2:
+                            for step in range(POINTS):
+                                points.append((center, y + (step - POINTS // 2) * POINT_STEP))
+                x += BUMP_PITCH
+            y += BUMP_PITCH
+        sources[net] = points
+    return sources
+
+
+def toml_block(sources):
+    lines = ["[power.sources]"]
+    for net, points in sources.items():
+        lines.append(f"{net} = [")
+        for index in range(0, len(points), POINTS):
+            row = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points[index:index + POINTS])
+            lines.append(f"    {row},")
+        lines.append("]")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", help="compare with this configuration's [power.sources] instead of printing")
+    args = parser.parse_args()
+
+    sources = feed_points(args.def_path)
+    if not all(sources.values()):
+        print(f"POWER SOURCES FAIL: no feed point for {[net for net, points in sources.items() if not points]}")
+        return 1
+    if not args.config:
+        sys.stdout.write(toml_block(sources))
+        return 0
+
+    import tomllib
+    with open(args.config, "rb") as handle:
+        configured = tomllib.load(handle).get("power", {}).get("sources", {})
+    failures = 0
+    for net, points in sources.items():
+        expected = sorted((LAYER, round(x, 3), round(y, 3)) for x, y in points)
+        present = sorted((layer, round(x, 3), round(y, 3)) for layer, x, y in configured.get(net, []))
+        if expected != present:
+            print(f"POWER SOURCES FAIL: {args.config} gives {len(present)} {net} points, the bump model {len(expected)}"
+                  f" ({len(set(expected) - set(present))} missing, {len(set(present) - set(expected))} extra)")
+            failures += 1
+    print(f"power sources: {len(sources) - failures} of {len(sources)} rails as the bump model places them")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
