@@ -87,12 +87,13 @@ set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 # Reset pins (fe_clk)
 # --------------------------------------------------------------------
 
-# The tester holds both reset pins high through shift. Their only loads are the first stages of
-# the reset synchronizers, whose D pins are not captured while scan_en is high, so they have no
-# hold relation in this mode. Setup stays timed against the tester's edge.
+# The tester holds both reset pins high through shift, and they stay asynchronous inputs of the
+# reset synchronizers. As in the functional mode they are referred to fe_clk and bounded by one
+# period rather than timed as data.
 set reset_pins [get_ports {rst_n fe_rst_n}]
-set_input_delay  {*}$frontend_outside -max 300 $reset_pins
-set_input_delay  {*}$frontend_outside -min 0   $reset_pins
+set_input_delay {*}$frontend_outside 0 $reset_pins
+set_max_delay $shift_period -ignore_clock_latency -from $reset_pins
+# The pins are asynchronous, so there is no hold relation to them.
 set_false_path -hold -from $reset_pins
 
 # --------------------------------------------------------------------
