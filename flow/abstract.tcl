@@ -10,15 +10,7 @@ set views_dir $::env(SCHIO_VIEWS)
 file mkdir $views_dir
 
 # --------------------------------------------------------------------
-# Abstract
-# --------------------------------------------------------------------
-
-# Each layer in use is blocked over the whole die apart from the pins, which keeps the abstract
-# small and leaves no gap for the top's router to enter.
-write_abstract_lef -bloat_occupied_layers $views_dir/schio.lef
-
-# --------------------------------------------------------------------
-# Pin order
+# Outline
 # --------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -31,6 +23,65 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
         set notch_bottom $y
     }
 }
+
+# The L as two rectangles, the full-width south part and the west part under the notch
+set outline [list \
+    [list [$die xMin] [$die yMin] [$die xMax] $notch_bottom] \
+    [list [$die xMin] $notch_bottom $notch_left [$die yMax]]]
+
+# --------------------------------------------------------------------
+# Abstract
+# --------------------------------------------------------------------
+
+# Each layer in use is blocked apart from the pins, which keeps the abstract small and leaves no
+# gap for the top's router to enter.
+write_abstract_lef -bloat_occupied_layers $views_dir/schio.lef
+
+# The writer blocks the whole box, notch included, although the distributor is placed and routed
+# there. Every obstruction is cut to the L, so the notch stays free for the top.
+proc cut_to_outline {line} {
+    if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+        error "abstract: cannot cut the obstruction line '$line' to the outline"
+    }
+    set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $::dbu)} }]
+    set cut {}
+    foreach part $::outline {
+        set left   [expr {max([lindex $box 0], [lindex $part 0])}]
+        set bottom [expr {max([lindex $box 1], [lindex $part 1])}]
+        set right  [expr {min([lindex $box 2], [lindex $part 2])}]
+        set top    [expr {min([lindex $box 3], [lindex $part 3])}]
+        if {$left < $right && $bottom < $top} {
+            set microns [lmap value [list $left $bottom $right $top] { expr {double($value) / $::dbu} }]
+            lappend cut [format "%sRECT  %s ;" $indent [join [lmap value $microns { format %.10g $value }] " "]]
+        }
+    }
+    return $cut
+}
+
+set handle [open $views_dir/schio.lef]
+set lines [split [read -nonewline $handle] "\n"]
+close $handle
+set cut_lines {}
+set inside 0
+foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+        set inside 1
+    } elseif {$inside && [string trim $line] eq "END"} {
+        set inside 0
+    }
+    if {$inside && [regexp {^\s*(RECT|POLYGON)\M} $line]} {
+        lappend cut_lines {*}[cut_to_outline $line]
+    } else {
+        lappend cut_lines $line
+    }
+}
+set handle [open $views_dir/schio.lef w]
+puts $handle [join $cut_lines "\n"]
+close $handle
+
+# --------------------------------------------------------------------
+# Pin order
+# --------------------------------------------------------------------
 
 # Edges are named as the floorplan names them; the notch's two inner edges face west and south.
 proc pin_edge {x y} {
