@@ -53,6 +53,7 @@ define content_stage
 endef
 
 .PHONY: synth floorplan place place_report cts route final gds picture readme_picture place_picture views \
+        copy_views \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
         eqcheck eqcheck_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
         scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
@@ -115,23 +116,37 @@ place_picture: place
 # --------------------------------------------------------------------
 
 # Each corner's Liberty model and SPEF come from a session that loads that corner alone, with
-# the functional constraints less their set_driving_cell lines.
+# the functional constraints less their set_driving_cell lines. The abstract, the models and the
+# pin order are committed under views/, and netlist, SPEF, GDS and logs stay in the build folder.
 VIEW_CORNERS := SS TT FF
-VIEW_SDC     := $(VIEWS_DIR)/schio_func.model.sdc
+VIEW_FILES   := schio.lef schio_ss.lib schio_tt.lib schio_ff.lib schio_pins.csv
+
+# write_views TARGET VIEWS_DIR SOURCE ENVIRONMENT
+define write_views
+	@mkdir -p $(2)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(2)/schio_func.model.sdc
+	$(4) SCHIO_VIEWS=$(2) $(call layout,flow/abstract.tcl) > $(2)/abstract.log 2>&1 \
+	    || { tail -20 $(2)/abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	    $(4) SCHIO_CORNER=$$corner SCHIO_VIEWS=$(2) SCHIO_VIEW_SDC=$(2)/schio_func.model.sdc \
+	        $(call layout,flow/timing_view.tcl) > $(2)/timing_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/timing_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/view_header.py --target $(1) --source "$(3)" $(addprefix $(2)/,$(VIEW_FILES))
+endef
 
 views: gds
-	@mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEW_SDC)
-	SCHIO_VIEWS=$(VIEWS_DIR) $(call layout,flow/abstract.tcl) > $(VIEWS_DIR)/abstract.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
-	for corner in $(VIEW_CORNERS); do \
-	    SCHIO_CORNER=$$corner SCHIO_VIEWS=$(VIEWS_DIR) SCHIO_VIEW_SDC=$(VIEW_SDC) \
-	        $(call layout,flow/timing_view.tcl) > $(VIEWS_DIR)/timing_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,views,$(VIEWS_DIR),the routed layout on the original kit,)
 	cp $(SCHIO_BUILD)/final.v $(SCHIO_BUILD)/final.gds $(VIEWS_DIR)/
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
+
+# Both kits' views are built afresh and copied, so that sign-off's rebuilt check holds the
+# committed files to the last build.
+copy_views: views eco_views
+	@mkdir -p views/eco
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/eco/
 
 # --------------------------------------------------------------------
 # Flow checks

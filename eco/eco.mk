@@ -101,22 +101,14 @@ eco_signoff: eco eco_synth
 # --------------------------------------------------------------------
 
 # The same view scripts as the frozen design's, on a copy of the ECO database with the updated
-# kit's libraries, RC and extraction rules.
+# kit's libraries, RC and extraction rules. copy_views commits them under views/eco/.
 ECO_VIEWS_DIR ?= build/views_eco
+ECO_KIT_ENV   := PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_BUILD=$(ECO_BUILD)/views_db
 
 eco_views: eco
-	@mkdir -p $(ECO_VIEWS_DIR) $(ECO_BUILD)/views_db
+	@mkdir -p $(ECO_BUILD)/views_db
 	cp $(ECO_BUILD)/eco.odb $(ECO_BUILD)/views_db/final.odb
-	grep -v "^set_driving_cell" $(FUNC_SDC) > $(ECO_VIEWS_DIR)/schio_func.model.sdc
-	PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_BUILD=$(ECO_BUILD)/views_db SCHIO_VIEWS=$(ECO_VIEWS_DIR) \
-	    $(call layout,flow/abstract.tcl) > $(ECO_VIEWS_DIR)/abstract.log 2>&1 \
-	    || { tail -20 $(ECO_VIEWS_DIR)/abstract.log; exit 1; }
-	for corner in $(VIEW_CORNERS); do \
-	    PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_BUILD=$(ECO_BUILD)/views_db SCHIO_CORNER=$$corner \
-	        SCHIO_VIEWS=$(ECO_VIEWS_DIR) SCHIO_VIEW_SDC=$(ECO_VIEWS_DIR)/schio_func.model.sdc \
-	        $(call layout,flow/timing_view.tcl) > $(ECO_VIEWS_DIR)/timing_$$corner.log 2>&1 \
-	        || { tail -20 $(ECO_VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,eco_views,$(ECO_VIEWS_DIR),the ECO layout on the updated kit,$(ECO_KIT_ENV))
 	cp $(ECO_BUILD)/eco.v $(ECO_BUILD)/eco.gds $(ECO_VIEWS_DIR)/
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(ECO_VIEWS_DIR)/
 	@ls -l $(ECO_VIEWS_DIR)
