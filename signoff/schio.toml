@@ -183,3 +183,20 @@ VSS = [
 module = "schio_packet_parser"
 text   = ["default: begin"]
 reason = "the parser's state register holds only the four listed codes, so its default arm is unreachable"
+
+# --------------------------------------------------------------------
+# Committed views
+# --------------------------------------------------------------------
+
+# make views builds the hand-off views of the original kit, and make copy_views commits them.
+[[rebuilt]]
+committed = "views/schio.lef"
+built     = "build/views/schio.lef"
+
+[[rebuilt]]
+committed = "views/schio_*.lib"
+built     = "build/views/schio_*.lib"
+
+[[rebuilt]]
+committed = "views/schio_pins.csv"
+built     = "build/views/schio_pins.csv"

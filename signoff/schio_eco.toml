@@ -287,3 +287,20 @@ VSS = [
 module = "schio_packet_parser"
 text   = ["default: begin"]
 reason = "the parser's state register holds only the four listed codes, so its default arm is unreachable"
+
+# --------------------------------------------------------------------
+# Committed views
+# --------------------------------------------------------------------
+
+# make eco_views builds the hand-off views of the updated kit, and make copy_views commits them.
+[[rebuilt]]
+committed = "views/eco/schio.lef"
+built     = "build/views_eco/schio.lef"
+
+[[rebuilt]]
+committed = "views/eco/schio_*.lib"
+built     = "build/views_eco/schio_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/schio_pins.csv"
+built     = "build/views_eco/schio_pins.csv"
