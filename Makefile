@@ -53,7 +53,7 @@ define content_stage
 endef
 
 .PHONY: synth floorplan place place_report cts route final gds picture readme_picture place_picture views \
-        copy_views \
+        copy_views views_check views_check_bad \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
         eqcheck eqcheck_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
         scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
@@ -147,6 +147,36 @@ copy_views: views eco_views
 	@mkdir -p views/eco
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/eco/
+
+# --------------------------------------------------------------------
+# Checks of the views
+# --------------------------------------------------------------------
+
+# Pins, layers and obstructions of the committed abstract and the pin order, against the port
+# list of the interface notes and the pin sides of the integration notes.
+views_check:
+	$(PYTHON_EXE) scripts/check_views.py --lef views/schio.lef --pins views/schio_pins.csv \
+	    --def $(SCHIO_BUILD)/final.def --interface doc/interface.rst --integration doc/integration.rst
+
+# Run-time copies with a port listed twice, another left out, a pin moved to M5 and an
+# obstruction over the notch. The target fails unless the check reports all four.
+views_check_bad:
+	@mkdir -p $(CASES_DIR)
+	awk -f tests/cases/pins_bad.awk views/schio_pins.csv > $(CASES_DIR)/pins_bad.csv
+	sed -f tests/cases/abstract_bad.sed views/schio.lef > $(CASES_DIR)/abstract_bad.lef
+	@! cmp -s views/schio.lef $(CASES_DIR)/abstract_bad.lef || { echo "abstract_bad.sed changed nothing"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_views.py --lef $(CASES_DIR)/abstract_bad.lef --pins $(CASES_DIR)/pins_bad.csv \
+	    --def $(SCHIO_BUILD)/final.def --interface doc/interface.rst --integration doc/integration.rst \
+	    > $(CASES_DIR)/views_bad.log; status=$$?; cat $(CASES_DIR)/views_bad.log; \
+	if [ $$status -eq 0 ]; then \
+	    echo "views_check passed the broken views"; exit 1; \
+	elif grep -q "listed 2 times" $(CASES_DIR)/views_bad.log && grep -q "missing from the pin order" $(CASES_DIR)/views_bad.log \
+	        && grep -q "on M5 where the integration notes give M4" $(CASES_DIR)/views_bad.log \
+	        && grep -q "enters the notch" $(CASES_DIR)/views_bad.log; then \
+	    echo "views_check rejected the broken views as expected"; \
+	else \
+	    echo "views_check failed the broken views without reporting all four faults"; exit 1; \
+	fi
 
 # --------------------------------------------------------------------
 # Flow checks

@@ -46,16 +46,19 @@ times and the port driver is not counted twice.
 ==================
 
 Signals use M1 to M7. M8 and M9 carry power only, and the block's VDD and VSS pins are its M9
-straps. The pin sides are listed below. The pin order along each edge is written by
-``make views`` as a table of name, direction, layer, edge and position (``schio_pins.csv``).
+straps. The abstract blocks M1 to M9 over the L and leaves the notch open, so that the
+distributor can be placed and routed there. The pin sides are listed below, with the edge names
+of the pin order table (``schio_pins.csv``), which gives every signal port once with its
+direction, layer, edge and position. ``make views_check`` and ``make eco_views_check`` hold the
+abstract and the pin order to this section and to the port list of the interface notes.
 
-=================================================  =========================================
-Ports                                              Edge
-=================================================  =========================================
-``s_*``, ``fe_clk``, ``fe_rst_n``                  notch's west-facing edge, M4
-``m_*``, ``clk``, ``rst_n``                        south edge, M5
-``scan_en``, ``scan_in``, ``scan_out``             west edge between the RAM groups, M4
-=================================================  =========================================
+=================================================  ============  =====  =================================
+Ports                                              Edge          Layer  Place
+=================================================  ============  =====  =================================
+``s_*``, ``fe_clk``, ``fe_rst_n``                  notch west    M4     the notch's west-facing edge
+``m_*``, ``clk``, ``rst_n``                        south         M5     south edge
+``scan_en``, ``scan_in``, ``scan_out``             west          M4     west edge between the RAM groups
+=================================================  ============  =====  =================================
 
 4 Clocks and resets
 ===================

@@ -8,7 +8,7 @@ ECO_BUILD     ?= build/eco
 FROZEN_BUILD  ?= build/schio
 INSTALLED_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views
+.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views eco_views_check
 
 # --------------------------------------------------------------------
 # Updated kit
@@ -112,3 +112,7 @@ eco_views: eco
 	cp $(ECO_BUILD)/eco.v $(ECO_BUILD)/eco.gds $(ECO_VIEWS_DIR)/
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(ECO_VIEWS_DIR)/
 	@ls -l $(ECO_VIEWS_DIR)
+
+eco_views_check:
+	$(PYTHON_EXE) scripts/check_views.py --lef views/eco/schio.lef --pins views/eco/schio_pins.csv \
+	    --def $(ECO_BUILD)/eco.def --interface doc/interface.rst --integration doc/integration.rst
