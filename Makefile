@@ -53,7 +53,7 @@ define content_stage
 endef
 
 .PHONY: synth floorplan place place_report cts route final gds picture readme_picture place_picture views \
-        copy_views views_check views_check_bad \
+        copy_views views_check views_check_bad model_check model_check_bad \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
         eqcheck eqcheck_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
         scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
@@ -176,6 +176,48 @@ views_check_bad:
 	    echo "views_check rejected the broken views as expected"; \
 	else \
 	    echo "views_check failed the broken views without reporting all four faults"; exit 1; \
+	fi
+
+# The committed models of each corner against the routed database timed flat, one corner a
+# session, with sign-off's constraints and extraction rules. A difference beyond the tolerance fails.
+MODEL_TOLERANCE_PS := 5
+MODEL_CHECK_DIR    := build/model_check
+
+# check_models MODELS_DIR DATABASE CHECK_DIR ENVIRONMENT
+define check_models
+	@mkdir -p $(3)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    $(4) SCHIO_CORNER=$$corner SCHIO_DATABASE=$(2) SCHIO_MODEL_CHECK=$(3) \
+	        $(call layout,flow/model_check.tcl) > $(3)/flat_$$lower.log 2>&1 \
+	        || { tail -20 $(3)/flat_$$lower.log; exit 1; }; \
+	    $(PYTHON_EXE) scripts/model_check.py --lib $(1)/schio_$$lower.lib --flat $(3)/flat_$$lower.rpt \
+	        --sdc $(FUNC_SDC) --tolerance $(MODEL_TOLERANCE_PS) --detail $(3)/detail_$$lower.csv || status=1; \
+	done; \
+	exit $$status
+endef
+
+model_check: final
+	$(call check_models,views,$(SCHIO_BUILD)/final.odb,$(MODEL_CHECK_DIR),)
+
+# A copy of the SS model with the late clock-to-output of m_last made 5% slower. The target
+# fails unless the check reports that arc.
+model_check_bad: final
+	@mkdir -p $(MODEL_CHECK_DIR)/bad
+	awk -f tests/cases/model_bad.awk views/schio_ss.lib > $(MODEL_CHECK_DIR)/bad/schio_ss.lib
+	@! cmp -s views/schio_ss.lib $(MODEL_CHECK_DIR)/bad/schio_ss.lib || { echo "model_bad.awk changed nothing"; exit 1; }
+	SCHIO_CORNER=SS SCHIO_DATABASE=$(SCHIO_BUILD)/final.odb SCHIO_MODEL_CHECK=$(MODEL_CHECK_DIR)/bad \
+	    $(call layout,flow/model_check.tcl) > $(MODEL_CHECK_DIR)/bad/flat_ss.log 2>&1 \
+	    || { tail -20 $(MODEL_CHECK_DIR)/bad/flat_ss.log; exit 1; }
+	@$(PYTHON_EXE) scripts/model_check.py --lib $(MODEL_CHECK_DIR)/bad/schio_ss.lib --flat $(MODEL_CHECK_DIR)/bad/flat_ss.rpt \
+	    --sdc $(FUNC_SDC) --tolerance $(MODEL_TOLERANCE_PS) > $(MODEL_CHECK_DIR)/bad/check.log; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    cat $(MODEL_CHECK_DIR)/bad/check.log; echo "model_check passed the altered arc"; exit 1; \
+	elif grep -q "^MODEL CHECK FAIL: m_last clock to output max rise differs" $(MODEL_CHECK_DIR)/bad/check.log; then \
+	    grep "FAIL" $(MODEL_CHECK_DIR)/bad/check.log; echo "model_check rejected the altered arc as expected"; \
+	else \
+	    cat $(MODEL_CHECK_DIR)/bad/check.log; echo "model_check failed the altered model without naming the arc"; exit 1; \
 	fi
 
 # --------------------------------------------------------------------

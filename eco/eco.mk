@@ -8,7 +8,7 @@ ECO_BUILD     ?= build/eco
 FROZEN_BUILD  ?= build/schio
 INSTALLED_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views eco_views_check
+.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views eco_views_check eco_model_check
 
 # --------------------------------------------------------------------
 # Updated kit
@@ -116,3 +116,8 @@ eco_views: eco
 eco_views_check:
 	$(PYTHON_EXE) scripts/check_views.py --lef views/eco/schio.lef --pins views/eco/schio_pins.csv \
 	    --def $(ECO_BUILD)/eco.def --interface doc/interface.rst --integration doc/integration.rst
+
+# The committed models of the updated kit against the ECO database timed flat with that kit.
+eco_model_check:
+	@test -f $(ECO_BUILD)/eco.odb || { echo "no ECO database in $(ECO_BUILD): run make eco"; exit 1; }
+	$(call check_models,views/eco,$(ECO_BUILD)/eco.odb,$(MODEL_CHECK_DIR)/eco,PLATFORM_DIR=$(abspath $(KIT_DIR)))
