@@ -392,12 +392,13 @@ early: place
 OWN_CHECKS := scan_check scan_check_bad check_floorplan check_floorplan_bad check_floorplan_routed \
               power_sources_check power_sources_check_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
               reset_x_check reset_x_check_bad reset_x_check_netlist scoreboard_check scoreboard_check_bad \
-              vectors_config_check vectors_config_check_bad
+              vectors_config_check vectors_config_check_bad views_check views_check_bad model_check model_check_bad
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+# The views are built first, so that the rebuilt check compares the committed ones with this layout's.
+signoff: gds views
 	@status=0; \
 	signoff run signoff/schio.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

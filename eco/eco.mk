@@ -88,9 +88,9 @@ eco_synth: $(KIT_DIR)/replacements.txt
 
 # The whole sign-off of the ECO layout on the updated kit, then the ECO's own checks. The target
 # fails if anything did.
-ECO_CHECKS := kit_check kit_check_bad eco_check eco_check_bad
+ECO_CHECKS := kit_check kit_check_bad eco_check eco_check_bad eco_views_check eco_model_check
 
-eco_signoff: eco eco_synth
+eco_signoff: eco eco_synth eco_views
 	@status=0; \
 	signoff run signoff/schio_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(ECO_CHECKS) || status=1; \
