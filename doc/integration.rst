@@ -19,28 +19,79 @@ west edge, and the decoded output leaves on the south edge. Twenty-four slices s
 2 Views
 =======
 
-``make views`` builds the hand-off views below from the routed database of the original
-kit, and ``make eco_views`` builds the same set from the ECO database with the updated kit
-into ``build/views_eco/`` (``eco.v`` and ``eco.gds`` for the netlist and layout). They are
-not committed, because they are generated.
+2.1 Files
+---------
 
-===============================  ==================================================
-View                             File
-===============================  ==================================================
-abstract                         ``build/views/schio.lef``
-timing model, slow corner        ``build/views/schio_ss.lib``
-timing model, typical corner     ``build/views/schio_tt.lib``
-timing model, fast corner        ``build/views/schio_ff.lib``
-netlist                          ``build/views/final.v``
-parasitics                       ``build/views/schio_ss.spef``, ``_tt``, ``_ff``
-constraints                      ``build/views/schio_func.sdc``, ``schio_shift.sdc``
-layout                           ``build/views/final.gds``
-pin order                        ``build/views/schio_pins.csv``
-===============================  ==================================================
+The hand-off views of each kit are committed, the original kit's in ``views/`` and the
+updated kit's in ``views/eco/``. ``make views`` writes the first set from the routed layout,
+``make eco_views`` the second from the ECO layout on the updated kit, and ``make copy_views``
+builds both and copies them from ``build/views/`` and ``build/views_eco/``. Each file opens
+with a comment that names its make target. A rebuild of the same layout gives the same bytes,
+and the sign-off's rebuilt check holds every committed view equal to the one just built. The
+committed views are listed below.
 
-Each timing model is written in a session with only its own corner loaded, from constraints
-without the ports' driving cells, so that a fast model never carries slow clock-to-output
-times and the port driver is not counted twice.
+===============================  =================================  =================================
+View                             Original kit                       Updated kit
+===============================  =================================  =================================
+abstract                         ``views/schio.lef``                ``views/eco/schio.lef``
+timing model, slow corner        ``views/schio_ss.lib``             ``views/eco/schio_ss.lib``
+timing model, typical corner     ``views/schio_tt.lib``             ``views/eco/schio_tt.lib``
+timing model, fast corner        ``views/schio_ff.lib``             ``views/eco/schio_ff.lib``
+pin order                        ``views/schio_pins.csv``           ``views/eco/schio_pins.csv``
+===============================  =================================  =================================
+
+The netlist, the parasitics of each corner, the GDS and the two constraint files stay in the
+build folder (``final.v`` and ``final.gds`` in ``build/views/``, ``eco.v`` and ``eco.gds`` in
+``build/views_eco/``) and are never committed.
+
+2.2 Timing models
+-----------------
+
+Each model is written in a session with only its own corner's libraries loaded, on the routed
+database with parasitics extracted by the kit's rules and clocks propagated. It reads the
+functional constraints less their ``set_driving_cell`` lines, so that a fast model never
+carries slow clock-to-output times and the port driver is not counted twice. The top counts
+its own driver. The models describe the functional mode only.
+
+Setup and hold arcs hold the block's own derates (5%, and 10% on the SRAM macros) but no clock
+uncertainty. Clock-to-output arcs and the clock tree paths carry no derate, because the top's
+timer applies its own to them as to any cell. The top must therefore set early and late derates
+of 5% to reproduce the block's timing, and add its own uncertainty. Every arc counts from the
+block's clock pin and holds the clock tree inside the block, so the top is timed with propagated
+clocks. The load axis of the output tables includes the pin's own capacitance, which the timer
+adds to the net.
+
+``make model_check`` and ``make eco_model_check`` compare each committed model with the same
+port paths timed flat on the routed database at that corner, with the sign-off constraints and
+extraction rules. They cover the setup and hold arcs of ``s_data``, ``s_valid``, ``s_last`` and
+``m_ready``, the clock-to-output arcs of ``s_ready``, ``m_valid``, ``m_data`` and ``m_last``, and
+the clock pins' earliest, mean and latest insertion delay. A difference beyond 5 ps fails.
+In run 9 the arcs agreed within 0.7 ps on both kits, and the mean insertion delay within 3.8 ps.
+
+2.3 Port budgets
+----------------
+
+The block was closed, and its models written, against the port budgets of
+``constraints/schio_func.sdc``, listed below. Each delay counts from the mean clock arrival at
+the block's registers, outside the block's pin. Every input is driven by a ``BUFx2`` and every
+output drives 4 fF.
+
+===========================================  =======  ===========  ===========
+Ports                                        Clock    Max (ps)     Min (ps)
+===========================================  =======  ===========  ===========
+``s_valid``, ``s_data``, ``s_last`` in       fe_clk   1,100        0
+``s_ready`` out                              fe_clk   1,000        0
+``m_ready`` in                               clk      400          0
+``m_valid``, ``m_data``, ``m_last`` out      clk      360          0
+``scan_en``, ``scan_in[15:1]`` in            clk      300          0
+``scan_in[0]`` in                            fe_clk   300          0
+``scan_out`` out                             clk      300          0
+===========================================  =======  ===========  ===========
+
+``rst_n`` and ``fe_rst_n`` are referred to ``fe_clk`` with no hold relation, and their paths are
+bounded at one ``clk`` period (909 ps) from the pin. The models give the earliest and latest
+register's insertion delay as the clock pin's minimum and maximum tree path. The mean, from
+which the budgets count, lies between them, within 5 ps of their midpoint.
 
 3 Pins and routing
 ==================
@@ -65,11 +116,11 @@ Ports                                              Edge          Layer  Place
 
 ``clk`` (1.1 GHz) and ``fe_clk`` (400 MHz) are asynchronous, and the block expects no phase
 relation between them. Port budgets are counted from the mean clock arrival at the block's
-registers, which the timing models give as the clock pins' latency. Both resets are
-asynchronous, active low and sampled on ``fe_clk`` inside the block. A reset must last at least
-three ``fe_clk`` cycles with both clocks running, and both must be asserted together after
-power-up. The block's outputs change only on clock edges, and its core side enters reset up to
-10 ns plus four ``clk`` cycles after ``rst_n`` falls (interface section 4.1).
+registers (section 2.3). Both resets are asynchronous, active low and sampled on ``fe_clk``
+inside the block. A reset must last at least three ``fe_clk`` cycles with both clocks running,
+and both must be asserted together after power-up. The block's outputs change only on clock
+edges, and its core side enters reset up to 10 ns plus four ``clk`` cycles after ``rst_n``
+falls (interface section 4.1).
 
 The slot stream's sender must be reset by ``fe_rst_n``. It must hold ``s_valid`` low while
 ``fe_rst_n`` is low and start with a packet header afterwards, never continuing a packet that
