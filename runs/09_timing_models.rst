@@ -1,0 +1,101 @@
+.. --------------------------------------------------------------------
+.. 09_timing_models.rst
+.. Committed views and their timing models checked flat
+.. --------------------------------------------------------------------
+
+=======================================
+Run 9: Committed Views and Model Check
+=======================================
+
+The layouts of commit d76e87f were built again (``make gds`` and ``make eco``), and
+``make copy_views`` wrote both kits' views and copied them to ``views/`` and ``views/eco/``.
+Two builds of the same layout gave the same bytes in every view, and the sign-off's rebuilt
+check passed on both configurations. It failed once, as it must, on a committed model with one
+late clock-to-output value of ``m_last`` raised by 10%, and on an ECO pin order with one edge
+changed.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   FAIL  rebuilt      4 of 5 items passed, 1 s
+           fail views/schio_ss.lib: 1 entries differ from build/views/schio_ss.lib:
+                schio/m_last/timing/cell_rise/values (424.39 against 385.81)
+
+The abstract as written blocked the whole bounding box on every layer, notch included, although
+the distributor is placed and routed in the notch. Every obstruction is now cut to the two
+rectangles of the L. ``make views_check`` found the pins, layers and obstructions as the
+integration notes give them, and all 171 signal ports of the port list once in the pin order.
+
+``make model_check`` and ``make eco_model_check`` then timed the port paths flat on each
+routed database, one corner a session, and compared them with the committed models. The SS
+table of the original kit is quoted below. Each row is the bit and edge of the port with the
+largest difference.
+
+.. code-block:: text
+
+   Port          Arc                   Edge    Model ps   Flat ps   Diff ps
+   s_valid       setup                 fall       371.0     371.2      -0.2
+   s_valid       hold                  fall        48.9      48.7      +0.2
+   s_data[32]    setup                 fall        12.5      12.7      -0.2
+   s_data[28]    hold                  fall        54.5      54.3      +0.2
+   s_last        setup                 fall        37.0      36.9      +0.2
+   s_last        hold                  fall        78.5      78.6      -0.0
+   m_ready       setup                 rise       106.9     106.9      -0.0
+   m_ready       hold                  rise       138.6     138.6      +0.0
+   s_ready       clock to output max   fall       397.1     396.5      +0.6
+   s_ready       clock to output min   fall       286.1     286.0      +0.1
+   m_valid       clock to output max   fall       514.3     513.7      +0.6
+   m_valid       clock to output min   rise       447.6     447.7      -0.1
+   m_data[57]    clock to output max   fall       429.9     429.3      +0.6
+   m_data[41]    clock to output min   rise       366.5     366.7      -0.2
+   m_last        clock to output max   fall       421.0     420.5      +0.5
+   m_last        clock to output min   rise       361.9     362.1      -0.1
+   clk           latency min           rise       235.9     235.9      +0.0
+   clk           latency mean          rise       267.5     268.0      -0.5
+   clk           latency max           rise       301.0     301.0      +0.1
+   fe_clk        latency min           rise       125.3     125.1      +0.2
+   fe_clk        latency mean          rise       142.7     146.3      -3.6
+   fe_clk        latency max           rise       161.2     161.0      +0.3
+   Largest difference -3.6 ps (fe_clk latency mean rise), 542 arcs, tolerance 5.0 ps
+
+The largest differences of every model are listed below, for the 536 port arcs and the four
+tree extremes apart and for the mean insertion delay.
+
+========  ======  ==================================  ==================  ==================
+Kit       Corner  Port arcs, largest                  Tree min and max    Mean insertion
+========  ======  ==================================  ==================  ==================
+original  SS      +0.6 ps (``m_valid`` max, fall)     +0.3 ps (fe_clk)    -3.6 ps (fe_clk)
+original  TT      +0.4 ps (``s_ready`` max, fall)     +0.2 ps (fe_clk)    -2.4 ps (fe_clk)
+original  FF      +0.3 ps (``s_ready`` max, fall)     +0.2 ps (fe_clk)    -1.9 ps (fe_clk)
+updated   SS      +0.6 ps (``m_valid`` max, fall)     +0.3 ps (fe_clk)    -3.8 ps (fe_clk)
+updated   TT      +0.4 ps (``s_ready`` max, fall)     +0.2 ps (fe_clk)    -2.5 ps (fe_clk)
+updated   FF      +0.3 ps (``s_ready`` max, fall)     +0.2 ps (fe_clk)    -1.9 ps (fe_clk)
+========  ======  ==================================  ==================  ==================
+
+The models' setup and hold arcs matched flat timing with the block's derates, while the
+clock-to-output arcs and tree paths matched only once the 5% derates were applied to them. The
+model writer leaves derates off its delay arcs and keeps them in its checks. A small top, timed
+by hand in OpenSTA with the SS model, confirmed that a top's derates scale the delay arcs and
+leave the checks alone, and that it looked up ``m_data[62]`` at the value the reader gives. The
+check therefore judges the model as such a top reads it, and the integration notes ask for the
+same derates.
+
+Only the mean insertion delay of ``fe_clk`` differs by more than a few picoseconds. The model
+holds the earliest and latest register, and the check takes their midpoint. The earliest
+``fe_clk`` sink is the scan lockup latch, while 528 of its registers are FIFO words behind
+their clock gates, which arrive late in the tree, so the mean lies above the midpoint. The
+model is right about both extremes (0.3 ps). The integration notes give the mean as within
+5 ps of the midpoint, and the check holds it there.
+
+A first version of the reader looked the output tables up at the 4 fF of the constraints and
+read ``m_data[52]`` to ``m_data[63]`` up to 7.8 ps short. The timer adds the model pin's own
+capacitance (2.2 fF on these long output nets) to the load, and the reader now does the same.
+``make model_check_bad`` makes the late ``m_last`` clock-to-output of a copy of the SS model
+5% slower, and the check rejects it at +21.6 ps.
+
+Not compared were the reset pins, the scan ports, pulse-width and period checks, the falling
+edge of the clock tree paths, pin capacitances and limits, and the shift mode, which the models
+do not describe. Each arc was looked up at the flat session's own slews and 4 fF only, so the
+rest of each table is unchecked. The flat paths were timed in the layout tool with the sign-off
+constraints and extraction rules, not in the sign-off's own sessions. The rebuilt check allows
+Liberty values to differ by 1% or 0.5 ps, and it passed a 2 ps change of one value.
