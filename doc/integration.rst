@@ -72,9 +72,9 @@ In run 9 the arcs agreed within 0.7 ps on both kits, and the mean insertion dela
 ----------------
 
 The block was closed, and its models written, against the port budgets of
-``constraints/schio_func.sdc``, listed below. Each delay counts from the mean clock arrival at
-the block's registers, outside the block's pin. Every input is driven by a ``BUFx2`` and every
-output drives 4 fF.
+``constraints/schio_func.sdc``, listed below. Each delay is the part of the path outside the
+block, counted from the mean clock arrival at the block's registers. Every input is driven by a
+``BUFx2`` and every output drives 4 fF.
 
 ===========================================  =======  ===========  ===========
 Ports                                        Clock    Max (ps)     Min (ps)
