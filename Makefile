@@ -53,6 +53,7 @@ define content_stage
 endef
 
 .PHONY: synth floorplan place place_report cts route final gds picture readme_picture place_picture views \
+        copy_views views_check views_check_bad model_check model_check_bad \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
         equivalence equivalence_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
         scan_check scan_check_bad shift_paths check_floorplan check_floorplan_bad check_floorplan_routed \
@@ -115,23 +116,109 @@ place_picture: place
 # --------------------------------------------------------------------
 
 # Each corner's Liberty model and SPEF come from a session that loads that corner alone, with
-# the functional constraints less their set_driving_cell lines.
+# the functional constraints less their set_driving_cell lines. The abstract, the models and the
+# pin order are committed under views/, and netlist, SPEF, GDS and logs stay in the build folder.
 VIEW_CORNERS := SS TT FF
-VIEW_SDC     := $(VIEWS_DIR)/schio_func.model.sdc
+VIEW_FILES   := schio.lef schio_ss.lib schio_tt.lib schio_ff.lib schio_pins.csv
+
+# write_views TARGET VIEWS_DIR SOURCE ENVIRONMENT
+define write_views
+	@mkdir -p $(2)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(2)/schio_func.model.sdc
+	$(4) SCHIO_VIEWS=$(2) $(call layout,flow/abstract.tcl) > $(2)/abstract.log 2>&1 \
+	    || { tail -20 $(2)/abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	    $(4) SCHIO_CORNER=$$corner SCHIO_VIEWS=$(2) SCHIO_VIEW_SDC=$(2)/schio_func.model.sdc \
+	        $(call layout,flow/timing_view.tcl) > $(2)/timing_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/timing_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/view_header.py --target $(1) --source "$(3)" $(addprefix $(2)/,$(VIEW_FILES))
+endef
 
 views: gds
-	@mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEW_SDC)
-	SCHIO_VIEWS=$(VIEWS_DIR) $(call layout,flow/abstract.tcl) > $(VIEWS_DIR)/abstract.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
-	for corner in $(VIEW_CORNERS); do \
-	    SCHIO_CORNER=$$corner SCHIO_VIEWS=$(VIEWS_DIR) SCHIO_VIEW_SDC=$(VIEW_SDC) \
-	        $(call layout,flow/timing_view.tcl) > $(VIEWS_DIR)/timing_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,views,$(VIEWS_DIR),the routed layout on the original kit,)
 	cp $(SCHIO_BUILD)/final.v $(SCHIO_BUILD)/final.gds $(VIEWS_DIR)/
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
+
+# Both kits' views are built afresh and copied, so that sign-off's rebuilt check holds the
+# committed files to the last build.
+copy_views: views eco_views
+	@mkdir -p views/eco
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/eco/
+
+# --------------------------------------------------------------------
+# Checks of the views
+# --------------------------------------------------------------------
+
+# Pins, layers and obstructions of the committed abstract and the pin order, against the port
+# list of the interface notes and the pin sides of the integration notes.
+views_check:
+	$(PYTHON_EXE) scripts/check_views.py --lef views/schio.lef --pins views/schio_pins.csv \
+	    --def $(SCHIO_BUILD)/final.def --interface doc/interface.rst --integration doc/integration.rst
+
+# Run-time copies with a port listed twice, another left out, a pin moved to M5 and an
+# obstruction over the notch. The target fails unless the check reports all four.
+views_check_bad:
+	@mkdir -p $(CASES_DIR)
+	awk -f tests/cases/pins_bad.awk views/schio_pins.csv > $(CASES_DIR)/pins_bad.csv
+	sed -f tests/cases/abstract_bad.sed views/schio.lef > $(CASES_DIR)/abstract_bad.lef
+	@! cmp -s views/schio.lef $(CASES_DIR)/abstract_bad.lef || { echo "abstract_bad.sed changed nothing"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_views.py --lef $(CASES_DIR)/abstract_bad.lef --pins $(CASES_DIR)/pins_bad.csv \
+	    --def $(SCHIO_BUILD)/final.def --interface doc/interface.rst --integration doc/integration.rst \
+	    > $(CASES_DIR)/views_bad.log; status=$$?; cat $(CASES_DIR)/views_bad.log; \
+	if [ $$status -eq 0 ]; then \
+	    echo "views_check passed the broken views"; exit 1; \
+	elif grep -q "listed 2 times" $(CASES_DIR)/views_bad.log && grep -q "missing from the pin order" $(CASES_DIR)/views_bad.log \
+	        && grep -q "on M5 where the integration notes give M4" $(CASES_DIR)/views_bad.log \
+	        && grep -q "enters the notch" $(CASES_DIR)/views_bad.log; then \
+	    echo "views_check rejected the broken views as expected"; \
+	else \
+	    echo "views_check failed the broken views without reporting all four faults"; exit 1; \
+	fi
+
+# The committed models of each corner against the routed database timed flat, one corner a
+# session, with sign-off's constraints and extraction rules. A difference beyond the tolerance fails.
+MODEL_TOLERANCE_PS := 5
+MODEL_CHECK_DIR    := build/model_check
+
+# check_models MODELS_DIR DATABASE CHECK_DIR ENVIRONMENT
+define check_models
+	@mkdir -p $(3)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    $(4) SCHIO_CORNER=$$corner SCHIO_DATABASE=$(2) SCHIO_MODEL_CHECK=$(3) \
+	        $(call layout,flow/model_check.tcl) > $(3)/flat_$$lower.log 2>&1 \
+	        || { tail -20 $(3)/flat_$$lower.log; exit 1; }; \
+	    $(PYTHON_EXE) scripts/model_check.py --lib $(1)/schio_$$lower.lib --flat $(3)/flat_$$lower.rpt \
+	        --sdc $(FUNC_SDC) --tolerance $(MODEL_TOLERANCE_PS) --detail $(3)/detail_$$lower.csv || status=1; \
+	done; \
+	exit $$status
+endef
+
+model_check: final
+	$(call check_models,views,$(SCHIO_BUILD)/final.odb,$(MODEL_CHECK_DIR),)
+
+# A copy of the SS model with the late clock-to-output of m_last made 5% slower. The target
+# fails unless the check reports that arc.
+model_check_bad: final
+	@mkdir -p $(MODEL_CHECK_DIR)/bad
+	awk -f tests/cases/model_bad.awk views/schio_ss.lib > $(MODEL_CHECK_DIR)/bad/schio_ss.lib
+	@! cmp -s views/schio_ss.lib $(MODEL_CHECK_DIR)/bad/schio_ss.lib || { echo "model_bad.awk changed nothing"; exit 1; }
+	SCHIO_CORNER=SS SCHIO_DATABASE=$(SCHIO_BUILD)/final.odb SCHIO_MODEL_CHECK=$(MODEL_CHECK_DIR)/bad \
+	    $(call layout,flow/model_check.tcl) > $(MODEL_CHECK_DIR)/bad/flat_ss.log 2>&1 \
+	    || { tail -20 $(MODEL_CHECK_DIR)/bad/flat_ss.log; exit 1; }
+	@$(PYTHON_EXE) scripts/model_check.py --lib $(MODEL_CHECK_DIR)/bad/schio_ss.lib --flat $(MODEL_CHECK_DIR)/bad/flat_ss.rpt \
+	    --sdc $(FUNC_SDC) --tolerance $(MODEL_TOLERANCE_PS) > $(MODEL_CHECK_DIR)/bad/check.log; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    cat $(MODEL_CHECK_DIR)/bad/check.log; echo "model_check passed the altered arc"; exit 1; \
+	elif grep -q "^MODEL CHECK FAIL: m_last clock to output max rise differs" $(MODEL_CHECK_DIR)/bad/check.log; then \
+	    grep "FAIL" $(MODEL_CHECK_DIR)/bad/check.log; echo "model_check rejected the altered arc as expected"; \
+	else \
+	    cat $(MODEL_CHECK_DIR)/bad/check.log; echo "model_check failed the altered model without naming the arc"; exit 1; \
+	fi
 
 # --------------------------------------------------------------------
 # Flow checks
@@ -319,12 +406,13 @@ OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorp
               power_sources_check power_sources_check_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
               reset_x_check reset_x_check_bad reset_x_check_netlist scoreboard_check scoreboard_check_bad \
               vectors_config_check vectors_config_check_bad sync_jitter_check sync_jitter_check_bad \
-              reset_mutant_runs reset_mutant_runs_bad
+              reset_mutant_runs reset_mutant_runs_bad views_check views_check_bad model_check model_check_bad
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+# The views are built first, so that the rebuilt check compares the committed ones with this layout's.
+signoff: gds views
 	@status=0; \
 	signoff run signoff/schio.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

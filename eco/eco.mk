@@ -8,7 +8,7 @@ ECO_BUILD     ?= build/eco
 FROZEN_BUILD  ?= build/schio
 INSTALLED_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views
+.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views eco_views_check eco_model_check
 
 # --------------------------------------------------------------------
 # Updated kit
@@ -88,9 +88,9 @@ eco_synth: $(KIT_DIR)/replacements.txt
 
 # The whole sign-off of the ECO layout on the updated kit, then the ECO's own checks. The target
 # fails if anything did.
-ECO_CHECKS := kit_check kit_check_bad eco_check eco_check_bad
+ECO_CHECKS := kit_check kit_check_bad eco_check eco_check_bad eco_views_check eco_model_check
 
-eco_signoff: eco eco_synth
+eco_signoff: eco eco_synth eco_views
 	@status=0; \
 	signoff run signoff/schio_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(ECO_CHECKS) || status=1; \
@@ -101,22 +101,23 @@ eco_signoff: eco eco_synth
 # --------------------------------------------------------------------
 
 # The same view scripts as the frozen design's, on a copy of the ECO database with the updated
-# kit's libraries, RC and extraction rules.
+# kit's libraries, RC and extraction rules. copy_views commits them under views/eco/.
 ECO_VIEWS_DIR ?= build/views_eco
+ECO_KIT_ENV   := PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_BUILD=$(ECO_BUILD)/views_db
 
 eco_views: eco
-	@mkdir -p $(ECO_VIEWS_DIR) $(ECO_BUILD)/views_db
+	@mkdir -p $(ECO_BUILD)/views_db
 	cp $(ECO_BUILD)/eco.odb $(ECO_BUILD)/views_db/final.odb
-	grep -v "^set_driving_cell" $(FUNC_SDC) > $(ECO_VIEWS_DIR)/schio_func.model.sdc
-	PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_BUILD=$(ECO_BUILD)/views_db SCHIO_VIEWS=$(ECO_VIEWS_DIR) \
-	    $(call layout,flow/abstract.tcl) > $(ECO_VIEWS_DIR)/abstract.log 2>&1 \
-	    || { tail -20 $(ECO_VIEWS_DIR)/abstract.log; exit 1; }
-	for corner in $(VIEW_CORNERS); do \
-	    PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_BUILD=$(ECO_BUILD)/views_db SCHIO_CORNER=$$corner \
-	        SCHIO_VIEWS=$(ECO_VIEWS_DIR) SCHIO_VIEW_SDC=$(ECO_VIEWS_DIR)/schio_func.model.sdc \
-	        $(call layout,flow/timing_view.tcl) > $(ECO_VIEWS_DIR)/timing_$$corner.log 2>&1 \
-	        || { tail -20 $(ECO_VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,eco_views,$(ECO_VIEWS_DIR),the ECO layout on the updated kit,$(ECO_KIT_ENV))
 	cp $(ECO_BUILD)/eco.v $(ECO_BUILD)/eco.gds $(ECO_VIEWS_DIR)/
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(ECO_VIEWS_DIR)/
 	@ls -l $(ECO_VIEWS_DIR)
+
+eco_views_check:
+	$(PYTHON_EXE) scripts/check_views.py --lef views/eco/schio.lef --pins views/eco/schio_pins.csv \
+	    --def $(ECO_BUILD)/eco.def --interface doc/interface.rst --integration doc/integration.rst
+
+# The committed models of the updated kit against the ECO database timed flat with that kit.
+eco_model_check:
+	@test -f $(ECO_BUILD)/eco.odb || { echo "no ECO database in $(ECO_BUILD): run make eco"; exit 1; }
+	$(call check_models,views/eco,$(ECO_BUILD)/eco.odb,$(MODEL_CHECK_DIR)/eco,PLATFORM_DIR=$(abspath $(KIT_DIR)))
