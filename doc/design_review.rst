@@ -13,7 +13,9 @@ Design Review Findings
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. Each finding was fixed in the plan, and the table below names the test or run that
 covers it. R9 and R10 came from a later review of the plan's reset text. Both held for the
-design as built, and each was shown by a bench run that failed before the fix. Bench runs are
+design as built, and each was shown by a bench run that failed before the fix. R11 to R13 came
+from a review of the constraints, layout scripts, sign-off configurations and run records of
+the signed-off design, and each is covered by a run recorded in ``runs/``. Bench runs are
 named by their plusargs (``tb/schio_tb.sv``).
 
 .. list-table::
@@ -123,3 +125,39 @@ named by their plusargs (``tb/schio_tb.sv``).
        integration notes section 4). The block cannot tell a continued packet from a new one.
      - ``test=fe_lure`` (front-end reset with two symbol beats of a frame left, shaped as a
        legal configuration, and a sender that follows the rule)
+   * - R11
+     - Shift mode kept the functional crossing exceptions, so ``fe_clk`` and ``clk`` were
+       timed as asynchronous. The tester drives both clocks from one edge, and the turn of
+       chain 0 from ``fe_clk`` to ``clk`` registers through its lockup latch was never timed
+       for hold.
+     - medium
+     - ``constraints/schio_shift.sdc`` creates both clocks from one 10 ns waveform, in phase,
+       and times them as related. Hold is false only from ``fe_clk`` to the D pins of the
+       FIFO's and handshake's receiving registers, which capture ``scan_in`` during shift,
+       and from the reset pins, which the tester holds high.
+     - the sign-off command's slack check in mode ``shift`` at SS and FF, the lockup latch
+       and scan port figures of run 9 (``runs/08_closure_review.rst``), and the scan shift
+       simulation through every chain with both clocks from one edge
+   * - R12
+     - The ECO's sign-off held only pins and outline to the frozen layout, so a moved cell,
+       a changed register or a rebuilt clock tree would have passed unseen by the command.
+     - medium
+     - The ``[frozen]`` table of ``signoff/schio_eco.toml`` keeps logic, placement, clock
+       tree, pin order, ports, pins and outline, with no exception. The ECO locks every frozen
+       cell and keeps each swapped cell's corner, and the retired cells' Liberty is read so
+       that in-place swaps count as sizes.
+     - the sign-off command's ``frozen`` check on the ECO, and ``eco_check`` with its bad
+       case for the 90% figure and the banned-instance count
+   * - R13
+     - Two margins of the frozen design rested on one change. Static drop on VSS was 2.95%
+       against 3% at the variable-to-check register files in the south-east corner, and the
+       layer turnaround kept +53.6 ps against its 40 ps floor.
+     - medium
+     - The VSS bumps stand 25 um east of the VDD ones, so the east end has no VSS bump
+       column and draws VSS sideways along M8. M8 and M9 straps now stand on a 5.76 um pitch
+       in place of 8.64 um. The turnaround had lost its slack to hold padding for the register
+       files' 50 ps input hold, placed ahead of the lanes' minimum update. Every SRAM input that
+       shares its net now gets a buffer of its own before hold repair, so the padding lands on
+       that branch.
+     - the sign-off command's ``ir`` check and ``make decoder_slack`` in run 9
+       (``runs/08_closure_review.rst``)
