@@ -66,7 +66,8 @@ port paths timed flat on the routed database at that corner, with the sign-off c
 extraction rules. They cover the setup and hold arcs of ``s_data``, ``s_valid``, ``s_last`` and
 ``m_ready``, the clock-to-output arcs of ``s_ready``, ``m_valid``, ``m_data`` and ``m_last``, and
 the clock pins' earliest, mean and latest insertion delay. A difference beyond 5 ps fails.
-In run 9 the arcs agreed within 0.7 ps on both kits, and the mean insertion delay within 3.8 ps.
+In runs 9 and 10 the port arcs agreed within 0.6 ps on both kits, and the mean insertion delay
+within 4.0 ps.
 
 2.3 Port budgets
 ----------------
@@ -115,7 +116,10 @@ Ports                                              Edge          Layer  Place
 ===================
 
 ``clk`` (1.1 GHz) and ``fe_clk`` (400 MHz) are asynchronous, and the block expects no phase
-relation between them. Port budgets are counted from the mean clock arrival at the block's
+relation between them in functional mode. During scan shift (``scan_en`` high) both clocks
+must come from one 100 MHz tester waveform, in phase at the block's pins, because shift mode
+is timed with the two clocks related and chain 0 turns from ``fe_clk`` to ``clk`` registers
+through a lockup latch. Port budgets are counted from the mean clock arrival at the block's
 registers (section 2.3). Both resets are asynchronous, active low and sampled on ``fe_clk``
 inside the block. A reset must last at least three ``fe_clk`` cycles with both clocks running,
 and both must be asserted together after power-up. The block's outputs change only on clock
@@ -131,7 +135,7 @@ packet.
 5 Power
 =======
 
-The block draws 81.5 mW in the sustained workload at the typical corner, 62.2 mW of it in the
-SRAM macros (run 7 of the run records). Static drop inside the block is held to
+The block draws 81.5 mW in the sustained workload at the typical corner, most of it in the SRAM
+macros (run 9 of the run records). Static drop inside the block is held to
 3% per rail with the feed points named in ``signoff/schio.toml``. The drop of the receiver's
 own grid adds to it, so the receiver's budget must leave room for the block's share.

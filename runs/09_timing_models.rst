@@ -3,12 +3,16 @@
 .. Committed views and their timing models checked flat
 .. --------------------------------------------------------------------
 
-=======================================
-Run 9: Committed Views and Model Check
-=======================================
+====================================================
+Runs 9 and 10: Committed Views and Their Model Check
+====================================================
 
-The layouts of commit d76e87f were built again (``make gds`` and ``make eco``), and
+The views were first built on the layouts of commit d76e87f (``make gds`` and ``make eco``), and
 ``make copy_views`` wrote both kits' views and copied them to ``views/`` and ``views/eco/``.
+After the changes of run record 8 they were written again from the new layouts, and
+``make signoff`` of runs 9 and 10 (commit 8008c2f) rebuilt them, held them to the committed
+files and ran the model checks. The tables below are from that run.
+
 Two builds of the same layout gave the same bytes in every view, and the sign-off's rebuilt
 check passed on both configurations. It failed once, as it must, on a committed model with one
 late clock-to-output value of ``m_last`` raised by 10%, and on an ECO pin order with one edge
@@ -34,28 +38,28 @@ largest difference.
 .. code-block:: text
 
    Port          Arc                   Edge    Model ps   Flat ps   Diff ps
-   s_valid       setup                 fall       371.0     371.2      -0.2
-   s_valid       hold                  fall        48.9      48.7      +0.2
-   s_data[32]    setup                 fall        12.5      12.7      -0.2
-   s_data[28]    hold                  fall        54.5      54.3      +0.2
-   s_last        setup                 fall        37.0      36.9      +0.2
-   s_last        hold                  fall        78.5      78.6      -0.0
-   m_ready       setup                 rise       106.9     106.9      -0.0
-   m_ready       hold                  rise       138.6     138.6      +0.0
-   s_ready       clock to output max   fall       397.1     396.5      +0.6
-   s_ready       clock to output min   fall       286.1     286.0      +0.1
-   m_valid       clock to output max   fall       514.3     513.7      +0.6
-   m_valid       clock to output min   rise       447.6     447.7      -0.1
-   m_data[57]    clock to output max   fall       429.9     429.3      +0.6
-   m_data[41]    clock to output min   rise       366.5     366.7      -0.2
-   m_last        clock to output max   fall       421.0     420.5      +0.5
-   m_last        clock to output min   rise       361.9     362.1      -0.1
-   clk           latency min           rise       235.9     235.9      +0.0
-   clk           latency mean          rise       267.5     268.0      -0.5
-   clk           latency max           rise       301.0     301.0      +0.1
-   fe_clk        latency min           rise       125.3     125.1      +0.2
-   fe_clk        latency mean          rise       142.7     146.3      -3.6
-   fe_clk        latency max           rise       161.2     161.0      +0.3
+   s_valid       setup                 rise       340.2     340.4      -0.2
+   s_valid       hold                  rise        40.0      39.8      +0.2
+   s_data[13]    setup                 fall        -0.9      -0.7      -0.2
+   s_data[36]    hold                  rise        50.9      50.7      +0.2
+   s_last        setup                 fall        39.7      39.8      -0.1
+   s_last        hold                  rise        57.7      57.5      +0.2
+   m_ready       setup                 rise       107.2     107.2      -0.0
+   m_ready       hold                  rise       140.0     140.0      +0.0
+   s_ready       clock to output max   fall       396.4     395.8      +0.6
+   s_ready       clock to output min   fall       286.3     286.2      +0.1
+   m_valid       clock to output max   fall       504.6     504.1      +0.6
+   m_valid       clock to output min   rise       437.5     437.6      -0.1
+   m_data[60]    clock to output max   fall       433.5     432.9      +0.5
+   m_data[48]    clock to output min   rise       366.8     367.1      -0.2
+   m_last        clock to output max   fall       425.8     425.3      +0.5
+   m_last        clock to output min   rise       366.9     367.1      -0.1
+   clk           latency min           rise       240.5     240.5      +0.0
+   clk           latency mean          rise       271.1     271.1      -0.0
+   clk           latency max           rise       303.5     303.5      +0.1
+   fe_clk        latency min           rise       125.7     125.5      +0.2
+   fe_clk        latency mean          rise       143.0     146.6      -3.6
+   fe_clk        latency max           rise       161.3     161.1      +0.3
    Largest difference -3.6 ps (fe_clk latency mean rise), 542 arcs, tolerance 5.0 ps
 
 The largest differences of every model are listed below, for the 536 port arcs and the four
@@ -65,11 +69,11 @@ tree extremes apart and for the mean insertion delay.
 Kit       Corner  Port arcs, largest                  Tree min and max    Mean insertion
 ========  ======  ==================================  ==================  ==================
 original  SS      +0.6 ps (``m_valid`` max, fall)     +0.3 ps (fe_clk)    -3.6 ps (fe_clk)
-original  TT      +0.4 ps (``s_ready`` max, fall)     +0.2 ps (fe_clk)    -2.4 ps (fe_clk)
-original  FF      +0.3 ps (``s_ready`` max, fall)     +0.2 ps (fe_clk)    -1.9 ps (fe_clk)
-updated   SS      +0.6 ps (``m_valid`` max, fall)     +0.3 ps (fe_clk)    -3.8 ps (fe_clk)
-updated   TT      +0.4 ps (``s_ready`` max, fall)     +0.2 ps (fe_clk)    -2.5 ps (fe_clk)
-updated   FF      +0.3 ps (``s_ready`` max, fall)     +0.2 ps (fe_clk)    -1.9 ps (fe_clk)
+original  TT      +0.5 ps (``m_valid`` max, fall)     +0.2 ps (fe_clk)    -2.4 ps (fe_clk)
+original  FF      +0.3 ps (``m_last`` max, fall)      +0.2 ps (fe_clk)    -1.9 ps (clk)
+updated   SS      +0.6 ps (``m_valid`` max, fall)     +0.3 ps (fe_clk)    -4.0 ps (fe_clk)
+updated   TT      +0.5 ps (``m_valid`` max, fall)     +0.2 ps (fe_clk)    -2.6 ps (fe_clk)
+updated   FF      +0.3 ps (``m_last`` max, fall)      +0.1 ps (fe_clk)    -2.0 ps (fe_clk)
 ========  ======  ==================================  ==================  ==================
 
 The models' setup and hold arcs matched flat timing with the block's derates, while the
@@ -91,7 +95,7 @@ A first version of the reader looked the output tables up at the 4 fF of the con
 read ``m_data[52]`` to ``m_data[63]`` up to 7.8 ps short. The timer adds the model pin's own
 capacitance (2.2 fF on these long output nets) to the load, and the reader now does the same.
 ``make model_check_bad`` makes the late ``m_last`` clock-to-output of a copy of the SS model
-5% slower, and the check rejects it at +21.6 ps.
+5% slower, and the check rejects it (+21.9 ps in run 9).
 
 Not compared were the reset pins, the scan ports, pulse-width and period checks, the falling
 edge of the clock tree paths, pin capacitances and limits, and the shift mode, which the models

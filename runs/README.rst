@@ -23,4 +23,6 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 6      0375f7d   ECO sign-off    +47.1 (x)   0         +10.6     0          0      10,706      ``06_kit_update_eco.rst``
 7      a6436b0   sign-off        +35.2 (x)   0         +9.8      0          0      10,636      ``07_reset_signoff.rst``
 8      a6436b0   ECO sign-off    +30.4 (x)   0         +9.6      0          0      10,635      ``07_reset_signoff.rst``
+9      8008c2f   sign-off        +41.1 (x)   0         +12.6     0          0      10,662      ``08_closure_review.rst``
+10     8008c2f   ECO sign-off    +36.7 (x)   0         +12.8     0          0      10,661      ``08_closure_review.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
