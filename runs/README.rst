@@ -25,4 +25,6 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 8      a6436b0   ECO sign-off    +30.4 (x)   0         +9.6      0          0      10,635      ``07_reset_signoff.rst``
 9      8008c2f   sign-off        +41.1 (x)   0         +12.6     0          0      10,662      ``08_closure_review.rst``
 10     8008c2f   ECO sign-off    +36.7 (x)   0         +12.8     0          0      10,661      ``08_closure_review.rst``
+11     1ef764f   sign-off        +41.1 (x)   0         +12.6     0          0      10,662      ``10_release.rst``
+12     1ef764f   ECO sign-off    +36.7 (x)   0         +12.8     0          0      10,661      ``10_release.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
