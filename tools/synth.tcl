@@ -12,8 +12,13 @@ set lib_dir   $::env(PLATFORM_DIR)/lib/NLDM
 # Libraries
 # --------------------------------------------------------------------
 
-# LVT comes first, so it sets the units and gives the registers and clock buffers.
-foreach vt {LVT RVT} {
+# LVT comes first, so it sets the units and gives the registers and clock buffers. A level may
+# name other threshold voltages in SCHIO_SYNTH_VTS.
+set synth_vts {LVT RVT}
+if {[info exists ::env(SCHIO_SYNTH_VTS)] && $::env(SCHIO_SYNTH_VTS) ne ""} {
+    set synth_vts $::env(SCHIO_SYNTH_VTS)
+}
+foreach vt $synth_vts {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
     }
