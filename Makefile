@@ -7,6 +7,7 @@ include tools/tools.mk
 include model/model.mk
 include tests/tests.mk
 include eco/eco.mk
+include fast/fast.mk
 
 # --------------------------------------------------------------------
 # Settings
@@ -30,6 +31,11 @@ VIEWS_DIR  ?= build/views
 
 export SCHIO_NETLIST := $(NETLIST)
 
+# A level other than schio sets these on the command line (fast/fast.mk). They enter every
+# stage's stamp, so a changed setting redoes the level's stages.
+LEVEL_SETTINGS = platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=$(SCHIO_CORE_PERIOD) \
+                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS)
+
 # --------------------------------------------------------------------
 # Content stamps
 # --------------------------------------------------------------------
@@ -39,7 +45,7 @@ export SCHIO_NETLIST := $(NETLIST)
 # $(1) stamp, $(2) inputs, $(3) command, $(4) log
 define content_stage
 	@mkdir -p $(SCHIO_BUILD)
-	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	@hash=$$( { echo "$(LEVEL_SETTINGS)"; sha256sum $(2); } | sha256sum | cut -c1-64); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
@@ -181,7 +187,7 @@ views_check_bad:
 # The committed models of each corner against the routed database timed flat, one corner a
 # session, with sign-off's constraints and extraction rules. A difference beyond the tolerance fails.
 MODEL_TOLERANCE_PS := 5
-MODEL_CHECK_DIR    := build/model_check
+MODEL_CHECK_DIR    ?= build/model_check
 
 # check_models MODELS_DIR DATABASE CHECK_DIR ENVIRONMENT
 define check_models
@@ -334,11 +340,12 @@ check_floorplan_bad:
 	fi
 
 # The drop analysis feeds each rail at points that must lie on that rail's M9 straps alone.
-# Both sign-off configurations must also list exactly the points of the bump model.
+# Every sign-off configuration must also list exactly the points of the bump model.
 power_sources_check: floorplan
 	python3 scripts/check_power_sources.py --config signoff/schio.toml --def $(SCHIO_BUILD)/floorplan.def
 	python3 scripts/power_sources.py --def $(SCHIO_BUILD)/floorplan.def --config signoff/schio.toml
 	python3 scripts/power_sources.py --def $(SCHIO_BUILD)/floorplan.def --config signoff/schio_eco.toml
+	python3 scripts/power_sources.py --def $(SCHIO_BUILD)/floorplan.def --config signoff/schio_fast.toml
 
 power_sources_check_bad: floorplan
 	@if python3 scripts/check_power_sources.py --config tests/cases/power_sources_bad.toml --def $(SCHIO_BUILD)/floorplan.def; then \
@@ -370,7 +377,8 @@ slvt_check_bad:
 
 # The sign-off run's SPEF is used when it is newer than the routed database, else the script
 # extracts the database itself with the same rules.
-SIGNOFF_SPEF := build/signoff/schio/parasitics/SS.spef
+SIGNOFF_NAME ?= schio
+SIGNOFF_SPEF := build/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
 SLACK_SPEF    = $$( [ $(SIGNOFF_SPEF) -nt $(SCHIO_BUILD)/final.odb ] && echo $(SIGNOFF_SPEF) )
 
 decoder_slack: final
@@ -417,6 +425,7 @@ signoff: gds views
 	signoff run signoff/schio.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco_signoff || status=1; \
+	$(MAKE) fast_signoff || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------
@@ -439,6 +448,9 @@ ci:
 	$(call ci_step,equivalence of the placed netlist,$(MAKE) equivalence)
 	$(call ci_step,early sign-off of the placed layout,signoff run signoff/schio.toml --early $(SCHIO_BUILD)/place.def)
 	$(call ci_step,floorplan and scan targets,$(MAKE) check_floorplan check_floorplan_bad power_sources_check power_sources_check_bad)
+	$(call ci_step,design description of the 1.2 GHz grade,$(MAKE) fast_design_check fast_design_check_bad)
+	$(call ci_step,1.2 GHz grade to placement,$(MAKE) fast_place)
+	$(call ci_step,early sign-off of the 1.2 GHz grade,$(MAKE) fast_early)
 
 clean:
 	rm -rf $(SCHIO_BUILD)

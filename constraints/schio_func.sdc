@@ -10,6 +10,12 @@
 set core_period     909
 set frontend_period 2500
 
+# The 1.2 GHz grade sets its core period as a level setting: a mode variable in sign-off and an
+# environment variable in the flow.
+if {[info exists ::env(SCHIO_CORE_PERIOD)]} {
+    set core_period $::env(SCHIO_CORE_PERIOD)
+}
+
 create_clock -name clk    -period $core_period     [get_ports clk]
 create_clock -name fe_clk -period $frontend_period [get_ports fe_clk]
 

@@ -74,7 +74,7 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $m $m  [expr {$die_width - $m}] $m  [expr {$die_width - $m}] [expr {$notch_bottom - $m}] \
                      [expr {$notch_left - $m}] [expr {$notch_bottom - $m}]  [expr {$notch_left - $m}] [expr {$die_height - $m}] \
                      $m [expr {$die_height - $m}]]
-source $platform/openRoad/make_tracks.tcl
+source $tech_dir/openRoad/make_tracks.tcl
 apply_routing_layers
 
 # --------------------------------------------------------------------

@@ -5,6 +5,13 @@
 
 set platform   $::env(PLATFORM_DIR)
 set build_dir  $::env(SCHIO_BUILD)
+
+# The derived kit holds cells, Liberty, RC and extraction rules only. Track and row setup stay
+# those of the installed platform, which the kit update leaves unchanged.
+set tech_dir $platform
+if {[info exists ::env(SCHIO_TECH_DIR)]} {
+    set tech_dir $::env(SCHIO_TECH_DIR)
+}
 set lib_dir    $platform/lib/NLDM
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 

@@ -91,7 +91,7 @@ scoreboard_check_bad: $(SCOREBOARD_DIR)/workload.log
 # --------------------------------------------------------------------
 
 RESET_X_DIR     := $(TESTS_BUILD)/reset_x
-RESET_X_NETLIST ?= build/schio/final.v
+RESET_X_NETLIST ?= $(SCHIO_BUILD)/final.v
 
 # run_reset_x DIR
 define run_reset_x
