@@ -41,8 +41,10 @@ write_stage_reports groute
 save_stage groute
 
 # Detailed routing is most of the run, so it starts only when the global routes leave setup within
-# 5% of the period. global_route itself stops on any overflow.
-set groute_setup_floor -45
+# 5% of the core period. Note that global_route does not stop on overflow: the first route can end
+# with a few tracks over, which the incremental route after repair clears, and the congestion
+# report of each route shows what is left.
+set groute_setup_floor [expr {-0.05 * [get_property [get_clocks clk] period]}]
 set groute_setup [sta::worst_slack -max -corner ss]
 if {$groute_setup < $groute_setup_floor} {
     error [format "setup at global route is %.1f ps, below %.1f ps: not routed in detail" $groute_setup $groute_setup_floor]
