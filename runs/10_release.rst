@@ -7,7 +7,7 @@
 Runs 11 and 12: Release 1.0 Sign-off
 =========================================
 
-Release 1.0 is commit 1ef764f, tagged ``v1.0``. A clean clone of that commit, with an empty
+Release 1.0 is commit 1ef764f. A clean clone of that commit, with an empty
 build folder, ran ``make signoff`` without ``--record``, so that the sign-off compared its
 figures with ``runs/signoff.csv`` of runs 9 and 10 and every committed view with its rebuild.
 Run 11 is the original kit and run 12 the ECO on the updated kit. Lines of both reports are
