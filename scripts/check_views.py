@@ -148,6 +148,160 @@ def union_area(rects):
 
 
 # --------------------------------------------------------------------
+# Reference views
+# --------------------------------------------------------------------
+
+# A level that must be a drop-in for another holds its abstract and pin order equal to that
+# level's committed ones. Coordinates are compared to 0.1 nm, and a rectangle written twice
+# blocks nothing more, so shapes are compared as sets.
+GEOMETRY = ('RECT', 'POLYGON')
+
+
+def normal(words):
+    values = []
+    for word in words:
+        try:
+            values.append(f'{float(word):.4f}'.rstrip('0').rstrip('.'))
+        except ValueError:
+            values.append(word)
+    return ' '.join(values)
+
+
+def read_abstract(path):
+    abstract = {'units': None, 'macros': [], 'attributes': {}, 'pins': {}, 'obstructions': {}}
+    context = 'library'
+    pin = None
+    layer = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split('#')[0].replace(';', ' ').split()
+            if not words:
+                continue
+            keyword = words[0]
+            if context == 'library':
+                if keyword == 'DATABASE':
+                    abstract['units'] = normal(words[2:])
+                elif keyword == 'MACRO':
+                    abstract['macros'].append(words[1])
+                    context = 'macro'
+            elif context == 'macro':
+                if keyword == 'PIN':
+                    pin = abstract['pins'].setdefault(words[1], {'count': 0, 'attributes': {}, 'shapes': set()})
+                    pin['count'] += 1
+                    context = 'pin'
+                elif keyword == 'OBS':
+                    context = 'obstruction'
+                    layer = None
+                elif keyword == 'END':
+                    context = 'library'
+                else:
+                    abstract['attributes'].setdefault(keyword, []).append(normal(words[1:]))
+            elif context == 'pin':
+                if keyword == 'PORT':
+                    context = 'port'
+                    layer = None
+                elif keyword == 'END':
+                    context = 'macro'
+                else:
+                    pin['attributes'].setdefault(keyword, []).append(normal(words[1:]))
+            elif keyword == 'END':
+                context = 'pin' if context == 'port' else 'macro'
+            elif keyword == 'LAYER':
+                layer = words[1]
+            elif keyword in GEOMETRY and layer is not None:
+                shape = (layer, f'{keyword} {normal(words[1:])}')
+                if context == 'port':
+                    pin['shapes'].add(shape)
+                else:
+                    abstract['obstructions'].setdefault(layer, set()).add(shape[1])
+            else:
+                raise ValueError(f'{path}: cannot compare line {number}, "{line.strip()}"')
+    if context != 'library' or len(abstract['macros']) != 1:
+        raise ValueError(f'{path}: not one complete macro')
+    return abstract
+
+
+def compare_attributes(owner, found, reference):
+    faults = []
+    for keyword in sorted(set(found) | set(reference)):
+        mine = ', '.join(sorted(found.get(keyword, []))) or 'absent'
+        theirs = ', '.join(sorted(reference.get(keyword, []))) or 'absent'
+        if mine != theirs:
+            faults.append(f'{owner}{keyword} is {mine} where the reference gives {theirs}')
+    return faults
+
+
+def compare_abstract(path, reference_path):
+    found = read_abstract(path)
+    reference = read_abstract(reference_path)
+    faults = []
+
+    # Outline
+    if found['units'] != reference['units']:
+        faults.append(f'the database unit is {found["units"]} per micron where the reference gives {reference["units"]}')
+    if found['macros'] != reference['macros']:
+        faults.append(f'the macro is {found["macros"][0]} where the reference gives {reference["macros"][0]}')
+    faults += compare_attributes('', found['attributes'], reference['attributes'])
+
+    # Pins
+    for name in sorted(set(reference['pins']) - set(found['pins'])):
+        faults.append(f'pin {name} of the reference is missing from the abstract')
+    for name in sorted(set(found['pins']) - set(reference['pins'])):
+        faults.append(f'pin {name} is not in the reference')
+    for name in sorted(set(found['pins']) & set(reference['pins'])):
+        pin = found['pins'][name]
+        other = reference['pins'][name]
+        if pin['count'] != other['count']:
+            faults.append(f'pin {name} is written {pin["count"]} times where the reference has it {other["count"]} times')
+        faults += compare_attributes(f'pin {name}: ', pin['attributes'], other['attributes'])
+        for layer, shape in sorted(other['shapes'] - pin['shapes']):
+            faults.append(f'pin {name}: {shape} on {layer} of the reference is missing')
+        for layer, shape in sorted(pin['shapes'] - other['shapes']):
+            faults.append(f'pin {name}: {shape} on {layer} is not in the reference')
+
+    # Obstructions
+    blocked = found['obstructions']
+    reference_blocked = reference['obstructions']
+    for layer in sorted(set(reference_blocked) - set(blocked)):
+        faults.append(f'{layer} is blocked in the reference but not in the abstract')
+    for layer in sorted(set(blocked) - set(reference_blocked)):
+        faults.append(f'{layer} is blocked in the abstract but not in the reference')
+    for layer in sorted(set(blocked) & set(reference_blocked)):
+        for shape in sorted(reference_blocked[layer] - blocked[layer]):
+            faults.append(f'the obstruction {shape} on {layer} of the reference is missing')
+        for shape in sorted(blocked[layer] - reference_blocked[layer]):
+            faults.append(f'the obstruction {shape} on {layer} is not in the reference')
+    return faults
+
+
+def compare_pin_order(rows, reference_rows):
+    faults = []
+    if not rows or not reference_rows:
+        return ['the pin order or the reference pin order is empty']
+    if list(rows[0]) != list(reference_rows[0]):
+        return [f'the pin order has the columns {",".join(rows[0])} where the reference has {",".join(reference_rows[0])}']
+    found = {row['name']: row for row in rows}
+    reference = {row['name']: row for row in reference_rows}
+    for name in sorted(set(reference) - set(found)):
+        faults.append(f'{name} of the reference pin order is missing')
+    for name in sorted(set(found) - set(reference)):
+        faults.append(f'{name} is in the pin order but not in the reference')
+    for name in sorted(set(found) & set(reference)):
+        for column in reference_rows[0]:
+            if found[name][column] != reference[name][column]:
+                faults.append(f'{name} has {column} {found[name][column]} where the reference pin order gives {reference[name][column]}')
+    sequence = [row['name'] for row in rows]
+    reference_sequence = [row['name'] for row in reference_rows]
+    if sequence != reference_sequence:
+        position = next((index for index, (first, second) in enumerate(zip(sequence, reference_sequence)) if first != second),
+                        min(len(sequence), len(reference_sequence)))
+        mine = sequence[position] if position < len(sequence) else 'the end'
+        theirs = reference_sequence[position] if position < len(reference_sequence) else 'the end'
+        faults.append(f'the pin order leaves the reference order at row {position + 1}, with {mine} where the reference has {theirs}')
+    return faults
+
+
+# --------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------
 
@@ -237,6 +391,12 @@ def check(args):
         for rect in obstructions[layer]:
             if layer not in BLOCKED_LAYERS and notch and overlap(rect, notch):
                 faults.append(f'an obstruction on {layer} enters the notch: {rect}')
+
+    # Reference views
+    if args.reference:
+        faults += compare_abstract(args.lef, args.reference)
+    if args.reference_pins:
+        faults += compare_pin_order(rows, read_pin_order(args.reference_pins))
     return faults, len(rows), len(pins)
 
 
@@ -247,6 +407,8 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True, help='routed DEF, for the outline')
     parser.add_argument('--interface', required=True)
     parser.add_argument('--integration', required=True)
+    parser.add_argument('--reference', help='abstract that this one must equal in outline, pins and layers')
+    parser.add_argument('--reference-pins', help='pin order that this one must equal')
     args = parser.parse_args()
 
     try:
@@ -259,7 +421,9 @@ def main():
         print(f'VIEWS CHECK FAIL: {fault}')
     if faults:
         return 1
-    print(f'VIEWS CHECK PASS: {args.lef} and {args.pins}, {rows} ports in order, {pins} pins')
+    equal = [path for path in (args.reference, args.reference_pins) if path]
+    print(f'VIEWS CHECK PASS: {args.lef} and {args.pins}, {rows} ports in order, {pins} pins'
+          + (f', equal to {" and ".join(equal)}' if equal else ''))
     return 0
 
 
