@@ -66,3 +66,87 @@ fast_design_check_bad:
 	else \
 	    echo "fast_design_check rejected the other period as expected"; \
 	fi
+
+# --------------------------------------------------------------------
+# Hand-off views of the grade
+# --------------------------------------------------------------------
+
+# The grade is a drop-in for release 1.0, so its abstract and pin order must equal the committed
+# ones in views/. Its models are written at the grade's period on the updated kit, and copy_views
+# commits them under views/fast/.
+FAST_COMMITTED_VIEWS ?= views/fast
+FAST_REFERENCE       := views/schio.lef
+FAST_REFERENCE_PINS  := views/schio_pins.csv
+FAST_CASES_DIR       := $(FAST_BUILD)/cases
+FAST_VIEW_ENV        := PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
+                        SCHIO_BUILD=$(FAST_BUILD) SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS)
+
+.PHONY: fast_views fast_views_check fast_views_check_bad fast_model_check fast_period_check_bad
+
+# fast_period_check REPORTS: every timing report must hold a clk path captured at the grade's period
+fast_period_check = for report in $(1); do \
+        test -f $$report || { echo "$$report is missing"; exit 1; }; \
+        grep -Eq "^ *$(FAST_PERIOD_PS)\.0+ +$(FAST_PERIOD_PS)\.0+ +clock clk \(rise edge\)" $$report \
+            || { echo "$$report: no clk path captured at $(FAST_PERIOD_PS) ps"; exit 1; }; \
+    done; \
+    echo "clk captured at $(FAST_PERIOD_PS) ps in $(words $(1)) reports"
+
+# The functional constraints beside the views take the grade's period as their own value, so
+# that the top reads 833 ps without the flow's environment variable.
+fast_views: fast_gds
+	$(call write_views,fast_views,$(FAST_VIEWS_DIR),the routed layout of the 1.2 GHz grade on the updated kit,$(FAST_VIEW_ENV))
+	@$(call fast_period_check,$(foreach corner,ss tt ff,$(FAST_VIEWS_DIR)/schio_$(corner).paths.rpt))
+	cp $(FAST_BUILD)/final.v $(FAST_BUILD)/final.gds $(FAST_VIEWS_DIR)/
+	sed 's/^set core_period .*/set core_period     $(FAST_PERIOD_PS)/' constraints/schio_func.sdc > $(FAST_VIEWS_DIR)/schio_func.sdc
+	@grep -q "^set core_period     $(FAST_PERIOD_PS)$$" $(FAST_VIEWS_DIR)/schio_func.sdc \
+	    || { echo "$(FAST_VIEWS_DIR)/schio_func.sdc: the core period was not set"; exit 1; }
+	cp constraints/schio_shift.sdc $(FAST_VIEWS_DIR)/
+	@ls -l $(FAST_VIEWS_DIR)
+
+fast_views_check:
+	$(PYTHON_EXE) scripts/check_views.py --lef $(FAST_COMMITTED_VIEWS)/schio.lef --pins $(FAST_COMMITTED_VIEWS)/schio_pins.csv \
+	    --def $(FAST_BUILD)/final.def --interface doc/interface.rst --integration doc/integration.rst \
+	    --reference $(FAST_REFERENCE) --reference-pins $(FAST_REFERENCE_PINS)
+
+# A run-time copy of the grade's abstract 0.216 um wider, with s_valid 0.864 um further north.
+# The target fails unless the comparison with release 1.0 reports both changes.
+fast_views_check_bad:
+	@mkdir -p $(FAST_CASES_DIR)
+	awk -f tests/cases/fast_abstract_bad.awk $(FAST_COMMITTED_VIEWS)/schio.lef > $(FAST_CASES_DIR)/fast_abstract_bad.lef
+	@! cmp -s $(FAST_COMMITTED_VIEWS)/schio.lef $(FAST_CASES_DIR)/fast_abstract_bad.lef \
+	    || { echo "fast_abstract_bad.awk changed nothing"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_views.py --lef $(FAST_CASES_DIR)/fast_abstract_bad.lef --pins $(FAST_COMMITTED_VIEWS)/schio_pins.csv \
+	    --def $(FAST_BUILD)/final.def --interface doc/interface.rst --integration doc/integration.rst \
+	    --reference $(FAST_REFERENCE) --reference-pins $(FAST_REFERENCE_PINS) \
+	    > $(FAST_CASES_DIR)/fast_views_bad.log; status=$$?; cat $(FAST_CASES_DIR)/fast_views_bad.log; \
+	if [ $$status -eq 0 ]; then \
+	    echo "fast_views_check passed the altered abstract"; exit 1; \
+	elif grep -q "^VIEWS CHECK FAIL: SIZE is .* where the reference gives" $(FAST_CASES_DIR)/fast_views_bad.log \
+	        && grep -q "^VIEWS CHECK FAIL: pin s_valid: .* of the reference is missing" $(FAST_CASES_DIR)/fast_views_bad.log \
+	        && grep -q "^VIEWS CHECK FAIL: pin s_valid: .* is not in the reference" $(FAST_CASES_DIR)/fast_views_bad.log; then \
+	    echo "fast_views_check rejected the altered abstract as expected"; \
+	else \
+	    echo "fast_views_check failed the altered abstract without reporting both changes"; exit 1; \
+	fi
+
+# The committed models of the grade against its routed database timed flat at the grade's period
+# on the updated kit.
+fast_model_check:
+	@test -f $(FAST_BUILD)/final.odb || { echo "no routed database of the grade in $(FAST_BUILD): run make fast_route"; exit 1; }
+	$(call check_models,$(FAST_COMMITTED_VIEWS),$(FAST_BUILD)/final.odb,$(MODEL_CHECK_DIR)/fast,$(FAST_VIEW_ENV))
+	@$(call fast_period_check,$(foreach corner,ss tt ff,$(MODEL_CHECK_DIR)/fast/flat_$(corner).rpt))
+
+# A run-time copy of the grade's SS paths report with clk captured at release 1.0's 909 ps. The
+# target fails unless the period check rejects it.
+fast_period_check_bad:
+	@mkdir -p $(FAST_CASES_DIR)
+	sed -f tests/cases/fast_period_bad.sed $(FAST_VIEWS_DIR)/schio_ss.paths.rpt > $(FAST_CASES_DIR)/fast_period_bad.rpt
+	@! cmp -s $(FAST_VIEWS_DIR)/schio_ss.paths.rpt $(FAST_CASES_DIR)/fast_period_bad.rpt \
+	    || { echo "fast_period_bad.sed changed nothing"; exit 1; }
+	@if ( $(call fast_period_check,$(FAST_CASES_DIR)/fast_period_bad.rpt) ) > $(FAST_CASES_DIR)/fast_period_bad.log; then \
+	    cat $(FAST_CASES_DIR)/fast_period_bad.log; echo "the period check passed a report at 909 ps"; exit 1; \
+	elif grep -q "no clk path captured at $(FAST_PERIOD_PS) ps" $(FAST_CASES_DIR)/fast_period_bad.log; then \
+	    cat $(FAST_CASES_DIR)/fast_period_bad.log; echo "the period check rejected the report at 909 ps as expected"; \
+	else \
+	    cat $(FAST_CASES_DIR)/fast_period_bad.log; echo "the period check failed without naming the period"; exit 1; \
+	fi
