@@ -147,12 +147,13 @@ views: gds
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
-# Both kits' views are built afresh and copied, so that sign-off's rebuilt check holds the
-# committed files to the last build.
-copy_views: views eco_views
-	@mkdir -p views/eco
+# The views of both kits and of the 1.2 GHz grade are built afresh and copied, so that sign-off's
+# rebuilt check holds the committed files to the last build.
+copy_views: views eco_views fast_views
+	@mkdir -p views/eco views/fast
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/eco/
+	cp $(addprefix $(FAST_VIEWS_DIR)/,$(VIEW_FILES)) views/fast/
 
 # --------------------------------------------------------------------
 # Checks of the views
