@@ -23,26 +23,30 @@ west edge, and the decoded output leaves on the south edge. Twenty-four slices s
 ---------
 
 The hand-off views of each kit are committed, the original kit's in ``views/`` and the
-updated kit's in ``views/eco/``. ``make views`` writes the first set from the routed layout,
-``make eco_views`` the second from the ECO layout on the updated kit, and ``make copy_views``
-builds both and copies them from ``build/views/`` and ``build/views_eco/``. Each file opens
-with a comment that names its make target. A rebuild of the same layout gives the same bytes,
-and the sign-off's rebuilt check holds every committed view equal to the one just built. The
-committed views are listed below.
+updated kit's in ``views/eco/``. The 1.2 GHz grade's views in ``views/fast/`` have the abstract
+and pin order of release 1.0, with timing models at 0.833 ns on the updated kit. ``make views``
+writes the first set from the routed layout, ``make eco_views`` the second from the ECO layout
+on the updated kit, ``make fast_views`` the third from the grade's routed layout, and
+``make copy_views`` builds all three and copies them from ``build/views/``,
+``build/views_eco/`` and ``build/views_fast/``. Each file opens with a comment that names its
+make target. A rebuild of the same layout gives the same bytes, and the sign-off's rebuilt
+check holds every committed view equal to the one just built. The committed views are listed
+below.
 
-===============================  =================================  =================================
-View                             Original kit                       Updated kit
-===============================  =================================  =================================
-abstract                         ``views/schio.lef``                ``views/eco/schio.lef``
-timing model, slow corner        ``views/schio_ss.lib``             ``views/eco/schio_ss.lib``
-timing model, typical corner     ``views/schio_tt.lib``             ``views/eco/schio_tt.lib``
-timing model, fast corner        ``views/schio_ff.lib``             ``views/eco/schio_ff.lib``
-pin order                        ``views/schio_pins.csv``           ``views/eco/schio_pins.csv``
-===============================  =================================  =================================
+===============================  ============================  ============================  =============================
+View                             Original kit                  Updated kit                   1.2 GHz grade
+===============================  ============================  ============================  =============================
+abstract                         ``views/schio.lef``           ``views/eco/schio.lef``       ``views/fast/schio.lef``
+timing model, slow corner        ``views/schio_ss.lib``        ``views/eco/schio_ss.lib``    ``views/fast/schio_ss.lib``
+timing model, typical corner     ``views/schio_tt.lib``        ``views/eco/schio_tt.lib``    ``views/fast/schio_tt.lib``
+timing model, fast corner        ``views/schio_ff.lib``        ``views/eco/schio_ff.lib``    ``views/fast/schio_ff.lib``
+pin order                        ``views/schio_pins.csv``      ``views/eco/schio_pins.csv``  ``views/fast/schio_pins.csv``
+===============================  ============================  ============================  =============================
 
 The netlist, the parasitics of each corner, the GDS and the two constraint files stay in the
-build folder (``final.v`` and ``final.gds`` in ``build/views/``, ``eco.v`` and ``eco.gds`` in
-``build/views_eco/``) and are never committed.
+build folder (``final.v`` and ``final.gds`` in ``build/views/`` and ``build/views_fast/``,
+``eco.v`` and ``eco.gds`` in ``build/views_eco/``) and are never committed. The grade's copy of
+the functional constraints sets its core period to 833 ps.
 
 2.2 Timing models
 -----------------
@@ -61,9 +65,9 @@ block's clock pin and holds the clock tree inside the block, so the top is timed
 clocks. The load axis of the output tables includes the pin's own capacitance, which the timer
 adds to the net.
 
-``make model_check`` and ``make eco_model_check`` compare each committed model with the same
-port paths timed flat on the routed database at that corner, with the sign-off constraints and
-extraction rules. They cover the setup and hold arcs of ``s_data``, ``s_valid``, ``s_last`` and
+``make model_check``, ``make eco_model_check`` and ``make fast_model_check`` compare each
+committed model with the same port paths timed flat on the routed database at that corner, with
+the sign-off constraints and extraction rules. They cover the setup and hold arcs of ``s_data``, ``s_valid``, ``s_last`` and
 ``m_ready``, the clock-to-output arcs of ``s_ready``, ``m_valid``, ``m_data`` and ``m_last``, and
 the clock pins' earliest, mean and latest insertion delay. A difference beyond 5 ps fails.
 In runs 9 and 10 the port arcs agreed within 0.6 ps on both kits, and the mean insertion delay
@@ -101,8 +105,9 @@ Signals use M1 to M7. M8 and M9 carry power only, and the block's VDD and VSS pi
 straps. The abstract blocks M1 to M9 over the L and leaves the notch open, so that the
 distributor can be placed and routed there. The pin sides are listed below, with the edge names
 of the pin order table (``schio_pins.csv``), which gives every signal port once with its
-direction, layer, edge and position. ``make views_check`` and ``make eco_views_check`` hold the
-abstract and the pin order to this section and to the port list of the interface notes.
+direction, layer, edge and position. ``make views_check``, ``make eco_views_check`` and
+``make fast_views_check`` hold the abstract and the pin order to this section and to the port
+list of the interface notes, and the last also holds the grade's equal to those in ``views/``.
 
 =================================================  ============  =====  =================================
 Ports                                              Edge          Layer  Place
