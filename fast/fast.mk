@@ -36,10 +36,14 @@ fast_early: fast_place
 FAST_CHECKS := scan_check shift_paths check_floorplan check_floorplan_routed slvt_check decoder_slack \
                reset_x_check_netlist
 
-fast_signoff: fast_gds
+# The views are built first, so that the rebuilt check compares the committed ones with this layout's.
+FAST_VIEW_CHECKS := fast_views_check fast_views_check_bad fast_model_check fast_period_check_bad
+
+fast_signoff: fast_gds fast_views
 	@status=0; \
 	signoff run signoff/schio_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(call fast_level,-k $(FAST_CHECKS)) || status=1; \
+	$(MAKE) -k $(FAST_VIEW_CHECKS) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------
