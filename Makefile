@@ -366,8 +366,9 @@ check_floorplan_routed: final
 # Targets that sign-off does not measure
 # --------------------------------------------------------------------
 
+# A level on the updated kit also names the kit's banned list (SLVT_BANNED).
 slvt_check: final
-	python3 scripts/slvt_share.py --netlist $(SCHIO_BUILD)/final.v
+	python3 scripts/slvt_share.py --netlist $(SCHIO_BUILD)/final.v $(if $(SLVT_BANNED),--banned $(SLVT_BANNED))
 
 slvt_check_bad:
 	@if python3 scripts/slvt_share.py --netlist tests/cases/slvt_bad.v; then \

@@ -13,10 +13,10 @@ FAST_PERIOD_PS   := 833
 FAST_LEVEL := SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
               SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" \
               VIEWS_DIR=$(FAST_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/fast TESTS_BUILD=$(FAST_BUILD)/tests \
-              SIGNOFF_NAME=schio-fast
+              SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt
 
 .PHONY: fast_synth fast_floorplan fast_place fast_place_report fast_cts fast_route fast_gds fast_picture \
-        fast_early fast_signoff
+        fast_early fast_signoff banned_check_bad
 
 # fast_level TARGETS: schio's targets run at the grade's settings
 fast_level = $(MAKE) --no-print-directory $(FAST_LEVEL) $(1)
@@ -36,8 +36,20 @@ fast_early: fast_place
 FAST_CHECKS := scan_check shift_paths check_floorplan check_floorplan_routed slvt_check decoder_slack \
                reset_x_check_netlist
 
+# A netlist with a banned buffer and an SLVT flip-flop. The target fails unless the check reports both.
+banned_check_bad: $(KIT_DIR)/replacements.txt
+	@mkdir -p $(FAST_BUILD)
+	@if $(PYTHON_EXE) scripts/slvt_share.py --netlist tests/cases/banned_bad.v --banned $(KIT_DIR)/banned.txt \
+	        > $(FAST_BUILD)/banned_bad.log; then \
+	    cat $(FAST_BUILD)/banned_bad.log; echo "slvt_check passed a netlist with banned masters"; exit 1; \
+	elif grep -q "^BANNED FAIL: 2 instances of 2 banned masters" $(FAST_BUILD)/banned_bad.log; then \
+	    grep BANNED $(FAST_BUILD)/banned_bad.log; echo "slvt_check rejected the banned masters as expected"; \
+	else \
+	    cat $(FAST_BUILD)/banned_bad.log; echo "slvt_check failed the netlist without counting both banned masters"; exit 1; \
+	fi
+
 # The views are built first, so that the rebuilt check compares the committed ones with this layout's.
-FAST_VIEW_CHECKS := fast_views_check fast_views_check_bad fast_model_check fast_period_check_bad
+FAST_VIEW_CHECKS := fast_views_check fast_views_check_bad fast_model_check fast_period_check_bad banned_check_bad
 
 fast_signoff: fast_gds fast_views
 	@status=0; \
