@@ -62,7 +62,7 @@ endef
         copy_views views_check views_check_bad model_check model_check_bad \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
         equivalence equivalence_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
-        scan_check scan_check_bad shift_paths check_floorplan check_floorplan_bad check_floorplan_routed \
+        scan_check scan_check_bad shift_paths path_classes check_floorplan check_floorplan_bad check_floorplan_routed \
         power_sources_check power_sources_check_bad early signoff ci clean
 
 # --------------------------------------------------------------------
@@ -361,6 +361,14 @@ power_sources_check_bad: floorplan
 # first placement.
 check_floorplan_routed: final
 	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/final.def --setup flow/setup.tcl --routed
+
+# Worst setup slack at SS of each path class, as a report (STAGE=place or final).
+STAGE ?= final
+
+path_classes:
+	SCHIO_STAGE=$(STAGE) $(call layout,scripts/path_classes.tcl) > $(SCHIO_BUILD)/path_classes_$(STAGE).log 2>&1 \
+	    || { tail -20 $(SCHIO_BUILD)/path_classes_$(STAGE).log; exit 1; }
+	@cat $(SCHIO_BUILD)/reports/$(STAGE).path_classes.rpt
 
 # --------------------------------------------------------------------
 # Targets that sign-off does not measure

@@ -16,12 +16,12 @@ FAST_LEVEL := SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO
               SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt
 
 .PHONY: fast_synth fast_floorplan fast_place fast_place_report fast_cts fast_route fast_gds fast_picture \
-        fast_early fast_signoff banned_check_bad
+        fast_path_classes fast_early fast_signoff banned_check_bad
 
 # fast_level TARGETS: schio's targets run at the grade's settings
 fast_level = $(MAKE) --no-print-directory $(FAST_LEVEL) $(1)
 
-fast_synth fast_floorplan fast_place fast_place_report fast_cts fast_route fast_gds fast_picture: $(KIT_DIR)/replacements.txt
+fast_synth fast_floorplan fast_place fast_place_report fast_cts fast_route fast_gds fast_picture fast_path_classes: $(KIT_DIR)/replacements.txt
 	$(call fast_level,$(patsubst fast_%,%,$@))
 
 fast_early: fast_place
