@@ -20,15 +20,16 @@ if {$stage eq "final"} {
 # A path belongs to the first class whose pattern matches its endpoint's instance, or its
 # endpoint port. The SRAM pins are classed by the memory that holds them.
 set classes {
-    "input FIFO and synchronizers"  u_input.*
+    "input FIFO and parser"         u_input.*
     "demapper"                      u_exchange.u_demapper.*
+    "LLR memory"                    u_exchange.u_llr_memory.*
     "exchange"                      u_exchange.*
     "decoder lanes"                 u_decoder.g_lane*
-    "decoder shifters"              u_decoder.*
+    "check memory, v2c buffer"      {u_decoder.u_check_memory.* u_decoder.u_v2c_buffer.*}
+    "decoder shifters and control"  u_decoder.*
     "scheduler"                     u_scheduler.*
     "posterior memory"              u_posterior_memory.*
-    "slot and LLR memories"         {u_slot_memory.* u_llr_memory.*}
-    "check and v2c memories"        {u_check_memory.* u_v2c_buffer.*}
+    "slot memory"                   u_slot_memory.*
     "output"                        u_output.*
     "ports"                         {m_* s_* scan_*}
 }
