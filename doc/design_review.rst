@@ -15,7 +15,10 @@ plan. Each finding was fixed in the plan, and the table below names the test or 
 covers it. R9 and R10 came from a later review of the plan's reset text. Both held for the
 design as built, and each was shown by a bench run that failed before the fix. R11 to R13 came
 from a review of the constraints, layout scripts, sign-off configurations and run records of
-the signed-off design, and each is covered by a run recorded in ``runs/``. Bench runs are
+the signed-off design, and each is covered by a run recorded in ``runs/``. R14 onward came from
+a review of the 1.2 GHz grade's plan (specification section 13) before its first layout. Their
+covers are checks of the grade, which have not run yet, apart from run 10's routed database
+re-timed with ``clk`` at 833 ps, cited as run 10's database timed at 833 ps. Bench runs are
 named by their plusargs (``tb/schio_tb.sv``).
 
 .. list-table::
@@ -161,3 +164,107 @@ named by their plusargs (``tb/schio_tb.sv``).
        that branch.
      - the sign-off command's ``ir`` check and ``make decoder_slack`` in run 9
        (``runs/08_closure_review.rst``)
+   * - R14
+     - Section 13.5 started from run 9's delays on the original kit, +41.1 - 76 = -34.9 ps on the
+       worst path and +33.5 ps on the layer turnaround. The grade is built on the updated kit,
+       which run 10 had already measured on the same layout (+36.7 ps), and ``decoder_slack``
+       had not been run on that database, so the turnaround's loss to the raised capacitance
+       was unknown.
+     - medium
+     - Section 13.5 is restated from run 10's database timed at 833 ps. The worst path, a
+       demapper max* stage, has -45.3 ps, so closure must gain at least 45.3 ps, not 35. The
+       minimum loop has +170.3 ps and the turnaround +16.8 ps, 23.2 ps short of its floor on a
+       lane's ``q`` to ``min2`` path of 13 cells, mostly RVT, with the capture clock 44 ps early.
+       The levers of section 13.2 are planned on that path.
+     - ``decoder_slack`` on run 10's database timed at 833 ps, and on the grade's routed layout
+   * - R15
+     - The grade's limits name ``kit = "asap7"`` and its sign-off row named only the level, so
+       the grade could pass on the installed kit's extraction, without the 15% higher M1 to M5
+       capacitance. No check counted banned masters or SLVT sequential cells in the grade,
+       because ``eco_check`` covers only the ECO.
+     - medium
+     - ``signoff/schio_fast.toml`` reads the derived kit's Liberty, LEF, GDS and extraction
+       rules from ``build/kit``, and the flow reads its layer RC. ``slvt_check`` on the grade
+       also counts the masters of the kit derivation's banned list, SLVT sequential cells
+       included, and fails on any. Section 13.7 lists it.
+     - ``slvt_check`` at the grade's settings with its bad case ``banned_check_bad``, and the
+       sign-off command on ``signoff/schio_fast.toml``
+   * - R16
+     - The power estimate of 89.1 mW kept run 9's cell count, while the utilization window
+       allows about 526 um2 (5.7%) more cell area and repair adds cells after placement.
+       Scaled by that area the block draws 94.1 mW (+15.5%), VSS drop reaches about 2.77%,
+       and the 14% of current left before 3% shrinks to about 8%.
+     - medium
+     - The dynamic power is also scaled by the growth that the window allows (567 um2, 5.8%),
+       repair included, which gives 89.1 to 94.1 mW and a VSS drop of 2.63% to 2.77%. No
+       headroom is claimed. The drop is measured on the grade's first routed layout before
+       closure continues.
+     - the sign-off's power and drop checks on the grade's first routed layout
+   * - R17
+     - Above 3% drop, section 13.4 strengthened M5 to M8 over the east end, where the decoder
+       band's wire-bound paths (lanes, shifters, the 192-bit posterior path) run under the
+       notch. It was decided by the drop check after routing, which would force placement
+       again, although the east end draws VSS sideways along M8 from bumps 30 um west.
+     - medium
+     - The first remedy is more M8 strap and M7 to M8 via area over the east end, which costs
+       no signal tracks. M5 to M7 stay as released where the decoder band runs, and M9 stays,
+       because its straps are the abstract's supply pins. The choice is made from the drop of
+       the grade's first routed layout.
+     - the sign-off's drop check on the grade's first routed layout
+   * - R18
+     - Section 9 sets the 40 ps decoder floor because the kit update would raise M1 to M5
+       capacitance later. The grade has that capacitance in its extraction from the start, so
+       the floor turned the turnaround's +33.5 ps into a shortfall without a reason, at the cost
+       of SLVT budget and hold margin.
+     - low
+     - The floor is kept at 833 ps with a reason written anew in section 13.5: the SRAMs'
+       typical-only views, whose derated delays are estimates, and the difference between the
+       flow's extraction and the sign-off's, 10.6 ps on the turnaround in run 7.
+     - ``decoder_slack`` on the grade's routed layout
+   * - R19
+     - Hold was quoted at FF only, although it is signed off at SS and FF and lower-Vt swaps
+       gain the most at 0.63 V. The write-back stage into the posterior register files (T+9
+       to T+10) carries the padding for the SRAMs' 50 ps input hold and also loses 76 ps,
+       although the plan said that the padding stays off the turnaround.
+     - low
+     - Section 13.6 quotes SS hold too, +21.6 ps in run 9 and +21.7 ps in run 10. Every stage
+       report of the grade gives hold at SS and FF, and hold is repaired after each setup
+       repair. The write-back entry of ``decoder_slack`` reports that stage's setup slack at
+       833 ps with the padding in place.
+     - the sign-off's hold check at SS and FF, the stage reports, and the write-back entry of
+       ``decoder_slack``
+   * - R20
+     - 5% of 833 ps is 41.65 ps, and section 13.1 gave the placement setup gate as 42 ps,
+       rounded the loose way. Release 1.0 had rounded 45.45 ps down to 45 ps.
+     - low
+     - The placement and global-route gate is 5% of the period, 41.65 ps, which the routing
+       stage computes from the clock's period.
+     - the routing stage's setup gate on the grade's global routes
+   * - R21
+     - Section 11 gives 48.6% at first placement (48.0% from the balance), while section 13.7
+       used run 9's 48.7% and called about 520 um2 5% when it is 5.7%. The window was held
+       only at first placement, and the plan said nothing if synthesis at 833 ps added more,
+       although the outline cannot change.
+     - low
+     - Section 11's figures are the one baseline, 48.0% at floorplan and 48.6% at first
+       placement, which leave 567 um2, about 6% of the synthesized cells with scan. The
+       floorplan stage prints the grade's figure, ``check_floorplan`` holds 46% to 50% at first
+       placement, and a miss is entered in ``signoff/pending``, because the outline is the
+       released one.
+     - the floorplan stage's utilization figure and ``check_floorplan`` on the grade's first
+       placement
+   * - R22
+     - Section 13.1 shrank only the FIFO and reset-pin bounds, and section 9 called the FIFO
+       the only crossing. The handshake crossings of section 6.2 (``core_hold`` to ``reset``,
+       ``handshake`` to ``read_reset_q``, ``read_reset_q`` to ``read_reset_seen``) were not
+       named. Synchronizers on ``clk`` lose 76 ps of resolution time while sampling 9% more
+       often, and no MTBF was stated.
+     - low
+     - The functional constraints bound every path between ``fe_clk`` and ``clk``, in both
+       directions, to one core period with no hold check, so the handshake crossings are
+       bounded as the FIFO pointers are. Section 13.1 lists them, with the reset pins at
+       833 ps in ``func`` and 10,000 ps in ``shift``. The kit gives no metastability data, so
+       no MTBF is given. The resolution time, about 820 ps at 909 ps and 745 ps at 833 ps, is
+       stated as a comparison.
+     - the crossing check and the slack check of the sign-off command in mode ``func`` at
+       833 ps
