@@ -6,7 +6,7 @@
 KIT_DIR       ?= build/kit
 ECO_BUILD     ?= build/eco
 FROZEN_BUILD  ?= build/schio
-INSTALLED_KIT := $(FLOW_HOME)/platforms/asap7
+INSTALLED_KIT  = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views eco_views_check eco_model_check
 

@@ -10,7 +10,7 @@ FAST_PERIOD_PS   := 833
 # Level settings
 # The grade runs the same targets as schio, with the updated kit from synthesis on, the shorter
 # period and SLVT open to the repair steps. Tracks and rows come from the installed platform.
-FAST_LEVEL := SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
+FAST_LEVEL  = SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
               SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" \
               VIEWS_DIR=$(FAST_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/fast TESTS_BUILD=$(FAST_BUILD)/tests \
               SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt
@@ -94,7 +94,7 @@ FAST_COMMITTED_VIEWS ?= views/fast
 FAST_REFERENCE       := views/schio.lef
 FAST_REFERENCE_PINS  := views/schio_pins.csv
 FAST_CASES_DIR       := $(FAST_BUILD)/cases
-FAST_VIEW_ENV        := PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
+FAST_VIEW_ENV         = PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
                         SCHIO_BUILD=$(FAST_BUILD) SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS)
 
 .PHONY: fast_views fast_views_check fast_views_check_bad fast_model_check fast_period_check_bad
@@ -166,3 +166,13 @@ fast_period_check_bad:
 	else \
 	    cat $(FAST_CASES_DIR)/fast_period_bad.log; echo "the period check failed without naming the period"; exit 1; \
 	fi
+
+# --------------------------------------------------------------------
+# Run record picture
+# --------------------------------------------------------------------
+
+# The routed grade as drawn by fast_picture, halved and reduced to 64 colours by ImageMagick.
+.PHONY: fast_record_picture
+
+fast_record_picture: fast_picture
+	convert $(FAST_BUILD)/final.png -resize 50% -colors 64 runs/11_fast_layout.png
