@@ -48,7 +48,7 @@ proc class_of {name} {
 # Worst slack by class
 set worst [dict create]
 set failing [dict create]
-set path_ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 -slack_max 100]
+set path_ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 -slack_max 400]
 foreach path_end $path_ends {
     set pin [get_full_name [get_property $path_end endpoint]]
     set name [lindex [split $pin /] 0]
@@ -68,7 +68,7 @@ set report [open $report_file w]
 puts $report [format "%-30s %9s %9s  %s" "Class" "Worst ps" "Failing" "Worst endpoint, startpoint"]
 foreach {label patterns} [concat $classes {"other" {}}] {
     if {![dict exists $worst $label]} {
-        puts $report [format "%-30s %9s %9s" $label "> 100" 0]
+        puts $report [format "%-30s %9s %9s" $label "> 400" 0]
         continue
     }
     set count [expr {[dict exists $failing "$label negative"] ? [dict get $failing "$label negative"] : 0}]
