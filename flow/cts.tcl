@@ -95,6 +95,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
+clear_pin_bands
 optimize_mirroring
 check_placement -verbose
 

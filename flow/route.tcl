@@ -34,6 +34,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+clear_pin_bands
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -124,6 +124,79 @@ proc save_stage {stage} {
 }
 
 # --------------------------------------------------------------------
+# Macro pin bands
+# --------------------------------------------------------------------
+
+# Logic cells keep 10 um clear of an SRAM's pin edge, where only repeaters, tie cells, taps and
+# the SRAMs' own clock gates stand. Legalization after the placement stage has no guard there, so
+# a resized cell can shift into a band. Such cells are legalized again with the bands blocked and
+# every other cell locked. A design with no intruder is left untouched.
+set pin_band_width 10.0
+
+proc pin_band_intruders {bands} {
+    set intruders {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        if {[regexp {^(BUF|HB|INV|TIEHI|TIELO|TAPCELL|FILLER|DECAP|ICG)} [$master getName]]} continue
+        set box [$inst getBBox]
+        foreach band $bands {
+            lassign $band x1 y1 x2 y2
+            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                lappend intruders $inst
+                break
+            }
+        }
+    }
+    return $intruders
+}
+
+proc clear_pin_bands {} {
+    set block [ord::get_db_block]
+    set width [expr {round($::pin_band_width * [$block getDbUnitsPerMicron])}]
+    set bands {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            lappend bands [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+        } else {
+            lappend bands [list [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+        }
+    }
+
+    set intruders [pin_band_intruders $bands]
+    puts "Pin bands: [llength $intruders] logic cells inside after legalization"
+    if {![llength $intruders]} {
+        return
+    }
+
+    set guards {}
+    foreach band $bands {
+        lappend guards [odb::dbBlockage_create $block {*}$band]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $intruders $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach guard $guards {
+        odb::dbBlockage_destroy $guard
+    }
+
+    set left [pin_band_intruders $bands]
+    if {[llength $left]} {
+        error "pin bands: [llength $left] logic cells still inside, first [[lindex $left 0] getName]"
+    }
+}
+
+# --------------------------------------------------------------------
 # Stage reports
 # --------------------------------------------------------------------
 
