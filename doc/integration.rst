@@ -94,9 +94,9 @@ Ports                                        Clock    Max (ps)     Min (ps)
 ===========================================  =======  ===========  ===========
 
 ``rst_n`` and ``fe_rst_n`` are referred to ``fe_clk`` with no hold relation, and their paths are
-bounded at one ``clk`` period (909 ps) from the pin. The models give the earliest and latest
-register's insertion delay as the clock pin's minimum and maximum tree path. The mean, from
-which the budgets count, lies between them, within 5 ps of their midpoint.
+bounded at one ``clk`` period (909 ps, 833 ps for the grade) from the pin. The models give the
+earliest and latest register's insertion delay as the clock pin's minimum and maximum tree path.
+The mean, from which the budgets count, lies between them, within 5 ps of their midpoint.
 
 3 Pins and routing
 ==================
@@ -120,15 +120,15 @@ Ports                                              Edge          Layer  Place
 4 Clocks and resets
 ===================
 
-``clk`` (1.1 GHz) and ``fe_clk`` (400 MHz) are asynchronous, and the block expects no phase
-relation between them in functional mode. During scan shift (``scan_en`` high) both clocks
-must come from one 100 MHz tester waveform, in phase at the block's pins, because shift mode
-is timed with the two clocks related and chain 0 turns from ``fe_clk`` to ``clk`` registers
-through a lockup latch. Port budgets are counted from the mean clock arrival at the block's
-registers (section 2.3). Both resets are asynchronous, active low and sampled on ``fe_clk``
-inside the block. A reset must last at least three ``fe_clk`` cycles with both clocks running,
-and both must be asserted together after power-up. The block's outputs change only on clock
-edges, and its core side enters reset up to 10 ns plus four ``clk`` cycles after ``rst_n``
+``clk`` (1.1 GHz, 1.2 GHz for the grade) and ``fe_clk`` (400 MHz) are asynchronous, and the
+block expects no phase relation between them in functional mode. During scan shift (``scan_en``
+high) both clocks must come from one 100 MHz tester waveform, in phase at the block's pins,
+because shift mode is timed with the two clocks related and chain 0 turns from ``fe_clk`` to
+``clk`` registers through a lockup latch. Port budgets are counted from the mean clock arrival
+at the block's registers (section 2.3). Both resets are asynchronous, active low and sampled on
+``fe_clk`` inside the block. A reset must last at least three ``fe_clk`` cycles with both clocks
+running, and both must be asserted together after power-up. The block's outputs change only on
+clock edges, and its core side enters reset up to 10 ns plus four ``clk`` cycles after ``rst_n``
 falls (interface section 4.1).
 
 The slot stream's sender must be reset by ``fe_rst_n``. It must hold ``s_valid`` low while
