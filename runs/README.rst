@@ -1,6 +1,6 @@
 .. --------------------------------------------------------------------
 .. README.rst
-.. Table of layout and sign-off runs of schio
+.. Table of layout and sign-off runs of every level
 .. --------------------------------------------------------------------
 
 ==========
@@ -27,4 +27,7 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 10     8008c2f   ECO sign-off    +36.7 (x)   0         +12.8     0          0      10,661      ``08_closure_review.rst``
 11     1ef764f   sign-off        +41.1 (x)   0         +12.6     0          0      10,662      ``10_release.rst``
 12     1ef764f   ECO sign-off    +36.7 (x)   0         +12.8     0          0      10,661      ``10_release.rst``
+13     595645f   grade, partial  +34.3 (x)   0         +12.1     0          0      10,775      ``11_fast_grade.rst``
+14     595645f   grade sign-off  +34.3 (x)   0         +12.1     0          0      10,775      ``11_fast_grade.rst``
+15     26f47a1   grade sign-off  +34.3 (x)   0         +12.4     0          0      10,775      ``11_fast_grade.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
