@@ -17,9 +17,10 @@ design as built, and each was shown by a bench run that failed before the fix. R
 from a review of the constraints, layout scripts, sign-off configurations and run records of
 the signed-off design, and each is covered by a run recorded in ``runs/``. R14 onward came from
 a review of the 1.2 GHz grade's plan (specification section 13) before its first layout. Their
-covers are checks of the grade, which have not run yet, apart from run 10's routed database
-re-timed with ``clk`` at 833 ps, cited as run 10's database timed at 833 ps. Bench runs are
-named by their plusargs (``tb/schio_tb.sv``).
+covers are run 10's routed database re-timed with ``clk`` at 833 ps, cited as run 10's database
+timed at 833 ps, and the grade's runs 13 to 15 (``runs/11_fast_grade.rst``), in which each of
+them passed. The grade's drop stayed under 3% (2.58% on VSS), so the grid remedy of R17 was not
+needed. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
 
 .. list-table::
    :header-rows: 1
