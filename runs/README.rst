@@ -30,4 +30,7 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 13     595645f   grade, partial  +34.3 (x)   0         +12.1     0          0      10,775      ``11_fast_grade.rst``
 14     595645f   grade sign-off  +34.3 (x)   0         +12.1     0          0      10,775      ``11_fast_grade.rst``
 15     26f47a1   grade sign-off  +34.3 (x)   0         +12.4     0          0      10,775      ``11_fast_grade.rst``
+16     8253feb   sign-off        +41.1 (x)   0         +12.6     0          0      10,662      ``12_release_1_1.rst``
+17     8253feb   ECO sign-off    +36.7 (x)   0         +12.8     0          0      10,661      ``12_release_1_1.rst``
+18     8253feb   grade sign-off  +34.3 (x)   0         +12.4     0          0      10,775      ``12_release_1_1.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
