@@ -80,3 +80,8 @@ max    = 7248
 [[goal]]
 figure = "die_area_um2"
 max    = 51737
+
+# workload power at TT: the receiver's budget of 2.0 W for its 24 slices at 1.2 GHz
+[[goal]]
+figure = "power_mw"
+max    = 83.3
