@@ -67,22 +67,34 @@ module schio_posterior_memory (
   // Register files
   // --------------------------------------------------------------------
 
-  logic macro_clk;
+  // The read and write ports are clocked apart, because each clock pin of a register file draws
+  // its full access energy on every edge, whether or not that port is enabled.
+  logic read_clk;
+  logic write_clk;
 
-  schio_clock_gate u_gate (
+  schio_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read | write),
+    .enable    (read),
     .reset     (reset),
     .scan_en   (scan_en),
-    .gated_clk (macro_clk)
+    .gated_clk (read_clk)
+  );
+
+  schio_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
   );
 
   for (genvar part = 0; part < 3; part++) begin : g_regfile
     schio_regfile_128x64 u_regfile (
-      .clk           (macro_clk),
+      .read_clk      (read_clk),
       .read          (read),
       .read_address  (read_column),
       .read_data     (read_data[64 * part +: 64]),
+      .write_clk     (write_clk),
       .write         (write),
       .write_address (write_column),
       .write_data    (write_data[64 * part +: 64])

@@ -4,18 +4,19 @@
 // --------------------------------------------------------------------
 
 module schio_regfile_64x64 (
-  input  logic        clk,
+  input  logic        read_clk,
   input  logic        read,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
+  input  logic        write_clk,
   input  logic        write,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data
 );
 
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write),
     .ren_in    (read),
     .waddr_in  (write_address),

@@ -30,22 +30,33 @@ module schio_v2c_buffer (
     end
   end
 
-  logic macro_clk;
+  // Separate read and write clocks, as in the posterior memory.
+  logic read_clk;
+  logic write_clk;
 
-  schio_clock_gate u_gate (
+  schio_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (write | read),
+    .enable    (read),
     .reset     (reset),
     .scan_en   (scan_en),
-    .gated_clk (macro_clk)
+    .gated_clk (read_clk)
+  );
+
+  schio_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
   );
 
   for (genvar part = 0; part < 3; part++) begin : g_regfile
     schio_regfile_64x64 u_regfile (
-      .clk           (macro_clk),
+      .read_clk      (read_clk),
       .read          (read),
       .read_address  (read_address),
       .read_data     (read_data[64 * part +: 64]),
+      .write_clk     (write_clk),
       .write         (write),
       .write_address (write_address),
       .write_data    (write_data[64 * part +: 64])
