@@ -8,7 +8,7 @@ ECO_BUILD     ?= build/eco
 FROZEN_BUILD  ?= build/schio
 INSTALLED_KIT  = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views eco_views_check eco_model_check
+.PHONY: kit kit_check kit_check_bad eco eco_check eco_check_bad eco_synth eco_signoff eco_views eco_views_check eco_views_check_bad eco_model_check
 
 # --------------------------------------------------------------------
 # Updated kit
@@ -88,7 +88,7 @@ eco_synth: $(KIT_DIR)/replacements.txt
 
 # The whole sign-off of the ECO layout on the updated kit, then the ECO's own checks. The target
 # fails if anything did.
-ECO_CHECKS := kit_check kit_check_bad eco_check eco_check_bad eco_views_check eco_model_check
+ECO_CHECKS := kit_check kit_check_bad eco_check eco_check_bad eco_views_check eco_views_check_bad eco_model_check
 
 eco_signoff: eco eco_synth eco_views
 	@status=0; \
@@ -113,9 +113,35 @@ eco_views: eco
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(ECO_VIEWS_DIR)/
 	@ls -l $(ECO_VIEWS_DIR)
 
+# The ECO layout is a drop-in for release 1.0, so its abstract and pin order must also equal the
+# committed ones in views/.
 eco_views_check:
 	$(PYTHON_EXE) scripts/check_views.py --lef views/eco/schio.lef --pins views/eco/schio_pins.csv \
-	    --def $(ECO_BUILD)/eco.def --interface doc/interface.rst --integration doc/integration.rst
+	    --def $(ECO_BUILD)/eco.def --interface doc/interface.rst --integration doc/integration.rst \
+	    --reference views/schio.lef --reference-pins views/schio_pins.csv
+
+# A run-time copy of the ECO abstract 0.216 um wider, with s_valid 0.864 um further north.
+# The target fails unless the comparison with release 1.0 reports both changes.
+ECO_CASES_DIR := $(ECO_BUILD)/cases
+
+eco_views_check_bad:
+	@mkdir -p $(ECO_CASES_DIR)
+	awk -f tests/cases/fast_abstract_bad.awk views/eco/schio.lef > $(ECO_CASES_DIR)/eco_abstract_bad.lef
+	@! cmp -s views/eco/schio.lef $(ECO_CASES_DIR)/eco_abstract_bad.lef \
+	    || { echo "fast_abstract_bad.awk changed nothing"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_views.py --lef $(ECO_CASES_DIR)/eco_abstract_bad.lef --pins views/eco/schio_pins.csv \
+	    --def $(ECO_BUILD)/eco.def --interface doc/interface.rst --integration doc/integration.rst \
+	    --reference views/schio.lef --reference-pins views/schio_pins.csv \
+	    > $(ECO_CASES_DIR)/eco_views_bad.log; status=$$?; cat $(ECO_CASES_DIR)/eco_views_bad.log; \
+	if [ $$status -eq 0 ]; then \
+	    echo "eco_views_check passed the altered abstract"; exit 1; \
+	elif grep -q "^VIEWS CHECK FAIL: SIZE is .* where the reference gives" $(ECO_CASES_DIR)/eco_views_bad.log \
+	        && grep -q "^VIEWS CHECK FAIL: pin s_valid: .* of the reference is missing" $(ECO_CASES_DIR)/eco_views_bad.log \
+	        && grep -q "^VIEWS CHECK FAIL: pin s_valid: .* is not in the reference" $(ECO_CASES_DIR)/eco_views_bad.log; then \
+	    echo "eco_views_check rejected the altered abstract as expected"; \
+	else \
+	    echo "eco_views_check failed the altered abstract without reporting both changes"; exit 1; \
+	fi
 
 # The committed models of the updated kit against the ECO database timed flat with that kit.
 eco_model_check:
