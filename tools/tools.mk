@@ -28,3 +28,6 @@ check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4)
 
 # equivalence_result LOG: the verdict line of an equivalence log
 equivalence_result = grep "Verdict" $(1)
+
+# simulate_unit FILES TOP PLUSARGS: a small unit testbench, compiled and run at once
+simulate_unit = $(SIMULATOR) sim $(1) --top $(2) --seed 1 $(3)
