@@ -26,4 +26,9 @@ module schio_regfile_128x64 (
     .rdata_out (read_data)
   );
 
+  // The two ports are clocked through separate gates, whose edges can lie some picoseconds apart,
+  // so a read of the address written at the same edge would have no defined result.
+  assert property (@(posedge write_clk) !(read === 1'b1 && write === 1'b1 && read_address == write_address))
+    else $error("%m: read of the address written at the same edge");
+
 endmodule

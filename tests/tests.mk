@@ -213,3 +213,31 @@ reset_mutant_runs_bad:
 	else \
 	    tail -20 $(RESET_MUTANT_DIR)/bad.log; echo "the probe check did not run"; exit 1; \
 	fi
+
+# --------------------------------------------------------------------
+# Register file port clocks
+# --------------------------------------------------------------------
+
+# The wrapper on split read and write clocks, on ordinary traffic and with a read of the address
+# written at the same edge. The second run must fail on the wrapper's assertion.
+REGFILE_DIR   := $(TESTS_BUILD)/regfile
+REGFILE_FILES := tests/regfile_collision_tb.sv rtl/schio_regfile_64x64.sv tb/models/fakeregfile_64x64.v
+
+.PHONY: regfile_collision_check regfile_collision_check_bad
+
+regfile_collision_check:
+	@mkdir -p $(REGFILE_DIR)
+	$(call simulate_unit,$(REGFILE_FILES),regfile_collision_tb,) > $(REGFILE_DIR)/clean.log 2>&1 \
+	    || { tail -20 $(REGFILE_DIR)/clean.log; exit 1; }
+	@grep -q "^REGFILE COLLISION TB PASS" $(REGFILE_DIR)/clean.log || { tail -20 $(REGFILE_DIR)/clean.log; exit 1; }
+	@echo "regfile_collision_check: split port clocks read back every word"
+
+regfile_collision_check_bad:
+	@mkdir -p $(REGFILE_DIR)
+	@if $(call simulate_unit,$(REGFILE_FILES),regfile_collision_tb,+collide) > $(REGFILE_DIR)/collide.log 2>&1; then \
+	    tail -20 $(REGFILE_DIR)/collide.log; echo "the wrapper accepted a read of the address written at the same edge"; exit 1; \
+	elif grep -q "read of the address written at the same edge" $(REGFILE_DIR)/collide.log; then \
+	    echo "regfile_collision_check_bad: the wrapper rejected the colliding read as expected"; \
+	else \
+	    tail -20 $(REGFILE_DIR)/collide.log; echo "the colliding run failed without the wrapper's message"; exit 1; \
+	fi
