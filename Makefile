@@ -62,7 +62,7 @@ endef
         copy_views views_check views_check_bad model_check model_check_bad \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
         equivalence equivalence_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
-        scan_check scan_check_bad shift_paths path_classes check_floorplan check_floorplan_bad check_floorplan_routed \
+        scan_check scan_check_bad shift_paths path_classes check_floorplan check_floorplan_bad check_floorplan_routed check_floorplan_routed_bad \
         power_sources_check power_sources_check_bad early signoff ci clean
 
 # --------------------------------------------------------------------
@@ -362,6 +362,21 @@ power_sources_check_bad: floorplan
 check_floorplan_routed: final
 	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/final.def --setup flow/setup.tcl --routed
 
+# A run-time copy of the routed DEF with chain 3 cut from scan_out[3]. The target fails unless
+# the chain trace reports it.
+check_floorplan_routed_bad: final
+	@mkdir -p $(CASES_DIR)
+	awk -f tests/cases/chain_bad.awk $(SCHIO_BUILD)/final.def > $(CASES_DIR)/chain_bad.def
+	@! cmp -s $(SCHIO_BUILD)/final.def $(CASES_DIR)/chain_bad.def || { echo "chain_bad.awk changed nothing"; exit 1; }
+	@if python3 scripts/check_floorplan.py --def $(CASES_DIR)/chain_bad.def --setup flow/setup.tcl --routed \
+	        > $(CASES_DIR)/chain_bad.log; then \
+	    cat $(CASES_DIR)/chain_bad.log; echo "check_floorplan_routed passed a cut chain"; exit 1; \
+	elif grep -q "chain 3 does not end on scan_out\[3\]" $(CASES_DIR)/chain_bad.log; then \
+	    grep "chain 3" $(CASES_DIR)/chain_bad.log; echo "check_floorplan_routed rejected the cut chain as expected"; \
+	else \
+	    cat $(CASES_DIR)/chain_bad.log; echo "check_floorplan_routed failed the cut chain without naming it"; exit 1; \
+	fi
+
 # Worst setup slack at SS of each path class, as a report (STAGE=place or final).
 STAGE ?= final
 
@@ -420,7 +435,7 @@ early: place
 
 # The sign-off command runs first, so that the slack check can read its SPEF. The project's own
 # checks run even when it fails, and the target fails if anything did.
-OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorplan_bad check_floorplan_routed \
+OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorplan_bad check_floorplan_routed check_floorplan_routed_bad \
               power_sources_check power_sources_check_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
               reset_x_check reset_x_check_bad reset_x_check_netlist scoreboard_check scoreboard_check_bad \
               vectors_config_check vectors_config_check_bad sync_jitter_check sync_jitter_check_bad \

@@ -33,7 +33,7 @@ fast_early: fast_place
 
 # The checks of schio that depend on the layout run again on the grade's. The views check also
 # holds its abstract to release 1.0's.
-FAST_CHECKS := scan_check shift_paths check_floorplan check_floorplan_routed slvt_check decoder_slack \
+FAST_CHECKS := scan_check shift_paths check_floorplan check_floorplan_routed check_floorplan_routed_bad slvt_check decoder_slack \
                reset_x_check_netlist
 
 # A netlist with a banned buffer and an SLVT flip-flop. The target fails unless the check reports both.
