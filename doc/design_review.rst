@@ -22,6 +22,10 @@ timed at 833 ps, and the grade's runs 13 to 15 (``runs/11_fast_grade.rst``), in 
 them passed. The grade's drop stayed under 3% (2.58% on VSS), so the grid remedy of R17 was not
 needed. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
 
+R23 to R30 came from a review of the grade's power recovery (specification section 14), by one
+reviewer with only the requirements, the plan and the grade's limits. Their covers are the runs
+of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks named.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -269,3 +273,75 @@ needed. Bench runs are named by their plusargs (``tb/schio_tb.sv``).
        stated as a comparison.
      - the crossing check and the slack check of the sign-off command in mode ``func`` at
        833 ps
+   * - R23
+     - The levers' ranges gave 4.3 to 5.3 mW against the 5.23 mW needed, so the low end left the
+       grade at 84.2 mW. Step 2 claimed up to 1.1 mW while all hold buffers drew 1.04 mW.
+     - high
+     - Step 2's range is 0.8 to 1.0 mW, the duties behind step 1 are given exactly, and step 5
+       (clock gates from register enables) is added, for 4.6 to 5.7 mW. Step 1's measured gain
+       (2.85 mW, run 19) sets what steps 2 to 5 must give, and all of them are applied.
+     - ``make power_groups`` after each step, and the sign-off's ``power_mw`` of the recovered
+       grade against the goal of 83.3 mW
+   * - R24
+     - Step 1 changes the RTL after its freeze, so the frozen design that the ECO starts from is
+       rebuilt with a new netlist, placement and tree, and release 1.0's ECO figures and views
+       no longer describe it.
+     - high
+     - None to the plan's direction. The release asks that an RTL change be carried by all
+       three levels, so that they sign off on one RTL, and forbids a patch for the grade alone.
+       ``schio`` is rebuilt on the new RTL, the ECO script runs unchanged on its database, and
+       both sign off again with their views rebuilt and committed. Release 1.0's layouts stay
+       those of its own commit.
+     - ``make eco_check`` on the rebuilt frozen design (99.98% of cells kept), and the sign-off
+       of all three levels on the new RTL
+   * - R25
+     - Setting a class's hold margin to its measured gap leaves no guard at FF. Release 1.1's
+       worst FF hold (+12.4 ps) had already lost 7.6 ps between estimate and extraction, and
+       the reorder rewires every scan input, so release 1.1's gaps do not carry over.
+     - medium
+     - Each hold repair's margin is the largest FF gap of its endpoint class, measured after the
+       reorder, plus 3 ps.
+     - the gap report of the reordered layout, and the sign-off's hold of at least 0 at FF and
+       SS in both modes
+   * - R26
+     - The power figure counts each macro twice, once by its Liberty power and once by the
+       limits' figure for the drop analysis, and the 33.37 mW of the second part is beyond any
+       lever.
+     - medium
+     - Section 14.1 states how the figure is formed, and the breakdown shows the two parts
+       apart. The goal and the limits stay as locked.
+     - ``make power_groups``, which fails unless its groups add up to the sign-off's figure
+   * - R27
+     - A tree rebuilt by step 3 after step 2 had ordered the chains by leaf would part
+       neighbours again, and step 2's gain shows only after the hold repair on global routes.
+     - medium
+     - The tree is built first with step 3's settings, the chains are reordered on it, and
+       hold repair runs after. Step 2 is judged by the hold buffer count after global routing.
+     - the share of shift links within one clock leaf, and the hold buffer count against run
+       15's 12,374
+   * - R28
+     - Downsizing on estimates can take a path below 0 at sign-off (a 10.6 ps gap turns +5 ps
+       into -5.6 ps) or the turnaround below its floor, and resized registers move the clock
+       arrival.
+     - medium
+     - Step 4 keeps a setup margin equal to the largest measured gap between its estimate and
+       extraction, and leaves the decoder loop and turnaround paths, the SRAM input buffers and
+       the registers alone.
+     - ``decoder_slack`` at least 40 ps and the sign-off's setup and hold of at least 0 on the
+       recovered grade
+   * - R29
+     - The scan shift simulation still passes on chains that are unbalanced or end on a
+       synchronizer's first stage, and the flop counts of sections 6.3 and 14.1 disagree.
+     - low
+     - ``check_floorplan_routed`` traces the reordered chains in the routed layout (ends, lengths
+       within one, every scan flop on a chain), the sign-off's crossing check fails a chain that
+       ends on a first stage, and section 14.1 counts all 14,416 flops.
+     - ``check_floorplan_routed`` and the crossing check on the recovered grade, and
+       ``check_floorplan_bad``
+   * - R30
+     - With the two ports of a register file on separate gates, a read of the address written
+       at the same edge can return the new data, while section 4 promised the old.
+     - low
+     - Section 4 now rules such a read out, and each register file wrapper asserts it.
+     - the locked testbench with the assertion in place, and ``regfile_collision_check_bad``,
+       in which a colliding read fails the assertion
