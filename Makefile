@@ -411,6 +411,74 @@ decoder_slack_bad: final
 	    tail -20 $(CASES_DIR)/decoder_slack_bad.log; echo "decoder_slack stopped without judging the groups"; exit 1; \
 	fi
 
+# Workload power of a sign-off run by instance group, read from the run's output folder. The
+# timer splits each register's power into its clock pin and the rest.
+POWER_SIGNOFF ?= build/signoff/schio-fast
+POWER_CONFIG  ?= signoff/schio_fast.toml
+POWER_DIR     ?= build/power_groups
+POWER_TIMER    = openroad -no_splash -no_init -threads $(SCHIO_THREADS) -exit
+
+# power_groups_run SIGNOFF_DIR OUT_DIR WORK_DIR OPTIONS
+power_groups_run = python3 scripts/power_groups.py $(1) --config $(POWER_CONFIG) --timer "$(POWER_TIMER)" \
+    --out $(2) --work $(3) $(4)
+
+.PHONY: power_groups power_groups_bad
+
+power_groups: $(KIT_DIR)/replacements.txt
+	$(call power_groups_run,$(POWER_SIGNOFF),$(POWER_DIR),$(POWER_DIR)/timer,)
+
+# Each bad case links the sign-off folder's inputs, replaces or removes one, or alters the groups.
+# The cases with unchanged layout inputs reuse the timer's results of power_groups. The target
+# fails unless the script stops on every case with the expected message.
+POWER_BAD_DIR := $(POWER_DIR)/bad
+POWER_INPUTS  := power/instances.tsv activity/activity.tcl layout/final.odb parasitics/TT.spef report.json
+
+# power_inputs_link DIR
+define power_inputs_link
+	rm -rf $(1)
+	for file in $(POWER_INPUTS); do \
+	    mkdir -p $(1)/$$(dirname $$file) && ln -s $(abspath $(POWER_SIGNOFF))/$$file $(1)/$$file || exit 1; \
+	done
+endef
+
+# power_groups_case NAME SIGNOFF_DIR WORK_DIR OPTIONS MESSAGE
+define power_groups_case
+	@if $(call power_groups_run,$(2),$(POWER_BAD_DIR)/$(1),$(3),$(4)) > $(POWER_BAD_DIR)/$(1).log 2>&1; then \
+	    tail -5 $(POWER_BAD_DIR)/$(1).log; echo "power_groups passed the bad case $(1)"; exit 1; \
+	elif grep -q "^POWER GROUPS FAIL: .*$(5)" $(POWER_BAD_DIR)/$(1).log; then \
+	    grep "^POWER GROUPS FAIL" $(POWER_BAD_DIR)/$(1).log; echo "power_groups rejected $(1) as expected"; \
+	else \
+	    tail -10 $(POWER_BAD_DIR)/$(1).log; echo "power_groups stopped on $(1) without the expected message"; exit 1; \
+	fi
+endef
+
+power_groups_bad: $(KIT_DIR)/replacements.txt
+	$(call power_inputs_link,$(POWER_BAD_DIR)/no_activity)
+	rm $(POWER_BAD_DIR)/no_activity/activity/activity.tcl
+	$(call power_groups_case,no_activity,$(POWER_BAD_DIR)/no_activity,$(POWER_DIR)/timer,,activity/activity.tcl is missing)
+	cat scripts/power_groups.toml tests/cases/power_groups_unmatched.toml > $(POWER_BAD_DIR)/unmatched.toml
+	$(call power_groups_case,unmatched,$(POWER_SIGNOFF),$(POWER_DIR)/timer,--groups $(POWER_BAD_DIR)/unmatched.toml,groups that match no instance: spare cells)
+	awk -f tests/cases/power_groups_unclassified.awk scripts/power_groups.toml > $(POWER_BAD_DIR)/unclassified.toml
+	@! cmp -s scripts/power_groups.toml $(POWER_BAD_DIR)/unclassified.toml || { echo "power_groups_unclassified.awk changed nothing"; exit 1; }
+	$(call power_groups_case,unclassified,$(POWER_SIGNOFF),$(POWER_DIR)/timer,--groups $(POWER_BAD_DIR)/unclassified.toml,instances fall in no group)
+	$(call power_inputs_link,$(POWER_BAD_DIR)/total)
+	rm $(POWER_BAD_DIR)/total/report.json
+	awk -f tests/cases/power_report_bad.awk $(POWER_SIGNOFF)/report.json > $(POWER_BAD_DIR)/total/report.json
+	@! cmp -s $(POWER_SIGNOFF)/report.json $(POWER_BAD_DIR)/total/report.json || { echo "power_report_bad.awk changed nothing"; exit 1; }
+	$(call power_groups_case,total,$(POWER_BAD_DIR)/total,$(POWER_DIR)/timer,,mW from report.json's)
+	$(call power_inputs_link,$(POWER_BAD_DIR)/register)
+	rm $(POWER_BAD_DIR)/register/power/instances.tsv
+	awk -f tests/cases/power_register_bad.awk $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD_DIR)/register/power/instances.tsv
+	@! cmp -s $(POWER_SIGNOFF)/power/instances.tsv $(POWER_BAD_DIR)/register/power/instances.tsv \
+	    || { echo "power_register_bad.awk changed nothing"; exit 1; }
+	$(call power_groups_case,register,$(POWER_BAD_DIR)/register,$(POWER_DIR)/timer,,registers differ from the sign-off by more than 1%)
+	$(call power_inputs_link,$(POWER_BAD_DIR)/activity_line)
+	rm $(POWER_BAD_DIR)/activity_line/activity/activity.tcl
+	sed -f tests/cases/power_activity_bad.sed $(POWER_SIGNOFF)/activity/activity.tcl > $(POWER_BAD_DIR)/activity_line/activity/activity.tcl
+	@! cmp -s $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_BAD_DIR)/activity_line/activity/activity.tcl \
+	    || { echo "power_activity_bad.sed changed nothing"; exit 1; }
+	$(call power_groups_case,activity_line,$(POWER_BAD_DIR)/activity_line,$(POWER_BAD_DIR)/activity_line_timer,,cannot be parsed)
+
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
