@@ -213,7 +213,7 @@ def check_registers(registers, instances, tolerance):
     timer_sum = sum(float(row["total_w"]) for row in registers.values())
     signoff_sum = sum(float(instances[name]["total_w"]) for name in registers)
     print(f"registers: {len(registers):,} timed, {mw(timer_sum):.3f} mW against the sign-off's {mw(signoff_sum):.3f} mW, "
-          f"largest difference {100 * worst[0]:.4f}% ({worst[1]})")
+          f"largest difference {100 * worst[0]:.1e}% ({worst[1]})")
     if outside:
         outside.sort(reverse=True)
         difference, name, timer, signoff = outside[0]
@@ -532,6 +532,7 @@ def main():
             only_signoff = sorted(set(instances) - layout_names)
             raise PowerGroupsError(f"{len(only_layout)} instances of the layout are not in instances.tsv "
                                    f"and {len(only_signoff)} the other way, first {(only_layout + only_signoff)[0]}")
+        print(f"names: the layout's {len(layout_names):,} instances are those of instances.tsv")
 
         membership, roles, units, clock_ends, clock_other = classify(instances, netlist, config, groups, config["clocks"])
         rows = group_rows(groups, membership, instances, registers, masters, added_mw)
