@@ -557,6 +557,13 @@ def main():
     clock_rows = [row for row in rows if row[0] in ("clock tree buffers and inverters", "clock gates", "registers, clock pins")]
     notes.append(f"clock network: {sum(row[5] for row in clock_rows):.3f} mW in "
                  + ", ".join(f"{row[0]} ({row[5]:.3f})" for row in clock_rows))
+    clock_by_unit = defaultdict(lambda: [0, 0.0])
+    for name, row in registers.items():
+        clock_by_unit[units[name]][0] += 1
+        clock_by_unit[units[name]][1] += float(row["clock_internal_w"]) + float(row["clock_switching_w"])
+    notes.append("register clock pins by unit: " + ", ".join(
+        f"{unit} {mw(power):.3f} ({count:,})"
+        for unit, (count, power) in sorted(clock_by_unit.items(), key=lambda item: -item[1][1])))
     notes.append(f"clock trace from {', '.join(config['clocks'])}: "
                  + ", ".join(f"{count:,} {kind}" for kind, count in sorted(clock_ends.items()))
                  + f", {len(clock_other)} other loads on clock nets")
