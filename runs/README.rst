@@ -34,3 +34,6 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 17     8253feb   ECO sign-off    +36.7 (x)   0         +12.8     0          0      10,661      ``12_release_1_1.rst``
 18     8253feb   grade sign-off  +34.3 (x)   0         +12.4     0          0      10,775      ``12_release_1_1.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
+
+The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
+run 15's, into groups of instances with ``make power_groups``.
