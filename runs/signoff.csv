@@ -1,18 +1,18 @@
 name,figure,value
 schio,bench_frame_cycles,5616
-schio,cell_area_um2,10662
+schio,cell_area_um2,10625.4
 schio,core_area_um2,49735.3
 schio,die_area_um2,51736.4
 schio,excepted_endpoints,236
 schio,exceptions,11
-schio,hold_slack_ns,0.012618
+schio,hold_slack_ns,0.01114
 schio,max_delays_ns,10.909
 schio,period_ns,0.909
-schio,power_mw,81.5342
-schio,setup_slack_ns,0.041053
-schio,synth_cells,52600
-schio,timed_endpoints,60500
-schio,wire_length_um,436424
+schio,power_mw,78.8064
+schio,setup_slack_ns,0.030478
+schio,synth_cells,52309
+schio,timed_endpoints,60504
+schio,wire_length_um,435799
 schio-eco,bench_frame_cycles,5616
 schio-eco,cell_area_um2,10661.3
 schio-eco,core_area_um2,49735.3
