@@ -42,6 +42,8 @@ GROUP_ORIENTATIONS = {
 
 # Repair may put repeaters and tie cells next to macro pins, where they serve those pins.
 REPEATERS = ("BUF", "HB", "INV")
+# Repair may also put a clock inverter on a data net, so the chain trace steps through those too.
+CHAIN_REPEATERS = REPEATERS + ("CKINVDC",)
 PIN_SIDE_CELLS = REPEATERS + ("TIEHI", "TIELO", "TAPCELL")
 FILL_CELLS = ("FILLER", "DECAP")
 
@@ -290,7 +292,7 @@ def check_chains(design):
     def sinks(net):
         found = []
         for inst, pin in loads.get(net, []):
-            if pin == "A" and components.get(inst, ("",))[0].startswith(REPEATERS):
+            if pin == "A" and components.get(inst, ("",))[0].startswith(CHAIN_REPEATERS):
                 found += sinks(driven_by.get((inst, "Y")))
             else:
                 found.append((inst, pin))
