@@ -51,6 +51,16 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # --------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------
+
+# A level can order the chains again so that neighbours share a clock leaf and their shift
+# paths see no skew. The parasitics are estimated below, after the links have moved.
+if {[info exists ::env(SCHIO_SCAN_RESTITCH)] && $::env(SCHIO_SCAN_RESTITCH)} {
+    source flow/scan_restitch.tcl
+}
+
+# --------------------------------------------------------------------
 # Constraints on the built tree
 # --------------------------------------------------------------------
 
