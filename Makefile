@@ -34,7 +34,8 @@ export SCHIO_NETLIST := $(NETLIST)
 # A level other than schio sets these on the command line (fast/fast.mk). They enter every
 # stage's stamp, so a changed setting redoes the level's stages.
 LEVEL_SETTINGS = platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=$(SCHIO_CORE_PERIOD) \
-                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS) scan_restitch=$(SCHIO_SCAN_RESTITCH)
+                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS) scan_restitch=$(SCHIO_SCAN_RESTITCH) \
+                 cts_hold=$(SCHIO_CTS_HOLD_MARGINS) groute_hold=$(SCHIO_GROUTE_HOLD_MARGINS)
 
 # --------------------------------------------------------------------
 # Content stamps

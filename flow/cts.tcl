@@ -97,12 +97,31 @@ puts "Macro inputs: $isolated pins on shared nets given a buffer of their own"
 # --------------------------------------------------------------------
 
 # The hold margin covers the gap between placement estimates and extraction at FF, where the
-# 8 ps uncertainty already sits in the constraints.
-set hold_margin 12
+# 8 ps uncertainty already sits in the constraints. A level can give the paths from a register
+# to a register's D or SI pin a smaller margin of their own (SCHIO_CTS_HOLD_MARGINS, the other
+# endpoints' then theirs), from the gaps that scripts/hold_gaps.tcl measures.
+set hold_margin          12
+set register_hold_margin 12
+if {[info exists ::env(SCHIO_CTS_HOLD_MARGINS)]} {
+    lassign $::env(SCHIO_CTS_HOLD_MARGINS) hold_margin register_hold_margin
+}
 
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+if {$register_hold_margin == $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+} elseif {$register_hold_margin < $hold_margin} {
+    # Paths from one register to another are left out of hold timing while the macro inputs and
+    # ports are repaired, so that they are not padded to the larger margin. The exception is
+    # taken back before they are repaired at their own margin, and never reaches the database.
+    set register_inputs [get_pins {*/D */SI}]
+    set_false_path -hold -from [all_registers] -to $register_inputs
+    repair_timing -hold -hold_margin $hold_margin
+    unset_path_exceptions -hold -from [all_registers] -to $register_inputs
+    repair_timing -hold -hold_margin $register_hold_margin
+} else {
+    error "register hold margin $register_hold_margin ps exceeds the other endpoints' $hold_margin ps"
+}
 
 detailed_placement
 clear_pin_bands
