@@ -114,11 +114,13 @@ if {$register_hold_margin == $hold_margin} {
     # Paths from one register to another are left out of hold timing while the macro inputs and
     # ports are repaired, so that they are not padded to the larger margin. The exception is
     # taken back before they are repaired at their own margin, and never reaches the database.
+    # Their margin already covers the worst gap measured for them, so the repair keeps nothing
+    # in hand beyond it.
     set register_inputs [get_pins {*/D */SI}]
     set_false_path -hold -from [all_registers] -to $register_inputs
     repair_timing -hold -hold_margin $hold_margin
     unset_path_exceptions -hold -from [all_registers] -to $register_inputs
-    repair_timing -hold -hold_margin $register_hold_margin
+    repair_timing -hold -hold_margin $register_hold_margin -hold_missed_only
 } else {
     error "register hold margin $register_hold_margin ps exceeds the other endpoints' $hold_margin ps"
 }
