@@ -129,7 +129,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {!$reached} {
         error "scan chain $chain: scan_out\[$chain\] is not reached from [$tail getName] through repeaters"
     }
-    lappend chains [dict create members $members head_net [[scan_input_of [lindex $members 0]] getNet] sink $sink]
+    lappend chains [dict create members $members head_net [[scan_input_of [lindex $members 0]] getNet] sink $sink tail $tail]
 }
 
 # --------------------------------------------------------------------
@@ -340,7 +340,7 @@ foreach {start length} $bounds entry $chains {
         set previous $inst
     }
     set sink [dict get $entry sink]
-    if {[$sink getNet] ne [output_net $previous]} {
+    if {$previous ne [dict get $entry tail]} {
         lappend released [$sink getNet]
         $sink disconnect
         $sink connect [output_net $previous]
