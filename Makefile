@@ -33,9 +33,13 @@ export SCHIO_NETLIST := $(NETLIST)
 
 # A level other than schio sets these on the command line (fast/fast.mk). They enter every
 # stage's stamp, so a changed setting redoes the level's stages.
-LEVEL_SETTINGS = platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=$(SCHIO_CORE_PERIOD) \
-                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS) scan_restitch=$(SCHIO_SCAN_RESTITCH) \
-                 cts_hold=$(SCHIO_CTS_HOLD_MARGINS) groute_hold=$(SCHIO_GROUTE_HOLD_MARGINS)
+LEVEL_SETTINGS = $(strip platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=$(SCHIO_CORE_PERIOD) \
+                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS) \
+                 $(foreach setting,$(RECOVERY_SETTINGS),$(if $($(setting)),$(setting)=$($(setting)))))
+
+# The grade's power recovery settings enter the stamp only where a level sets them, so that the
+# stamps of schio and schio-eco stay as they were.
+RECOVERY_SETTINGS := SCHIO_SCAN_RESTITCH SCHIO_CTS_HOLD_MARGINS SCHIO_GROUTE_HOLD_MARGINS
 
 # --------------------------------------------------------------------
 # Content stamps
@@ -90,7 +94,7 @@ place_report: place
 	@cat $(SCHIO_BUILD)/reports/place.summary.rpt
 
 cts: place
-	$(call content_stage,$(SCHIO_BUILD)/cts.stamp,$(SCHIO_BUILD)/place.odb $(FLOW_SETUP) flow/cts.tcl,\
+	$(call content_stage,$(SCHIO_BUILD)/cts.stamp,$(SCHIO_BUILD)/place.odb $(FLOW_SETUP) flow/cts.tcl flow/scan_restitch.tcl,\
 	    $(call layout,flow/cts.tcl),$(SCHIO_BUILD)/cts.log)
 	@cat $(SCHIO_BUILD)/reports/cts.summary.rpt
 
