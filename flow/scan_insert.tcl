@@ -26,3 +26,32 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Scan insertion: $swapped flops swapped"
+
+# Clock gates that synthesis inferred come with their test enable tied low. They are put on
+# scan_en, so that the registers behind them are clocked while the chains shift. A tie cell left
+# without loads goes too.
+set regated 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable_net} continue
+    set tie ""
+    if {$net ne "NULL"} {
+        set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }]
+        if {[llength $drivers] == 1 && [string match TIELO* [[[lindex $drivers 0] getMaster] getName]]} {
+            set tie [lindex $drivers 0]
+        }
+    }
+    if {$tie eq ""} {
+        error "scan insertion: clock gate [$inst getName] has its test enable neither on scan_en nor tied low"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    incr regated
+}
+puts "Scan insertion: $regated clock gates put on scan_en"
