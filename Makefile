@@ -34,7 +34,7 @@ export SCHIO_NETLIST := $(NETLIST)
 # A level other than schio sets these on the command line (fast/fast.mk). They enter every
 # stage's stamp, so a changed setting redoes the level's stages.
 LEVEL_SETTINGS = platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=$(SCHIO_CORE_PERIOD) \
-                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS)
+                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS) clock_gating=$(SCHIO_SYNTH_CLOCK_GATING)
 
 # --------------------------------------------------------------------
 # Content stamps

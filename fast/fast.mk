@@ -9,9 +9,10 @@ FAST_PERIOD_PS   := 833
 
 # Level settings
 # The grade runs the same targets as schio, with the updated kit from synthesis on, the shorter
-# period and SLVT open to the repair steps. Tracks and rows come from the installed platform.
+# period, SLVT open to the repair steps and register enables turned into clock gates by synthesis.
+# Tracks and rows come from the installed platform.
 FAST_LEVEL  = SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
-              SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" \
+              SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" SCHIO_SYNTH_CLOCK_GATING=1 \
               VIEWS_DIR=$(FAST_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/fast TESTS_BUILD=$(FAST_BUILD)/tests \
               SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt
 
