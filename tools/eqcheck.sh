@@ -50,8 +50,7 @@ cp -r "$stages" "$work/in/stages"
 # --------------------------------------------------------------------
 
 # Both clocks are listed, so the control rule is off and the FIFO crossing goes unchecked here.
-# scan_en is held low, which gives the functional paths of the scan flops. The hints name the
-# keys that their synthesis needs, such as clock_gates where it inferred gates.
+# scan_en is held low, which gives the functional paths of the scan flops.
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -66,7 +65,6 @@ cp -r "$stages" "$work/in/stages"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
     echo "hints: ['in/stages']"
-    sed -n 's/^# the job needs //p' "$stages/hints.lec"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
     echo "budget_wall_s: 1800"

@@ -51,8 +51,7 @@ set_design_rules -same_polarity
 # A level may turn register enables into clock gates (SCHIO_SYNTH_CLOCK_GATING), with the two
 # smallest LVT gates freed for it. A gate's clock pin draws about what one or two flops' clock
 # pins draw, and its branch adds tree wire, so sets of fewer than four bits keep their multiplexer.
-set clock_gating [expr {[info exists ::env(SCHIO_SYNTH_CLOCK_GATING)] && $::env(SCHIO_SYNTH_CLOCK_GATING)}]
-if {$clock_gating} {
+if {[info exists ::env(SCHIO_SYNTH_CLOCK_GATING)] && $::env(SCHIO_SYNTH_CLOCK_GATING)} {
     unset_dont_use {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
     set_clock_gating -min_bits 4
 }
@@ -69,8 +68,3 @@ report_results
 report_cell_usage > $out_dir/synth_cells.rpt
 report_checks -path_delay max -group_count 10 > $out_dir/synth_paths.rpt
 write_netlist $out_dir/schio.v
-
-# The hints name the inferred gates and the job keys that the equivalence check needs for them.
-if {$clock_gating} {
-    write_hints $out_dir/stages
-}
