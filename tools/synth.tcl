@@ -48,6 +48,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A level may turn register enables into clock gates (SCHIO_SYNTH_CLOCK_GATING), with the two
+# smallest LVT gates freed for it. A gate's clock pin draws about what one or two flops' clock
+# pins draw, and its branch adds tree wire, so sets of fewer than four bits keep their multiplexer.
+if {[info exists ::env(SCHIO_SYNTH_CLOCK_GATING)] && $::env(SCHIO_SYNTH_CLOCK_GATING)} {
+    unset_dont_use {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
+    set_clock_gating -min_bits 4
+}
+
 read_rtl -top schio {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
