@@ -12,8 +12,9 @@ set band_height 10.0
 # Netlist helpers
 # --------------------------------------------------------------------
 
+# Repair may also put a clock inverter on a chain's data net.
 proc is_repeater {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]
 }
 
 proc is_lockup {inst} {
@@ -84,7 +85,7 @@ proc walk_to_port {port tail} {
         }
         if {![is_repeater $driver]} break
         set alone [expr {$alone && [load_count $net] == 1}]
-        if {[string match INV* [[$driver getMaster] getName]]} {
+        if {[regexp {^(INV|CKINVDC)} [[$driver getMaster] getName]]} {
             set inverted [expr {!$inverted}]
         }
         set input [$driver findITerm A]
