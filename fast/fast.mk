@@ -12,13 +12,14 @@ FAST_PERIOD_PS   := 833
 # period and SLVT open to the repair steps. Tracks and rows come from the installed platform.
 # Synthesis turns register enables into clock gates.
 # After the clock tree the scan chains are ordered again so that neighbours share a clock leaf,
-# and paths between registers are repaired for hold to a margin of their own, the worst gap that
-# scripts/hold_gaps.tcl measured for them (10 ps, against 16 ps at the macros) and 3 ps more.
+# and paths between registers are repaired for hold to a margin of their own. It is the worst gap
+# that scripts/hold_gaps.tcl measured for them (10 ps, against 16 ps at the macros), and 3 ps more
+# at the last repair, on global routes.
 FAST_LEVEL  = SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
               SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" SCHIO_SYNTH_CLOCK_GATING=1 \
               VIEWS_DIR=$(FAST_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/fast TESTS_BUILD=$(FAST_BUILD)/tests \
               SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt SCHIO_SCAN_RESTITCH=1 \
-              SCHIO_CTS_HOLD_MARGINS="12 13" SCHIO_GROUTE_HOLD_MARGINS="20 13"
+              SCHIO_CTS_HOLD_MARGINS="12 10" SCHIO_GROUTE_HOLD_MARGINS="20 13"
 
 .PHONY: fast_synth fast_floorplan fast_place fast_place_report fast_cts fast_route fast_gds fast_picture \
         fast_path_classes fast_early fast_signoff banned_check_bad
