@@ -28,6 +28,29 @@ fast_early: fast_place
 	signoff run signoff/schio_fast.toml --early $(FAST_BUILD)/place.def
 
 # --------------------------------------------------------------------
+# Clock network of the grade
+# --------------------------------------------------------------------
+
+# Clock tree power at TT, with each clock gate's enable taken from a workload activity file of the
+# sign-off, and the registers' clock arrival and slew at TT and SS, on the tree stage's database.
+FAST_ACTIVITY    ?= build/signoff/schio-fast/activity/activity.tcl
+FAST_CLOCK_STAGE ?= cts
+
+.PHONY: fast_clock_report
+
+fast_clock_report:
+	@test -f $(FAST_ACTIVITY) || { echo "no workload activity file $(FAST_ACTIVITY): run the grade's power sign-off or name one"; exit 1; }
+	@test -f $(FAST_BUILD)/$(FAST_CLOCK_STAGE).odb || { echo "no $(FAST_CLOCK_STAGE) database of the grade in $(FAST_BUILD)"; exit 1; }
+	@mkdir -p $(FAST_BUILD)/reports
+	@for corner in TT SS; do \
+	    report=$(FAST_BUILD)/reports/clock_network_$(FAST_CLOCK_STAGE)_$$(echo $$corner | tr A-Z a-z); \
+	    $(FAST_VIEW_ENV) SCHIO_CORNER=$$corner SCHIO_CLOCK_STAGE=$(FAST_CLOCK_STAGE) SCHIO_ACTIVITY=$(abspath $(FAST_ACTIVITY)) \
+	        SCHIO_CLOCK_REPORT=$$report.rpt $(call layout,scripts/clock_network.tcl) > $$report.log 2>&1 \
+	        || { tail -20 $$report.log; exit 1; }; \
+	    cat $$report.rpt; \
+	done
+
+# --------------------------------------------------------------------
 # Sign-off of the grade
 # --------------------------------------------------------------------
 
