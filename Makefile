@@ -32,9 +32,13 @@ VIEWS_DIR  ?= build/views
 export SCHIO_NETLIST := $(NETLIST)
 
 # A level other than schio sets these on the command line (fast/fast.mk). They enter every
-# stage's stamp, so a changed setting redoes the level's stages.
+# stage's stamp, so a changed setting redoes the level's stages. The clock leaf settings enter
+# only where they are set, so that schio's stamps stay as they were.
 LEVEL_SETTINGS = platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=$(SCHIO_CORE_PERIOD) \
-                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS)
+                 slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS)$(if $(CLOCK_LEVEL_SETTINGS), $(CLOCK_LEVEL_SETTINGS))
+CLOCK_LEVEL_SETTINGS = $(strip $(if $(SCHIO_CLOCK_LEAF_BUFFERS),clock_leaf_buffers=$(SCHIO_CLOCK_LEAF_BUFFERS)) \
+                       $(if $(SCHIO_CLOCK_CLUSTER_SIZE),clock_cluster_size=$(SCHIO_CLOCK_CLUSTER_SIZE)) \
+                       $(if $(SCHIO_CLOCK_MAX_SLEW),clock_max_slew=$(SCHIO_CLOCK_MAX_SLEW)))
 
 # --------------------------------------------------------------------
 # Content stamps

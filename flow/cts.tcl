@@ -22,6 +22,19 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 
+# A level can set the leaves in its environment: the cells that drive the sink clusters, the
+# registers per cluster and the slew aimed at on their clock pins at SS. Unset, the builder picks
+# leaf cells from the list above, fills clusters of 24 and aims at the libraries' slew.
+proc tree_setting {name default} {
+    if {[info exists ::env(SCHIO_CLOCK_$name)]} {
+        return $::env(SCHIO_CLOCK_$name)
+    }
+    return $default
+}
+set clock_leaf_buffers [tree_setting LEAF_BUFFERS {}]
+set cluster_size       [tree_setting CLUSTER_SIZE 24]
+set clock_max_slew     [tree_setting MAX_SLEW {}]
+
 # --------------------------------------------------------------------
 # SRAM clocks
 # --------------------------------------------------------------------
@@ -47,8 +60,15 @@ foreach inst [$block getInsts] {
 
 # Leaf clusters of at most 24 registers within 40 um keep the register clock slew near 80 ps at
 # SS, inside the sign-off limit of 60 ps at TT.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter 40]
+if {[llength $clock_leaf_buffers]} {
+    lappend tree_options -sink_clustering_buffer $clock_leaf_buffers
+}
+if {$clock_max_slew ne ""} {
+    lappend tree_options -max_slew $clock_max_slew
+}
+clock_tree_synthesis {*}$tree_options
 
 # --------------------------------------------------------------------
 # Constraints on the built tree
