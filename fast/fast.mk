@@ -10,8 +10,13 @@ FAST_PERIOD_PS   := 833
 # Level settings
 # The grade runs the same targets as schio, with the updated kit from synthesis on, the shorter
 # period and SLVT open to the repair steps. Tracks and rows come from the installed platform.
+# Its clock leaves hold up to 32 registers behind BUFx5, BUFx8 or BUFx12 and aim at 50 ps of
+# slew at SS. The tree then draws 0.3 mW less at TT than with schio's BUFx6f leaves of 24, and the
+# registers' clock pins, at a slew of up to 35 ps at TT, 0.03 mW more.
+FAST_CLOCK_LEAVES = SCHIO_CLOCK_LEAF_BUFFERS="BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+                    SCHIO_CLOCK_CLUSTER_SIZE=32 SCHIO_CLOCK_MAX_SLEW=50
 FAST_LEVEL  = SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
-              SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" \
+              SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" $(FAST_CLOCK_LEAVES) \
               VIEWS_DIR=$(FAST_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/fast TESTS_BUILD=$(FAST_BUILD)/tests \
               SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt
 
