@@ -39,7 +39,8 @@ LEVEL_SETTINGS = $(strip platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=
 
 # The grade's power recovery settings enter the stamp only where a level sets them, so that the
 # stamps of schio and schio-eco stay as they were.
-RECOVERY_SETTINGS := SCHIO_SYNTH_CLOCK_GATING SCHIO_SCAN_RESTITCH SCHIO_CTS_HOLD_MARGINS SCHIO_GROUTE_HOLD_MARGINS
+RECOVERY_SETTINGS := SCHIO_SYNTH_CLOCK_GATING SCHIO_CLOCK_LEAF_BUFFERS SCHIO_CLOCK_CLUSTER_SIZE SCHIO_CLOCK_MAX_SLEW \
+                     SCHIO_SCAN_RESTITCH SCHIO_CTS_HOLD_MARGINS SCHIO_GROUTE_HOLD_MARGINS
 
 # --------------------------------------------------------------------
 # Content stamps

@@ -11,12 +11,18 @@ FAST_PERIOD_PS   := 833
 # The grade runs the same targets as schio, with the updated kit from synthesis on, the shorter
 # period and SLVT open to the repair steps. Tracks and rows come from the installed platform.
 # Synthesis turns register enables into clock gates.
+# Its clock leaves hold up to 32 registers behind BUFx5, BUFx8 or BUFx12 and aim at 50 ps of
+# slew at SS. The tree then draws 0.3 mW less at TT than with schio's BUFx6f leaves of 24, and the
+# registers' clock pins, at a slew of up to 35 ps at TT, 0.03 mW more.
 # After the clock tree the scan chains are ordered again so that neighbours share a clock leaf,
 # and paths between registers are repaired for hold to a margin of their own. It is the worst gap
 # that scripts/hold_gaps.tcl measured for them (10 ps, against 16 ps at the macros), and 3 ps more
 # at the last repair, on global routes.
+FAST_CLOCK_LEAVES = SCHIO_CLOCK_LEAF_BUFFERS="BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+                    SCHIO_CLOCK_CLUSTER_SIZE=32 SCHIO_CLOCK_MAX_SLEW=50
 FAST_LEVEL  = SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
               SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" SCHIO_SYNTH_CLOCK_GATING=1 \
+              $(FAST_CLOCK_LEAVES) \
               VIEWS_DIR=$(FAST_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/fast TESTS_BUILD=$(FAST_BUILD)/tests \
               SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt SCHIO_SCAN_RESTITCH=1 \
               SCHIO_CTS_HOLD_MARGINS="12 10" SCHIO_GROUTE_HOLD_MARGINS="20 13"
@@ -32,6 +38,29 @@ fast_synth fast_floorplan fast_place fast_place_report fast_cts fast_route fast_
 
 fast_early: fast_place
 	signoff run signoff/schio_fast.toml --early $(FAST_BUILD)/place.def
+
+# --------------------------------------------------------------------
+# Clock network of the grade
+# --------------------------------------------------------------------
+
+# Clock tree power at TT, with each clock gate's enable taken from a workload activity file of the
+# sign-off, and the registers' clock arrival and slew at TT and SS, on the tree stage's database.
+FAST_ACTIVITY    ?= build/signoff/schio-fast/activity/activity.tcl
+FAST_CLOCK_STAGE ?= cts
+
+.PHONY: fast_clock_report
+
+fast_clock_report:
+	@test -f $(FAST_ACTIVITY) || { echo "no workload activity file $(FAST_ACTIVITY): run the grade's power sign-off or name one"; exit 1; }
+	@test -f $(FAST_BUILD)/$(FAST_CLOCK_STAGE).odb || { echo "no $(FAST_CLOCK_STAGE) database of the grade in $(FAST_BUILD)"; exit 1; }
+	@mkdir -p $(FAST_BUILD)/reports
+	@for corner in TT SS; do \
+	    report=$(FAST_BUILD)/reports/clock_network_$(FAST_CLOCK_STAGE)_$$(echo $$corner | tr A-Z a-z); \
+	    $(FAST_VIEW_ENV) SCHIO_CORNER=$$corner SCHIO_CLOCK_STAGE=$(FAST_CLOCK_STAGE) SCHIO_ACTIVITY=$(abspath $(FAST_ACTIVITY)) \
+	        SCHIO_CLOCK_REPORT=$$report.rpt $(call layout,scripts/clock_network.tcl) > $$report.log 2>&1 \
+	        || { tail -20 $$report.log; exit 1; }; \
+	    cat $$report.rpt; \
+	done
 
 # --------------------------------------------------------------------
 # Sign-off of the grade
