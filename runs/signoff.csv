@@ -14,19 +14,19 @@ schio,synth_cells,52309
 schio,timed_endpoints,60504
 schio,wire_length_um,435799
 schio-eco,bench_frame_cycles,5616
-schio-eco,cell_area_um2,10661.3
+schio-eco,cell_area_um2,10624.3
 schio-eco,core_area_um2,49735.3
 schio-eco,die_area_um2,51736.4
 schio-eco,excepted_endpoints,236
 schio-eco,exceptions,11
-schio-eco,hold_slack_ns,0.012785
+schio-eco,hold_slack_ns,0.011803
 schio-eco,max_delays_ns,10.909
 schio-eco,period_ns,0.909
-schio-eco,power_mw,81.2235
-schio-eco,setup_slack_ns,0.036718
-schio-eco,synth_cells,52522
-schio-eco,timed_endpoints,60500
-schio-eco,wire_length_um,436431
+schio-eco,power_mw,78.4842
+schio-eco,setup_slack_ns,0.026367
+schio-eco,synth_cells,52298
+schio-eco,timed_endpoints,60504
+schio-eco,wire_length_um,435780
 schio-fast,bench_frame_cycles,5616
 schio-fast,cell_area_um2,10774.8
 schio-fast,core_area_um2,49735.3
