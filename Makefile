@@ -35,12 +35,12 @@ export SCHIO_NETLIST := $(NETLIST)
 # stage's stamp, so a changed setting redoes the level's stages.
 LEVEL_SETTINGS = $(strip platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=$(SCHIO_CORE_PERIOD) \
                  slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS) \
-                 $(foreach setting,$(GRADE_SETTINGS),$(if $($(setting)),$(setting)=$($(setting)))))
+                 $(foreach setting,$(RECOVERY_SETTINGS),$(if $($(setting)),$(setting)=$($(setting)))))
 
-# The grade's own settings enter the stamp only where a level sets them, so that the stamps of
-# schio and schio-eco stay as they were.
-GRADE_SETTINGS := SCHIO_SYNTH_CLOCK_GATING SCHIO_CLOCK_LEAF_BUFFERS SCHIO_CLOCK_CLUSTER_SIZE SCHIO_CLOCK_MAX_SLEW \
-                  SCHIO_CLOCK_ROOT_AT_PORT SCHIO_SCAN_RESTITCH SCHIO_CTS_HOLD_MARGINS SCHIO_GROUTE_HOLD_MARGINS
+# The grade's power recovery settings enter the stamp only where a level sets them, so that the
+# stamps of schio and schio-eco stay as they were.
+RECOVERY_SETTINGS := SCHIO_SYNTH_CLOCK_GATING SCHIO_CLOCK_LEAF_BUFFERS SCHIO_CLOCK_CLUSTER_SIZE SCHIO_CLOCK_MAX_SLEW \
+                     SCHIO_SCAN_RESTITCH SCHIO_CTS_HOLD_MARGINS SCHIO_GROUTE_HOLD_MARGINS
 
 # --------------------------------------------------------------------
 # Content stamps

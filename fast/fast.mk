@@ -13,14 +13,13 @@ FAST_PERIOD_PS   := 833
 # Synthesis turns register enables into clock gates.
 # Its clock leaves hold up to 32 registers behind BUFx5, BUFx8 or BUFx12 and aim at 50 ps of
 # slew at SS. The tree then draws 0.3 mW less at TT than with schio's BUFx6f leaves of 24, and the
-# registers' clock pins, at a slew of up to 35 ps at TT, 0.03 mW more. Each root buffer stands
-# beside its clock port.
+# registers' clock pins, at a slew of up to 35 ps at TT, 0.03 mW more.
 # After the clock tree the scan chains are ordered again so that neighbours share a clock leaf,
 # and paths between registers are repaired for hold to a margin of their own. It is the worst gap
 # that scripts/hold_gaps.tcl measured for them (10 ps, against 16 ps at the macros), and 3 ps more
 # at the last repair, on global routes.
 FAST_CLOCK_LEAVES = SCHIO_CLOCK_LEAF_BUFFERS="BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-                    SCHIO_CLOCK_CLUSTER_SIZE=32 SCHIO_CLOCK_MAX_SLEW=50 SCHIO_CLOCK_ROOT_AT_PORT=1
+                    SCHIO_CLOCK_CLUSTER_SIZE=32 SCHIO_CLOCK_MAX_SLEW=50
 FAST_LEVEL  = SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
               SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" SCHIO_SYNTH_CLOCK_GATING=1 \
               $(FAST_CLOCK_LEAVES) \

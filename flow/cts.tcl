@@ -70,27 +70,6 @@ if {$clock_max_slew ne ""} {
 }
 clock_tree_synthesis {*}$tree_options
 
-# A level can put each clock's root buffer beside its port. The tree builder places the root
-# among the sinks, and a long wire from the port then gives the port a slew that the block's
-# timing models, which start at the pin, do not see.
-if {[tree_setting ROOT_AT_PORT 0]} {
-    set core [$block getCoreArea]
-    foreach clock_port {clk fe_clk} {
-        set bterm [$block findBTerm $clock_port]
-        set root ""
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[$iterm isInputSignal]} { set root [$iterm getInst] }
-        }
-        set pin_box [$bterm getBBox]
-        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
-        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
-        $root setLocation $x $y
-        $root setPlacementStatus PLACED
-        puts "Clock root [$root getName] placed at $clock_port"
-    }
-    detailed_placement
-}
-
 # --------------------------------------------------------------------
 # Scan chains by clock leaf
 # --------------------------------------------------------------------
