@@ -144,8 +144,15 @@ fast_period_check = for report in $(1); do \
 
 # The functional constraints beside the views take the grade's period as their own value, so
 # that the top reads 833 ps without the flow's environment variable.
+# The model writer misses paths through the full adders' CON to SN arcs, such as the 10 ps one
+# from s_valid to the FIFO's write_ready_q at SS. Each input check of the models is therefore
+# moved to the worst path that the timer finds in the session that wrote it.
 fast_views: fast_gds
-	$(call write_views,fast_views,$(FAST_VIEWS_DIR),the routed layout of the 1.2 GHz grade on the updated kit,$(FAST_VIEW_ENV))
+	$(call write_views,fast_views,$(FAST_VIEWS_DIR),the routed layout of the 1.2 GHz grade on the updated kit,$(FAST_VIEW_ENV) SCHIO_VIEW_PORT_PATHS=1)
+	@for corner in ss tt ff; do \
+	    $(PYTHON_EXE) scripts/model_port_paths.py --lib $(FAST_VIEWS_DIR)/schio_$$corner.lib \
+	        --paths $(FAST_VIEWS_DIR)/schio_$$corner.ports.rpt || exit 1; \
+	done
 	@$(call fast_period_check,$(foreach corner,ss tt ff,$(FAST_VIEWS_DIR)/schio_$(corner).paths.rpt))
 	cp $(FAST_BUILD)/final.v $(FAST_BUILD)/final.gds $(FAST_VIEWS_DIR)/
 	sed 's/^set core_period .*/set core_period     $(FAST_PERIOD_PS)/' constraints/schio_func.sdc > $(FAST_VIEWS_DIR)/schio_func.sdc
