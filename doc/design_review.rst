@@ -279,9 +279,10 @@ of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks
      - high
      - Step 2's range is 0.8 to 1.0 mW, the duties behind step 1 are given exactly, and step 5
        (clock gates from register enables) is added, for 4.6 to 5.7 mW. Step 1's measured gain
-       (2.85 mW, run 19) sets what steps 2 to 5 must give, and all of them are applied.
-     - ``make power_groups`` after each step, and the sign-off's ``power_mw`` of the recovered
-       grade against the goal of 83.3 mW
+       (2.85 mW, run 19) sets what steps 2 to 5 must give, and all of them were tried. Together
+       they reached 84.4 mW, so the goal stays open in ``signoff/pending``.
+     - runs 19 to 23, ``make power_groups`` on runs 18 and 23, and the sign-off's ``power_mw`` of
+       the recovered grade (84.4 mW against the goal of 83.3 mW, still missed)
    * - R24
      - Step 1 changes the RTL after its freeze, so the frozen design that the ECO starts from is
        rebuilt with a new netlist, placement and tree, and release 1.0's ECO figures and views
@@ -301,8 +302,8 @@ of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks
      - medium
      - Each hold repair's margin is the largest FF gap of its endpoint class, measured after the
        reorder, plus 3 ps.
-     - the gap report of the reordered layout, and the sign-off's hold of at least 0 at FF and
-       SS in both modes
+     - ``scripts/hold_gaps.tcl`` on the reordered layout (register paths at most 10 ps), and
+       the sign-off's hold of at least 0 at FF and SS in both modes (+7.8 ps at FF, run 23)
    * - R26
      - The power figure counts each macro twice, once by its Liberty power and once by the
        limits' figure for the drop analysis, and the 33.37 mW of the second part is beyond any
@@ -317,8 +318,8 @@ of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks
      - medium
      - The tree is built first with step 3's settings, the chains are reordered on it, and
        hold repair runs after. Step 2 is judged by the hold buffer count after global routing.
-     - the share of shift links within one clock leaf, and the hold buffer count against run
-       15's 12,374
+     - 13,623 of 14,409 shift links within one clock leaf, and 2,343 hold buffers in run 23
+       against run 15's 12,374
    * - R28
      - Downsizing on estimates can take a path below 0 at sign-off (a 10.6 ps gap turns +5 ps
        into -5.6 ps) or the turnaround below its floor, and resized registers move the clock
@@ -327,8 +328,8 @@ of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks
      - Step 4 keeps a setup margin equal to the largest measured gap between its estimate and
        extraction, and leaves the decoder loop and turnaround paths, the SRAM input buffers and
        the registers alone.
-     - ``decoder_slack`` at least 40 ps and the sign-off's setup and hold of at least 0 on the
-       recovered grade
+     - the step's branch build (0.07 mW gained, turnaround +40.2 ps on the flow's extraction),
+       after which the step was left out of the flow
    * - R29
      - The scan shift simulation still passes on chains that are unbalanced or end on a
        synchronizer's first stage, and the flop counts of sections 6.3 and 14.1 disagree.
