@@ -107,7 +107,8 @@ distributor can be placed and routed there. The pin sides are listed below, with
 of the pin order table (``schio_pins.csv``), which gives every signal port once with its
 direction, layer, edge and position. ``make views_check``, ``make eco_views_check`` and
 ``make fast_views_check`` hold the abstract and the pin order to this section and to the port
-list of the interface notes, and the last also holds the grade's equal to those in ``views/``.
+list of the interface notes, and the last two also hold the ECO level's and the grade's equal to
+those in ``views/``.
 
 =================================================  ============  =====  =================================
 Ports                                              Edge          Layer  Place
@@ -140,7 +141,10 @@ packet.
 5 Power
 =======
 
-The block draws 81.5 mW in the sustained workload at the typical corner, most of it in the SRAM
-macros (run 9 of the run records). Static drop inside the block is held to
+The block draws 78.8 mW in the sustained workload at the typical corner, and the 1.2 GHz grade
+84.4 mW, most of it in the SRAM macros (runs 20 and 23 of the run records). Both figures include
+the macro powers that the sign-off limits give for the drop analysis, 30.5 mW at 1.1 GHz and
+33.37 mW at 1.2 GHz, on top of the macros' own Liberty power. The grade misses the receiver's
+budget of 83.3 mW a slice by 1.1 mW. Static drop inside the block is held to
 3% per rail with the feed points named in ``signoff/schio.toml``. The drop of the receiver's
 own grid adds to it, so the receiver's budget must leave room for the block's share.
