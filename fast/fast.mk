@@ -214,7 +214,9 @@ fast_period_check_bad:
 # --------------------------------------------------------------------
 
 # The routed grade as drawn by fast_picture, halved and reduced to 64 colours by ImageMagick.
+FAST_RECORD_PICTURE ?= runs/14_fast_layout.png
+
 .PHONY: fast_record_picture
 
 fast_record_picture: fast_picture
-	convert $(FAST_BUILD)/final.png -resize 50% -colors 64 runs/11_fast_layout.png
+	convert $(FAST_BUILD)/final.png -resize 50% -colors 64 $(FAST_RECORD_PICTURE)
