@@ -20,6 +20,12 @@ shift-path hold work and the clock gates from register enables, and run 23 (comm
 grade's clock leaves. Runs 22 and 23 ran the sign-off's power, slack and electrical checks, and
 run 23 its clock checks too. All grade layouts were built with ``make fast_gds`` at 8 threads.
 
+The recovered grade's routed layout (run 23) is drawn below.
+
+.. image:: 14_fast_layout.png
+   :width: 600
+   :alt: routed layout of the recovered grade
+
 1 Levers
 ========
 
