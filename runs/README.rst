@@ -33,11 +33,14 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 16     8253feb   sign-off        +41.1 (x)   0         +12.6     0          0      10,662      ``12_release_1_1.rst``
 17     8253feb   ECO sign-off    +36.7 (x)   0         +12.8     0          0      10,661      ``12_release_1_1.rst``
 18     8253feb   grade sign-off  +34.3 (x)   0         +12.4     0          0      10,775      ``12_release_1_1.rst``
-19     6e7a6dc   grade, power    n/a         n/a       n/a       0          n/a    10,936      ``14_power_recovery.rst``
+19     6e7a6dc   grade, power    n/a         n/a       n/a       0          n/a    n/a         ``14_power_recovery.rst``
 20     c36e3ea   sign-off        +30.5 (x)   0         +11.1     0          0      10,625      ``14_power_recovery.rst``
 21     7cb513f   ECO sign-off    +26.4 (x)   0         +11.8     0          0      10,624      ``14_power_recovery.rst``
-22     f04b871   grade, partial  +22.4 (x)   0         +8.5      0          n/a    10,215      ``14_power_recovery.rst``
-23     6e2d00b   grade, partial  +22.8 (x)   0         +7.8      0          n/a    10,222      ``14_power_recovery.rst``
+22     f04b871   grade, partial  +22.4 (x)   0         +8.5      0          n/a    n/a         ``14_power_recovery.rst``
+23     6e2d00b   grade, partial  +22.8 (x)   0         +7.8      0          n/a    10,071      ``14_power_recovery.rst``
+24     64f6d61   sign-off        +30.5 (x)   0         +11.1     0          0      10,625      ``15_release_1_2.rst``
+25     64f6d61   ECO sign-off    +26.4 (x)   0         +11.8     0          0      10,624      ``15_release_1_2.rst``
+26     64f6d61   grade, open     +22.8 (x)   0         +7.8      0          0      10,071      ``15_release_1_2.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to

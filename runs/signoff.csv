@@ -28,16 +28,16 @@ schio-eco,synth_cells,52298
 schio-eco,timed_endpoints,60504
 schio-eco,wire_length_um,435780
 schio-fast,bench_frame_cycles,5616
-schio-fast,cell_area_um2,10774.8
+schio-fast,cell_area_um2,10070.8
 schio-fast,core_area_um2,49735.3
 schio-fast,die_area_um2,51736.4
 schio-fast,excepted_endpoints,236
 schio-fast,exceptions,11
-schio-fast,hold_slack_ns,0.012355
+schio-fast,hold_slack_ns,0.007826
 schio-fast,max_delays_ns,10.833
 schio-fast,period_ns,0.833
-schio-fast,power_mw,88.5305
-schio-fast,setup_slack_ns,0.034338
-schio-fast,synth_cells,54134
-schio-fast,timed_endpoints,60500
-schio-fast,wire_length_um,441033
+schio-fast,power_mw,84.3814
+schio-fast,setup_slack_ns,0.022823
+schio-fast,synth_cells,53690
+schio-fast,timed_endpoints,60740
+schio-fast,wire_length_um,446978
