@@ -81,7 +81,10 @@ max    = 7248
 figure = "die_area_um2"
 max    = 51737
 
-# workload power at TT: the receiver's budget of 2.0 W for its 24 slices at 1.2 GHz
+# workload power of the slice at TT: the receiver's budget of 2.0 W for its 24 slices at
+# 1.2 GHz; power_mw also holds the 33.37 mW that [power.macro_mw] adds to the 14 macros for
+# the static drop, on top of their own Liberty power, so that sum is taken out here
 [[goal]]
-figure = "power_mw"
+figure = "slice_power_mw"
+value  = "power_mw - 33.37"
 max    = 83.3
