@@ -8,6 +8,7 @@ include model/model.mk
 include tests/tests.mk
 include eco/eco.mk
 include fast/fast.mk
+include eco/metal.mk
 
 # --------------------------------------------------------------------
 # Settings
