@@ -41,7 +41,8 @@ LEVEL_SETTINGS = $(strip platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=
 # The grade's power recovery settings enter the stamp only where a level sets them, so that the
 # stamps of schio and schio-eco stay as they were.
 RECOVERY_SETTINGS := SCHIO_SYNTH_CLOCK_GATING SCHIO_CLOCK_LEAF_BUFFERS SCHIO_CLOCK_CLUSTER_SIZE SCHIO_CLOCK_MAX_SLEW \
-                     SCHIO_SCAN_RESTITCH SCHIO_CTS_HOLD_MARGINS SCHIO_GROUTE_HOLD_MARGINS
+                     SCHIO_SCAN_RESTITCH SCHIO_CTS_HOLD_MARGINS SCHIO_GROUTE_HOLD_MARGINS \
+                     SCHIO_SPARE_ISLANDS SCHIO_SPARE_MIX SCHIO_SPARE_REACH_UM
 
 # --------------------------------------------------------------------
 # Content stamps
@@ -65,7 +66,7 @@ define content_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place_report cts route final gds picture readme_picture place_picture views \
+.PHONY: synth floorplan place place_report spares cts route final gds picture readme_picture place_picture views \
         copy_views views_check views_check_bad model_check model_check_bad \
         sdc_check_bad endpoint_check_bad macro_check_bad supply_check_bad flow_checks_bad \
         equivalence equivalence_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
@@ -95,8 +96,17 @@ place_report: place
 	    SCHIO_STAGE=place $(call layout,flow/report.tcl),$(SCHIO_BUILD)/place_report.log)
 	@cat $(SCHIO_BUILD)/reports/place.summary.rpt
 
-cts: place
-	$(call content_stage,$(SCHIO_BUILD)/cts.stamp,$(SCHIO_BUILD)/place.odb $(FLOW_SETUP) flow/cts.tcl flow/scan_restitch.tcl,\
+# A level with spare cells places them after the placement stage, and its tree starts there.
+CTS_START = $(if $(SCHIO_SPARE_ISLANDS),spares,place)
+
+spares: place
+	@test -n "$(SCHIO_SPARE_ISLANDS)" || { echo "this level has no spare cells"; exit 1; }
+	$(call content_stage,$(SCHIO_BUILD)/spares.stamp,$(SCHIO_BUILD)/place.odb $(FLOW_SETUP) flow/spares.tcl,\
+	    $(call layout,flow/spares.tcl),$(SCHIO_BUILD)/spares.log)
+	@grep "^Spares:" $(SCHIO_BUILD)/spares.log
+
+cts: $(CTS_START)
+	$(call content_stage,$(SCHIO_BUILD)/cts.stamp,$(SCHIO_BUILD)/$(CTS_START).odb $(FLOW_SETUP) flow/cts.tcl flow/scan_restitch.tcl,\
 	    $(call layout,flow/cts.tcl),$(SCHIO_BUILD)/cts.log)
 	@cat $(SCHIO_BUILD)/reports/cts.summary.rpt
 

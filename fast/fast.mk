@@ -20,20 +20,26 @@ FAST_PERIOD_PS   := 833
 # at the last repair, on global routes.
 FAST_CLOCK_LEAVES = SCHIO_CLOCK_LEAF_BUFFERS="BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
                     SCHIO_CLOCK_CLUSTER_SIZE=32 SCHIO_CLOCK_MAX_SLEW=50
+# Spare cells for metal-only changes stand in 40 islands that follow the logic's density, each with
+# the mix below, within 45 um of every logic cell (specification section 15).
+FAST_SPARES = SCHIO_SPARE_ISLANDS=40 SCHIO_SPARE_REACH_UM=45 \
+              SCHIO_SPARE_MIX="NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 INVx1_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 \
+                               AOI21x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1 XOR2xp5_ASAP7_75t_L:1 XNOR2xp5_ASAP7_75t_L:1 \
+                               AO22x1_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:1 TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1"
 FAST_LEVEL  = SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) \
               SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_SYNTH_VTS="LVT RVT" SCHIO_SYNTH_CLOCK_GATING=1 \
-              $(FAST_CLOCK_LEAVES) \
+              $(FAST_CLOCK_LEAVES) $(FAST_SPARES) \
               VIEWS_DIR=$(FAST_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/fast TESTS_BUILD=$(FAST_BUILD)/tests \
               SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt SCHIO_SCAN_RESTITCH=1 \
               SCHIO_CTS_HOLD_MARGINS="12 10" SCHIO_GROUTE_HOLD_MARGINS="20 13"
 
-.PHONY: fast_synth fast_floorplan fast_place fast_place_report fast_cts fast_route fast_gds fast_picture \
+.PHONY: fast_synth fast_floorplan fast_place fast_place_report fast_spares fast_cts fast_route fast_gds fast_picture \
         fast_path_classes fast_early fast_signoff banned_check_bad
 
 # fast_level TARGETS: schio's targets run at the grade's settings
 fast_level = $(MAKE) --no-print-directory $(FAST_LEVEL) $(1)
 
-fast_synth fast_floorplan fast_place fast_place_report fast_cts fast_route fast_gds fast_picture fast_path_classes: $(KIT_DIR)/replacements.txt
+fast_synth fast_floorplan fast_place fast_place_report fast_spares fast_cts fast_route fast_gds fast_picture fast_path_classes: $(KIT_DIR)/replacements.txt
 	$(call fast_level,$(patsubst fast_%,%,$@))
 
 fast_early: fast_place

@@ -4,7 +4,13 @@
 # --------------------------------------------------------------------
 
 source flow/setup.tcl
-load_stage place
+
+# A level with spare cells builds its tree on the spares stage.
+if {[info exists ::env(SCHIO_SPARE_ISLANDS)]} {
+    load_stage spares
+} else {
+    load_stage place
+}
 
 set block [ord::get_db_block]
 

@@ -161,7 +161,7 @@ foreach entry $chains {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 if {$scan_flops != [llength $elements]} {
     error "scan chains hold [llength $elements] of $scan_flops scan flops"
