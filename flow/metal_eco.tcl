@@ -1,0 +1,171 @@
+# --------------------------------------------------------------------
+# metal_eco.tcl
+# Wire the revision's patch onto spare cells
+# --------------------------------------------------------------------
+
+source flow/setup.tcl
+read_db $build_dir/base.odb
+set ::clock_tree_built 1
+load_constraints
+apply_routing_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# patch_gates: {name master {pin source ...} output}, patch_pins: {instance pin source}. A source is
+# {pin INSTANCE PIN}, the net on that base pin, {gate NAME}, a patch gate's output, or {tie 0|1}.
+source $::env(SCHIO_METAL_PATCH)
+
+# --------------------------------------------------------------------
+# Spare assignment
+# --------------------------------------------------------------------
+
+proc iterm_of {instance pin} {
+    set inst [[ord::get_db_block] findInst $instance]
+    if {$inst eq "NULL"} {
+        error "patch: no instance $instance in the base"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "patch: $instance has no pin $pin"
+    }
+    return $iterm
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Each gate goes to the nearest free spare of its master, seen from the mean place of the base
+# pins that it reads and drives, with the patch's own gates taken in the order given.
+set used [dict create]
+set gate_inst [dict create]
+set anchors [dict create]
+foreach entry $patch_pins {
+    lassign $entry instance pin source
+    if {[lindex $source 0] eq "gate"} {
+        dict lappend anchors [lindex $source 1] [centre_of [[iterm_of $instance $pin] getInst]]
+    }
+}
+foreach gate $patch_gates {
+    lassign $gate name master inputs output
+    foreach {pin source} $inputs {
+        if {[lindex $source 0] eq "pin"} {
+            dict lappend anchors $name [centre_of [[iterm_of {*}[lrange $source 1 2]] getInst]]
+        } elseif {[lindex $source 0] eq "gate" && [dict exists $gate_inst [lindex $source 1]]} {
+            dict lappend anchors $name [centre_of [dict get $gate_inst [lindex $source 1]]]
+        }
+    }
+    if {![dict exists $anchors $name]} {
+        error "patch: gate $name reads and drives no base pin"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point [dict get $anchors $name] {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set count [llength [dict get $anchors $name]]
+    set anchor_x [expr {$sum_x / $count}]
+    set anchor_y [expr {$sum_y / $count}]
+
+    set best NULL
+    set best_distance Inf
+    foreach inst [$block getInsts] {
+        if {![string match spare_i* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+        if {[dict exists $used [$inst getName]]} continue
+        lassign [centre_of $inst] x y
+        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "patch: no free spare $master for $name"
+    }
+    dict set used [$best getName] $name
+    dict set gate_inst $name $best
+    puts [format "Patch: %-8s %-22s on %s, %.1f um from its pins" $name $master [$best getName] [expr {$best_distance / $dbu}]]
+}
+
+# --------------------------------------------------------------------
+# Connections
+# --------------------------------------------------------------------
+
+set dirty [dict create]
+proc mark_dirty {net} {
+    if {$net ne "NULL"} {
+        dict set ::dirty [$net getName] $net
+    }
+}
+
+# The nets on base pins and the spares' tie nets are taken before any pin moves.
+set gate_net [dict create]
+foreach gate $patch_gates {
+    lassign $gate name master inputs output
+    set net [odb::dbNet_create $block metal_$name]
+    dict set gate_net $name $net
+    [[dict get $gate_inst $name] findITerm $output] connect $net
+    mark_dirty $net
+}
+
+proc source_net {source} {
+    switch -- [lindex $source 0] {
+        pin {
+            set net [[iterm_of {*}[lrange $source 1 2]] getNet]
+            if {$net eq "NULL"} {
+                error "patch: base pin [join [lrange $source 1 2] /] is on no net"
+            }
+            return $net
+        }
+        gate {
+            return [dict get $::gate_net [lindex $source 1]]
+        }
+        tie {
+            error "patch: constant sources are not mapped"
+        }
+    }
+    error "patch: unknown source $source"
+}
+
+set connections {}
+foreach gate $patch_gates {
+    lassign $gate name master inputs output
+    foreach {pin source} $inputs {
+        lappend connections [[dict get $gate_inst $name] findITerm $pin] [source_net $source]
+    }
+}
+foreach entry $patch_pins {
+    lassign $entry instance pin source
+    lappend connections [iterm_of $instance $pin] [source_net $source]
+}
+
+foreach {iterm net} $connections {
+    mark_dirty [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    mark_dirty $net
+}
+
+# --------------------------------------------------------------------
+# Nets to reroute
+# --------------------------------------------------------------------
+
+# Only the patch's nets lose their wires. The layers that they used in the base are checked
+# against the held layers before routing.
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+set nets_file [open $build_dir/patch_nets.txt w]
+puts $nets_file [join [lsort [dict keys $dirty]] \n]
+close $nets_file
+puts "Patch: [llength $patch_gates] spare cells used, [dict size $dirty] nets to route"
+
+write_db  $build_dir/patched.odb
+write_def $build_dir/patched.def
