@@ -82,6 +82,20 @@ Correction entry i sits in bits 16+3i+2 to 16+3i, and the default entries 0 to 7
 1, 1, 0, 0, 0. A beat with any field outside its legal range is discarded whole, and the
 previous values stay.
 
+The table above holds for ``schio``, ``schio-eco`` and ``schio-fast``. The level
+``schio-fast-metal``, the 1.2 GHz grade with the eight-iteration revision of release 1.3, differs
+in one field, listed below.
+
+==========  ===============  ======================================  ========================
+Bits        Field            Legal range, other levels               ``schio-fast-metal``
+==========  ===============  ======================================  ========================
+7:4         iterations       1 to 4                                  1 to 8
+==========  ===============  ======================================  ========================
+
+In that level a beat with ``iterations`` 0 or 9 to 15 is discarded whole, and the previous values
+stay. The default stays 2. More iterations lengthen the frame interval, which specification
+section 16.2 gives for each setting.
+
 2.4 Acceptance rules
 --------------------
 
