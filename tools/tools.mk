@@ -31,3 +31,6 @@ equivalence_result = grep "Verdict" $(1)
 
 # simulate_unit FILES TOP PLUSARGS: a small unit testbench, compiled and run at once
 simulate_unit = $(SIMULATOR) sim $(1) --top $(2) --seed 1 $(3)
+
+# simulate_bench FILES PLUSARGS: one run of the top-level bench in four states, compiled and run at once
+simulate_bench = $(SIMULATOR) sim --threads $(SCHIO_THREADS) --timescale 1ns/1ps $(1) --top schio_tb --seed 1 $(2)
