@@ -180,7 +180,7 @@ sync_jitter_check_bad: $(JITTER_BAD_DIR)/obj/Vschio_tb
 	    --expect-reject
 
 # --------------------------------------------------------------------
-# Reset-value mutants
+# Reset mutants
 # --------------------------------------------------------------------
 
 # Each mutant is rebuilt in an RTL copy without assertions, as the sign-off command simulates its
@@ -192,7 +192,7 @@ RESET_MUTANT_DIR := $(TESTS_BUILD)/reset_mutants
 RESET_MUTANT_RUN  = $(PYTHON) scripts/reset_mutant_runs.py --jobs $(BENCH_JOBS)
 RESET_CASES      := --require "pass_active 1" --require "step ([1-9]|1[0-2])$$"
 
-.PHONY: reset_mutant_runs reset_mutant_runs_bad
+.PHONY: reset_mutant_runs reset_mutant_runs_bad read_gate_four_state_runs
 
 reset_mutant_runs:
 	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/unchanged $(RESET_CASES)
@@ -200,6 +200,8 @@ reset_mutant_runs:
 	    --sed tests/cases/mutant_pass_flag.sed
 	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/check_step --file rtl/schio_check_memory.sv \
 	    --sed tests/cases/mutant_check_step.sed
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/read_gate --file rtl/schio_posterior_memory.sv \
+	    --sed tests/cases/mutant_read_gate.sed
 
 # Without the core reset runs no reset lands in an exchange pass. The target fails if the
 # probe check passes.
@@ -213,6 +215,39 @@ reset_mutant_runs_bad:
 	else \
 	    tail -20 $(RESET_MUTANT_DIR)/bad.log; echo "the probe check did not run"; exit 1; \
 	fi
+
+# The read gate mutant once more in the simulator's four-state mode, with the RTL assertions in
+# place, beside the unchanged RTL, which must pass every run of design.json.
+FOUR_STATE_DIR := $(RESET_MUTANT_DIR)/four_state
+BENCH_RUNS     := $(shell $(PYTHON) -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
+READ_GATE_RTL  := $(patsubst rtl/schio_posterior_memory.sv,$(FOUR_STATE_DIR)/schio_posterior_memory.sv,$(BENCH_RTL))
+
+# bench_four_state DIR RTL_FILES prints each run's verdict and fails unless every run passed
+define bench_four_state
+	@mkdir -p $(1); passed=0; \
+	for run in $(BENCH_RUNS); do \
+	    plusargs=$$(echo $$run | tr , ' '); \
+	    log=$(1)/$$(echo $$run | tr -cs 'a-z0-9\n' _ | sed 's/^_//').log; \
+	    if $(call simulate_bench,$(2) $(BENCH_FILES),$$plusargs +period_ns=$(CLOCK_NS)) > $$log 2>&1 \
+	        && ! grep -q "BENCH FAIL" $$log && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict="FAIL  $$(grep -m 1 'BENCH FAIL\|ERROR\|rror' $$log)"; \
+	    fi; \
+	    printf '%-28s %s\n' "$$plusargs" "$$verdict"; \
+	done; \
+	echo "$(notdir $(1)): $$passed of $(words $(BENCH_RUNS)) runs passed"; \
+	[ $$passed -eq $(words $(BENCH_RUNS)) ]
+endef
+
+read_gate_four_state_runs:
+	rm -rf $(FOUR_STATE_DIR)
+	mkdir -p $(FOUR_STATE_DIR)
+	sed -f tests/cases/mutant_read_gate.sed rtl/schio_posterior_memory.sv > $(FOUR_STATE_DIR)/schio_posterior_memory.sv
+	@! cmp -s rtl/schio_posterior_memory.sv $(FOUR_STATE_DIR)/schio_posterior_memory.sv \
+	    || { echo "mutant_read_gate.sed changed nothing"; exit 1; }
+	$(call bench_four_state,$(FOUR_STATE_DIR)/unchanged,$(BENCH_RTL))
+	-$(call bench_four_state,$(FOUR_STATE_DIR)/read_gate,$(READ_GATE_RTL))
 
 # --------------------------------------------------------------------
 # Register file port clocks
