@@ -515,7 +515,7 @@ OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorp
               reset_x_check reset_x_check_bad reset_x_check_netlist scoreboard_check scoreboard_check_bad \
               vectors_config_check vectors_config_check_bad sync_jitter_check sync_jitter_check_bad \
               reset_mutant_runs reset_mutant_runs_bad views_check views_check_bad model_check model_check_bad \
-              regfile_collision_check regfile_collision_check_bad
+              regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -543,7 +543,7 @@ ci:
 	$(call ci_step,model tests,$(MAKE) model-test)
 	$(call ci_step,model tables and vectors,$(MAKE) model-check)
 	$(call ci_step,late synchronizer runs,$(MAKE) sync_jitter_check sync_jitter_check_bad)
-	$(call ci_step,register file port clocks,$(MAKE) regfile_collision_check regfile_collision_check_bad)
+	$(call ci_step,register file port clocks,$(MAKE) regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad)
 	$(call ci_step,sign-off of design and bench,signoff run signoff/schio.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	$(call ci_step,flow to placement with its checks,$(MAKE) place)
 	$(call ci_step,bad cases of the flow checks,$(MAKE) flow_checks_bad)

@@ -258,7 +258,7 @@ read_gate_four_state_runs:
 REGFILE_DIR   := $(TESTS_BUILD)/regfile
 REGFILE_FILES := tests/regfile_collision_tb.sv rtl/schio_regfile_64x64.sv tb/models/fakeregfile_64x64.v
 
-.PHONY: regfile_collision_check regfile_collision_check_bad
+.PHONY: regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad
 
 regfile_collision_check:
 	@mkdir -p $(REGFILE_DIR)
@@ -275,4 +275,36 @@ regfile_collision_check_bad:
 	    echo "regfile_collision_check_bad: the wrapper rejected the colliding read as expected"; \
 	else \
 	    tail -20 $(REGFILE_DIR)/collide.log; echo "the colliding run failed without the wrapper's message"; exit 1; \
+	fi
+
+# Every port clock of both register file memories against its enable, reset and scan_en, with the
+# read data checked too. The read data hold while a read port is idle, so a gate left open shows
+# only in the edge count.
+REGFILE_CLOCK_FILES := tests/regfile_clock_tb.sv rtl/schio_posterior_memory.sv rtl/schio_v2c_buffer.sv \
+                       rtl/schio_clock_gate.sv rtl/schio_regfile_128x64.sv rtl/schio_regfile_64x64.sv \
+                       tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
+REGFILE_GATE_DIR    := $(REGFILE_DIR)/read_gate
+
+regfile_clock_check:
+	@mkdir -p $(REGFILE_DIR)
+	$(call simulate_unit,$(REGFILE_CLOCK_FILES),regfile_clock_tb,) > $(REGFILE_DIR)/clock.log 2>&1 \
+	    || { tail -20 $(REGFILE_DIR)/clock.log; exit 1; }
+	@grep -q "^REGFILE CLOCK TB PASS" $(REGFILE_DIR)/clock.log || { tail -20 $(REGFILE_DIR)/clock.log; exit 1; }
+	@grep "^regfile_clock_tb:" $(REGFILE_DIR)/clock.log
+
+# The posterior memory with its read gate held open by the reset term, the sign-off's surviving
+# mutant. The target fails if the check passes it.
+regfile_clock_check_bad:
+	@mkdir -p $(REGFILE_GATE_DIR)
+	sed -f tests/cases/mutant_read_gate.sed rtl/schio_posterior_memory.sv > $(REGFILE_GATE_DIR)/schio_posterior_memory.sv
+	@! cmp -s rtl/schio_posterior_memory.sv $(REGFILE_GATE_DIR)/schio_posterior_memory.sv \
+	    || { echo "mutant_read_gate.sed changed nothing"; exit 1; }
+	@if $(call simulate_unit,$(patsubst rtl/schio_posterior_memory.sv,$(REGFILE_GATE_DIR)/schio_posterior_memory.sv,$(REGFILE_CLOCK_FILES)),regfile_clock_tb,) \
+	        > $(REGFILE_GATE_DIR)/clock.log 2>&1; then \
+	    tail -20 $(REGFILE_GATE_DIR)/clock.log; echo "the clock check passed a read gate held open"; exit 1; \
+	elif grep -q "posterior memory read clock gave 1 edges in a cycle that had no access" $(REGFILE_GATE_DIR)/clock.log; then \
+	    grep "^regfile_clock_tb:" $(REGFILE_GATE_DIR)/clock.log; \
+	    echo "regfile_clock_check_bad: the check rejected the read gate held open as expected"; \
+	else \
+	    tail -20 $(REGFILE_GATE_DIR)/clock.log; echo "the run failed without an extra read clock edge"; exit 1; \
 	fi
