@@ -180,7 +180,7 @@ sync_jitter_check_bad: $(JITTER_BAD_DIR)/obj/Vschio_tb
 	    --expect-reject
 
 # --------------------------------------------------------------------
-# Reset-value mutants
+# Reset mutants
 # --------------------------------------------------------------------
 
 # Each mutant is rebuilt in an RTL copy without assertions, as the sign-off command simulates its
@@ -192,7 +192,7 @@ RESET_MUTANT_DIR := $(TESTS_BUILD)/reset_mutants
 RESET_MUTANT_RUN  = $(PYTHON) scripts/reset_mutant_runs.py --jobs $(BENCH_JOBS)
 RESET_CASES      := --require "pass_active 1" --require "step ([1-9]|1[0-2])$$"
 
-.PHONY: reset_mutant_runs reset_mutant_runs_bad
+.PHONY: reset_mutant_runs reset_mutant_runs_bad read_gate_four_state_runs
 
 reset_mutant_runs:
 	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/unchanged $(RESET_CASES)
@@ -200,6 +200,8 @@ reset_mutant_runs:
 	    --sed tests/cases/mutant_pass_flag.sed
 	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/check_step --file rtl/schio_check_memory.sv \
 	    --sed tests/cases/mutant_check_step.sed
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/read_gate --file rtl/schio_posterior_memory.sv \
+	    --sed tests/cases/mutant_read_gate.sed
 
 # Without the core reset runs no reset lands in an exchange pass. The target fails if the
 # probe check passes.
@@ -214,6 +216,39 @@ reset_mutant_runs_bad:
 	    tail -20 $(RESET_MUTANT_DIR)/bad.log; echo "the probe check did not run"; exit 1; \
 	fi
 
+# The read gate mutant once more in the simulator's four-state mode, with the RTL assertions in
+# place, beside the unchanged RTL, which must pass every run of design.json.
+FOUR_STATE_DIR := $(RESET_MUTANT_DIR)/four_state
+BENCH_RUNS     := $(shell $(PYTHON) -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
+READ_GATE_RTL  := $(patsubst rtl/schio_posterior_memory.sv,$(FOUR_STATE_DIR)/schio_posterior_memory.sv,$(BENCH_RTL))
+
+# bench_four_state DIR RTL_FILES prints each run's verdict and fails unless every run passed
+define bench_four_state
+	@mkdir -p $(1); passed=0; \
+	for run in $(BENCH_RUNS); do \
+	    plusargs=$$(echo $$run | tr , ' '); \
+	    log=$(1)/$$(echo $$run | tr -cs 'a-z0-9\n' _ | sed 's/^_//').log; \
+	    if $(call simulate_bench,$(2) $(BENCH_FILES),$$plusargs +period_ns=$(CLOCK_NS)) > $$log 2>&1 \
+	        && ! grep -q "BENCH FAIL" $$log && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict="FAIL  $$(grep -m 1 'BENCH FAIL\|ERROR\|rror' $$log)"; \
+	    fi; \
+	    printf '%-28s %s\n' "$$plusargs" "$$verdict"; \
+	done; \
+	echo "$(notdir $(1)): $$passed of $(words $(BENCH_RUNS)) runs passed"; \
+	[ $$passed -eq $(words $(BENCH_RUNS)) ]
+endef
+
+read_gate_four_state_runs:
+	rm -rf $(FOUR_STATE_DIR)
+	mkdir -p $(FOUR_STATE_DIR)
+	sed -f tests/cases/mutant_read_gate.sed rtl/schio_posterior_memory.sv > $(FOUR_STATE_DIR)/schio_posterior_memory.sv
+	@! cmp -s rtl/schio_posterior_memory.sv $(FOUR_STATE_DIR)/schio_posterior_memory.sv \
+	    || { echo "mutant_read_gate.sed changed nothing"; exit 1; }
+	$(call bench_four_state,$(FOUR_STATE_DIR)/unchanged,$(BENCH_RTL))
+	-$(call bench_four_state,$(FOUR_STATE_DIR)/read_gate,$(READ_GATE_RTL))
+
 # --------------------------------------------------------------------
 # Register file port clocks
 # --------------------------------------------------------------------
@@ -223,7 +258,7 @@ reset_mutant_runs_bad:
 REGFILE_DIR   := $(TESTS_BUILD)/regfile
 REGFILE_FILES := tests/regfile_collision_tb.sv rtl/schio_regfile_64x64.sv tb/models/fakeregfile_64x64.v
 
-.PHONY: regfile_collision_check regfile_collision_check_bad
+.PHONY: regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad
 
 regfile_collision_check:
 	@mkdir -p $(REGFILE_DIR)
@@ -240,4 +275,36 @@ regfile_collision_check_bad:
 	    echo "regfile_collision_check_bad: the wrapper rejected the colliding read as expected"; \
 	else \
 	    tail -20 $(REGFILE_DIR)/collide.log; echo "the colliding run failed without the wrapper's message"; exit 1; \
+	fi
+
+# Every port clock of both register file memories against its enable, reset and scan_en, with the
+# read data checked too. The read data hold while a read port is idle, so a gate left open shows
+# only in the edge count.
+REGFILE_CLOCK_FILES := tests/regfile_clock_tb.sv rtl/schio_posterior_memory.sv rtl/schio_v2c_buffer.sv \
+                       rtl/schio_clock_gate.sv rtl/schio_regfile_128x64.sv rtl/schio_regfile_64x64.sv \
+                       tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx2_ASAP7_75t_L.v
+REGFILE_GATE_DIR    := $(REGFILE_DIR)/read_gate
+
+regfile_clock_check:
+	@mkdir -p $(REGFILE_DIR)
+	$(call simulate_unit,$(REGFILE_CLOCK_FILES),regfile_clock_tb,) > $(REGFILE_DIR)/clock.log 2>&1 \
+	    || { tail -20 $(REGFILE_DIR)/clock.log; exit 1; }
+	@grep -q "^REGFILE CLOCK TB PASS" $(REGFILE_DIR)/clock.log || { tail -20 $(REGFILE_DIR)/clock.log; exit 1; }
+	@grep "^regfile_clock_tb:" $(REGFILE_DIR)/clock.log
+
+# The posterior memory with its read gate held open by the reset term, the sign-off's surviving
+# mutant. The target fails if the check passes it.
+regfile_clock_check_bad:
+	@mkdir -p $(REGFILE_GATE_DIR)
+	sed -f tests/cases/mutant_read_gate.sed rtl/schio_posterior_memory.sv > $(REGFILE_GATE_DIR)/schio_posterior_memory.sv
+	@! cmp -s rtl/schio_posterior_memory.sv $(REGFILE_GATE_DIR)/schio_posterior_memory.sv \
+	    || { echo "mutant_read_gate.sed changed nothing"; exit 1; }
+	@if $(call simulate_unit,$(patsubst rtl/schio_posterior_memory.sv,$(REGFILE_GATE_DIR)/schio_posterior_memory.sv,$(REGFILE_CLOCK_FILES)),regfile_clock_tb,) \
+	        > $(REGFILE_GATE_DIR)/clock.log 2>&1; then \
+	    tail -20 $(REGFILE_GATE_DIR)/clock.log; echo "the clock check passed a read gate held open"; exit 1; \
+	elif grep -q "posterior memory read clock gave 1 edges in a cycle that had no access" $(REGFILE_GATE_DIR)/clock.log; then \
+	    grep "^regfile_clock_tb:" $(REGFILE_GATE_DIR)/clock.log; \
+	    echo "regfile_clock_check_bad: the check rejected the read gate held open as expected"; \
+	else \
+	    tail -20 $(REGFILE_GATE_DIR)/clock.log; echo "the run failed without an extra read clock edge"; exit 1; \
 	fi
