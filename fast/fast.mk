@@ -21,8 +21,8 @@ FAST_PERIOD_PS   := 833
 FAST_CLOCK_LEAVES = SCHIO_CLOCK_LEAF_BUFFERS="BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
                     SCHIO_CLOCK_CLUSTER_SIZE=32 SCHIO_CLOCK_MAX_SLEW=50
 # Spare cells for metal-only changes stand in 40 islands that follow the logic's density, each with
-# the mix below, within 45 um of every logic cell (specification section 15).
-FAST_SPARES = SCHIO_SPARE_ISLANDS=40 SCHIO_SPARE_REACH_UM=45 \
+# the mix below, within 39 um of every logic cell (specification section 15).
+FAST_SPARES = SCHIO_SPARE_ISLANDS=40 SCHIO_SPARE_REACH_UM=39 \
               SCHIO_SPARE_MIX="NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 INVx1_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 \
                                AOI21x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1 XOR2xp5_ASAP7_75t_L:1 XNOR2xp5_ASAP7_75t_L:1 \
                                AO22x1_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:1 TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1"
