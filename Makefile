@@ -375,9 +375,12 @@ power_sources_check_bad: floorplan
 	fi
 
 # Also the routed layout, where utilization is reported but no longer held to the window of the
-# first placement.
+# first placement. A level with spare cells (fast/fast.mk) also holds them to its spare plan.
+spare_check_options = $(if $(SCHIO_SPARE_ISLANDS), --spare-islands $(SCHIO_SPARE_ISLANDS) --spare-mix "$(SCHIO_SPARE_MIX)" \
+                      --spare-reach-um $(SCHIO_SPARE_REACH_UM))
+
 check_floorplan_routed: final
-	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/final.def --setup flow/setup.tcl --routed
+	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/final.def --setup flow/setup.tcl --routed$(spare_check_options)
 
 # A run-time copy of the routed DEF with chain 3 cut from scan_out[3]. The target fails unless
 # the chain trace reports it.

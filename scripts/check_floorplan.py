@@ -47,6 +47,12 @@ CHAIN_REPEATERS = REPEATERS + ("CKINVDC",)
 PIN_SIDE_CELLS = REPEATERS + ("TIEHI", "TIELO", "TAPCELL")
 FILL_CELLS = ("FILLER", "DECAP")
 
+# Spare cells are named spare_iNN_cKK (island NN, cell KK). Their reach is measured from every
+# other standard cell except taps, fill and tie cells.
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"^spare_i(\d+)_c(\d+)$")
+NON_LOGIC_CELLS = ("fakeram", "fakeregfile", "TAPCELL", "TIEHI", "TIELO") + FILL_CELLS
+
 DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 # --------------------------------------------------------------------
@@ -66,6 +72,26 @@ def read_lef_sizes(platform):
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_pins(platform):
+    pins = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        name = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name, pin = words[1], None
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins.setdefault(name, {})[pin] = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    del pins[name][pin]
+                elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+    return pins
 
 
 def read_def(path):
@@ -139,7 +165,13 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--core-margin", type=float, default=2.16)
     parser.add_argument("--routed", action="store_true", help="routed layout: utilization is reported, not held to the window")
+    parser.add_argument("--spare-islands", type=int, help="planned number of spare islands")
+    parser.add_argument("--spare-mix", help="cells of one island as MASTER:COUNT, blank-separated")
+    parser.add_argument("--spare-reach-um", type=float, help="largest Manhattan distance from a logic cell to a full island")
     args = parser.parse_args()
+    spare_options = (args.spare_islands, args.spare_mix, args.spare_reach_um)
+    if any(option is not None for option in spare_options) and None in spare_options:
+        parser.error("--spare-islands, --spare-mix and --spare-reach-um go together")
 
     failures = []
     design = read_def(args.def_path)
@@ -267,6 +299,10 @@ def main():
     # Scan chains, traced from each scan_in to its scan_out
     failures += check_chains(design)
 
+    # Spare cells
+    if args.spare_islands is not None:
+        failures += check_spares(design, sizes, read_lef_pins(args.platform), args)
+
     for failure in failures:
         print("FAIL " + failure)
     print(f"check_floorplan: {len(failures)} violations")
@@ -277,6 +313,8 @@ def check_chains(design):
     failures = []
     components = design["components"]
     scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    spare_flops = {n for n in scan_flops if n.startswith(SPARE_PREFIX)}
+    scan_flops -= spare_flops
     if not scan_flops:
         return ["scan: no scan flops"]
     driven_by = {}
@@ -321,10 +359,160 @@ def check_chains(design):
             failures.append(f"scan: chain {chain} does not end on scan_out[{chain}]")
         lengths.append(count)
     print(f"scan chains: {lengths}")
+    if spare_flops:
+        print(f"scan chains: {len(spare_flops)} spare flops ({SPARE_PREFIX}*) are off the chains, as planned")
     if max(lengths) - min(lengths) > 1:
         failures.append(f"scan: chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
-    if seen != scan_flops:
+    if scan_flops - seen:
         failures.append(f"scan: {len(scan_flops - seen)} scan flops are on no chain")
+    for name in sorted(seen & spare_flops):
+        failures.append(f"scan: spare flop {name} is on a chain")
+    return failures
+
+
+def check_spares(design, sizes, pins, args):
+    failures = []
+    components = design["components"]
+    dbu = design["dbu"]
+
+    mix = {}
+    for entry in args.spare_mix.split():
+        master, _, count = entry.partition(":")
+        if not count.isdigit() or master in mix:
+            return [f"spares: cannot read the mix entry {entry}"]
+        mix[master] = int(count)
+    for master in mix:
+        if master not in sizes or master not in pins:
+            failures.append(f"spares: no LEF view of {master} in the mix")
+    if failures:
+        return failures
+
+    # Islands by instance name
+    islands = {}
+    for name, (master, x, y, orient) in components.items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            failures.append(f"spares: {name} is not named spare_iNN_cKK")
+            continue
+        if int(match.group(2)) >= sum(mix.values()):
+            failures.append(f"spares: {name} is numbered beyond the {sum(mix.values())} cells of an island")
+        islands.setdefault(int(match.group(1)), []).append(name)
+    if len(islands) != args.spare_islands:
+        failures.append(f"spares: {len(islands)} islands where the plan gives {args.spare_islands}")
+    elif sorted(islands) != list(range(args.spare_islands)):
+        failures.append(f"spares: islands numbered {min(islands):02d} to {max(islands):02d}, not 00 to {args.spare_islands - 1:02d}")
+
+    # Mix of each island
+    full = []
+    by_master = {}
+    for island, members in sorted(islands.items()):
+        counts = {}
+        for name in members:
+            master = components[name][0]
+            counts[master] = counts.get(master, 0) + 1
+            by_master[master] = by_master.get(master, 0) + 1
+        wrong = [f"{master} {counts.get(master, 0)} of {count}" for master, count in mix.items() if counts.get(master, 0) != count]
+        wrong += [f"{master} {count} of 0" for master, count in counts.items() if master not in mix]
+        if wrong:
+            failures.append(f"spares: island {island:02d} holds {', '.join(wrong)}")
+        else:
+            full.append(island)
+
+    # Ties and open outputs
+    connections = {}
+    spare_pins = {}
+    for net, members in design["nets"].items():
+        connections[net] = len(members)
+        for inst, pin in members:
+            if inst.startswith(SPARE_PREFIX):
+                spare_pins[(inst, pin)] = net
+    tied = 0
+    for island, members in sorted(islands.items()):
+        zero_cells = [name for name in members if components[name][0].startswith("TIELO")]
+        if len(zero_cells) != 1:
+            failures.append(f"spares: island {island:02d} has {len(zero_cells)} TIELO cells")
+            continue
+        island_faults = len(failures)
+        zero_pins = [pin for pin, direction in pins.get(components[zero_cells[0]][0], {}).items() if direction == "OUTPUT"]
+        zero_net = spare_pins.get((zero_cells[0], zero_pins[0])) if zero_pins else None
+        if zero_net is None:
+            failures.append(f"spares: the TIELO output of island {island:02d} is on no net")
+        expected_loads = 1
+        for name in sorted(members):
+            for pin, direction in sorted(pins.get(components[name][0], {}).items()):
+                net = spare_pins.get((name, pin))
+                if direction == "INPUT":
+                    expected_loads += 1
+                    if net is None or net != zero_net:
+                        failures.append(f"spares: {name}/{pin} is on {net or 'no net'}, not on the island's TIELO net {zero_net}")
+                elif name != zero_cells[0] and net is not None and connections[net] > 1:
+                    failures.append(f"spares: output {name}/{pin} drives {net}")
+        if zero_net is not None and connections[zero_net] != expected_loads:
+            failures.append(f"spares: TIELO net {zero_net} of island {island:02d} has {connections[zero_net] - 1} loads "
+                            f"where the island's spare inputs are {expected_loads - 1}")
+        if len(failures) == island_faults:
+            tied += 1
+
+    # Reach of the full islands
+    def centre(name):
+        master, x, y, orient = components[name]
+        width, height = sizes[master]
+        return x / dbu + width / 2, y / dbu + height / 2
+    centres = {}
+    spread = (0.0, None)
+    for island in full:
+        points = [centre(name) for name in islands[island]]
+        cx = sum(x for x, _ in points) / len(points)
+        cy = sum(y for _, y in points) / len(points)
+        centres[island] = (cx, cy)
+        for name, (x, y) in zip(islands[island], points):
+            if abs(x - cx) + abs(y - cy) > spread[0]:
+                spread = (abs(x - cx) + abs(y - cy), name)
+    reach = args.spare_reach_um
+    worst = (-1.0, None, None)
+    beyond = []
+    alone = {}
+    logic_area = 0.0
+    for name, (master, x, y, orient) in components.items():
+        if name.startswith(SPARE_PREFIX) or master not in sizes or master.startswith(NON_LOGIC_CELLS):
+            continue
+        logic_area += sizes[master][0] * sizes[master][1]
+        x, y = centre(name)
+        distances = {island: abs(x - cx) + abs(y - cy) for island, (cx, cy) in centres.items()}
+        nearest = min(distances, key=distances.get) if distances else None
+        distance = distances[nearest] if distances else float("inf")
+        if distance > worst[0]:
+            worst = (distance, name, nearest)
+        if distance > reach:
+            beyond.append(name)
+        covering = [island for island, value in distances.items() if value <= reach]
+        if len(covering) == 1:
+            alone[covering[0]] = alone.get(covering[0], 0) + 1
+
+    # Figures
+    spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1]
+                     for members in islands.values() for name in members)
+    cell_count = sum(by_master.values())
+    print(f"spares: {len(islands)} islands, {len(full)} full, plan {args.spare_islands} islands of {sum(mix.values())} cells")
+    listed = ", ".join(f"{master} {count}" for master, count in sorted(by_master.items()))
+    print(f"spares: {cell_count} cells by master: {listed or 'none'}")
+    print(f"spares: area {spare_area:.1f} um2, {100 * spare_area / logic_area:.2f}% of the logic cells' {logic_area:.0f} um2")
+    if worst[1] is not None and worst[2] is not None:
+        print(f"spares: largest distance {worst[0]:.1f} um at {worst[1]}, to island {worst[2]:02d}, reach {reach:g} um")
+    if spread[1] is not None:
+        print(f"spares: farthest island cell {spread[1]} at {spread[0]:.1f} um from its island's centre")
+    if alone:
+        island = max(alone, key=alone.get)
+        print(f"spares: {sum(alone.values())} logic cells within reach of one full island only, most of island {island:02d} ({alone[island]})")
+    print(f"spares: {tied} of {len(islands)} islands with every input on their TIELO net and every output open")
+
+    if not full:
+        failures.append("spares: no full island")
+    elif beyond:
+        failures.append(f"spares: {len(beyond)} logic cells farther than {reach:g} um from the centre of a full island, "
+                        f"the farthest {worst[1]} at {worst[0]:.1f} um")
     return failures
 
 
