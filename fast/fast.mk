@@ -75,7 +75,7 @@ fast_clock_report:
 # The checks of schio that depend on the layout run again on the grade's. The views check also
 # holds its abstract to release 1.0's.
 FAST_CHECKS := scan_check shift_paths check_floorplan check_floorplan_routed check_floorplan_routed_bad slvt_check decoder_slack \
-               reset_x_check_netlist
+               reset_x_check_netlist spares_check_bad
 
 # A netlist with a banned buffer and an SLVT flip-flop. The target fails unless the check reports both.
 banned_check_bad: $(KIT_DIR)/replacements.txt
@@ -87,6 +87,35 @@ banned_check_bad: $(KIT_DIR)/replacements.txt
 	    grep BANNED $(FAST_BUILD)/banned_bad.log; echo "slvt_check rejected the banned masters as expected"; \
 	else \
 	    cat $(FAST_BUILD)/banned_bad.log; echo "slvt_check failed the netlist without counting both banned masters"; exit 1; \
+	fi
+
+# A run-time copy of the routed DEF without one spare of an island, and with the island that alone
+# reaches the most logic cells moved half the die away. The target fails unless the check reports
+# the incomplete island and more logic cells beyond reach than on the layout itself.
+.PHONY: spares_check_bad
+
+spares_check_bad: final
+	@test -n "$(SCHIO_SPARE_ISLANDS)" || { echo "no spare plan at this level: the grade's checks run this target"; exit 1; }
+	@mkdir -p $(CASES_DIR)
+	@python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/final.def --setup flow/setup.tcl --routed$(spare_check_options) \
+	    > $(CASES_DIR)/spares_good.log; \
+	moved=$$(sed -n 's/^spares: .* one full island only, most of island \([0-9]*\) .*/\1/p' $(CASES_DIR)/spares_good.log); \
+	islands=$$(sed -n 's/^spares: \([0-9]*\) islands, .*/\1/p' $(CASES_DIR)/spares_good.log); \
+	test -n "$$moved" -a -n "$$islands" || { cat $(CASES_DIR)/spares_good.log; echo "the check named no island that alone reaches logic cells"; exit 1; }; \
+	removed=$$(expr \( $$moved + 1 \) % $$islands); \
+	awk -v removed=$$removed -v moved=$$moved -f tests/cases/spares_bad.awk $(SCHIO_BUILD)/final.def > $(CASES_DIR)/spares_bad.def \
+	    || { echo "spares_bad.awk found no cell $$removed/00 or no island $$moved"; exit 1; }; \
+	python3 scripts/check_floorplan.py --def $(CASES_DIR)/spares_bad.def --setup flow/setup.tcl --routed$(spare_check_options) \
+	    > $(CASES_DIR)/spares_bad.log; status=$$?; \
+	beyond() { sed -n 's/^FAIL spares: \([0-9]*\) logic cells farther than .*/\1/p' $$1 | grep . || echo 0; }; \
+	echo "island $$moved moved, one spare of island $$(printf %02d $$removed) removed"; \
+	if [ $$status -eq 0 ]; then \
+	    cat $(CASES_DIR)/spares_bad.log; echo "check_floorplan_routed passed the altered spares"; exit 1; \
+	elif grep -q "^FAIL spares: island $$(printf %02d $$removed) holds " $(CASES_DIR)/spares_bad.log \
+	        && [ $$(beyond $(CASES_DIR)/spares_bad.log) -gt $$(beyond $(CASES_DIR)/spares_good.log) ]; then \
+	    grep "^FAIL spares\|^spares: largest" $(CASES_DIR)/spares_bad.log; echo "check_floorplan_routed rejected the altered spares as expected"; \
+	else \
+	    cat $(CASES_DIR)/spares_bad.log; echo "check_floorplan_routed failed the altered spares without reporting both faults"; exit 1; \
 	fi
 
 # The views are built first, so that the rebuilt check compares the committed ones with this layout's.
