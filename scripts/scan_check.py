@@ -14,6 +14,7 @@ import sys
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 CLOCK_GATE = re.compile(r"^\s*(ICGx\w+)\s", re.M)
+SPARE_PREFIX = "spare_"
 MODELS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"]
 
 # Liberty has no function for the clock gate, so its model is written here: the enable latch is
@@ -57,7 +58,10 @@ def main():
     with open(args.netlist) as handle:
         netlist = handle.read()
 
-    flops = SCAN_FLOP.findall(netlist)
+    # Spare flops have every input tied low and stay off the chains.
+    found = SCAN_FLOP.findall(netlist)
+    flops = [(master, name) for master, name in found if not name.startswith(SPARE_PREFIX)]
+    spares = len(found) - len(flops)
     total = len(flops)
     if total < CHAINS:
         print(f"scan_check: only {total} scan flops in {args.netlist}", file=sys.stderr)
@@ -96,6 +100,8 @@ def main():
         handle.write("\n".join(f"+length_{c}={lengths[c]}" for c in range(CHAINS)) + "\n")
 
     print(f"scan_check: {total} scan flops, chains of {min(lengths)} to {max(lengths)}")
+    if spares:
+        print(f"scan_check: {spares} spare flops ({SPARE_PREFIX}*) off the chains, not counted")
     return 0
 
 
