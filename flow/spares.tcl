@@ -26,8 +26,10 @@ foreach entry $::env(SCHIO_SPARE_MIX) {
 # Logic density
 # --------------------------------------------------------------------
 
+# A patch changes gates and registers. Buffers and inverters only carry a net between them, and
+# repair adds more of them later, so they neither place nor bind the islands.
 proc logic_cell {master} {
-    expr {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} [$master getName]]}
+    expr {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO|BUF|HB|INV)} [$master getName]]}
 }
 
 # Cells are counted in bins of 5 um, and the islands are the bins' weighted k-means centres,
@@ -108,6 +110,107 @@ for {set round 0} {$round < 40} {incr round} {
 puts "Spares: $island_count island centres after [expr {$round + 1}] rounds of k-means over [llength $points] bins"
 
 # --------------------------------------------------------------------
+# Coverage of the rows
+# --------------------------------------------------------------------
+
+# Density alone can leave logic at the edges beyond the reach. Islands are therefore added at the
+# logic bin farthest from every island until each lies within the reach, less the bin's own
+# extent (5 um) and 1 um for legalization. Islands keep out of the SRAMs' pin bands, where logic
+# cells may not stand (flow/setup.tcl), so each centre goes to the nearest row bin that lies
+# clear of them.
+set row_bins {}
+set die [$block getDieArea]
+for {set i 0} {$i * $bin < [$die xMax]} {incr i} {
+    for {set j 0} {$j * $bin < [$die yMax]} {incr j} {
+        set x [expr {($i + 0.5) * $bin}]
+        set y [expr {($j + 0.5) * $bin}]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                lappend row_bins [list $x $y]
+                break
+            }
+        }
+    }
+}
+
+proc farthest_bin {bins centres} {
+    set worst {}
+    set worst_distance -1
+    foreach point $bins {
+        lassign $point x y
+        set nearest Inf
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $worst_distance} {
+            set worst_distance $nearest
+            set worst $point
+        }
+    }
+    list $worst $worst_distance
+}
+
+set band_width [expr {$pin_band_width * $dbu}]
+set bands {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        lappend bands [list [expr {[$box xMin] - $band_width}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        lappend bands [list [$box xMax] [$box yMin] [expr {[$box xMax] + $band_width}] [$box yMax]]
+    }
+}
+set free_bins {}
+foreach point $row_bins {
+    lassign $point x y
+    set inside 0
+    foreach band $bands {
+        lassign $band x1 y1 x2 y2
+        if {$x + $bin > $x1 && $x - $bin < $x2 && $y + $bin > $y1 && $y - $bin < $y2} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        lappend free_bins $point
+    }
+}
+
+proc nearest_free {point} {
+    lassign $point x y
+    set best {}
+    set best_distance Inf
+    foreach free $::free_bins {
+        lassign $free fx fy
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$distance < $best_distance} {
+            set best $free
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set centres [lmap centre $centres { nearest_free $centre }]
+set coverage_limit [expr {($reach_um - 6.0) * $dbu}]
+set density_islands $island_count
+while 1 {
+    lassign [farthest_bin $points $centres] point distance
+    if {$distance <= $coverage_limit} break
+    set free [nearest_free $point]
+    if {[lsearch -exact $centres $free] >= 0} {
+        error "spares: the logic bin at $point cannot be covered from outside the pin bands"
+    }
+    lappend centres $free
+    incr island_count
+}
+puts "Spares: [expr {$island_count - $density_islands}] islands added to reach the logic at the edges, $island_count in all"
+
+# --------------------------------------------------------------------
 # Islands
 # --------------------------------------------------------------------
 
@@ -160,6 +263,11 @@ foreach inst $locked {
 }
 clear_pin_bands
 global_connect
+
+# The spares stay where they are through the later legalizations.
+foreach inst $spares {
+    $inst setPlacementStatus LOCKED
+}
 
 # Spare logic and tie cells are held against repair. The flops stay free, because the tree
 # builder stops on a flop that it may not touch.

@@ -48,10 +48,11 @@ PIN_SIDE_CELLS = REPEATERS + ("TIEHI", "TIELO", "TAPCELL")
 FILL_CELLS = ("FILLER", "DECAP")
 
 # Spare cells are named spare_iNN_cKK (island NN, cell KK). Their reach is measured from every
-# other standard cell except taps, fill and tie cells.
+# gate and register, that is every standard cell except taps, fill, tie cells, buffers and
+# inverters, which only carry a net between gates.
 SPARE_PREFIX = "spare_"
 SPARE_NAME = re.compile(r"^spare_i(\d+)_c(\d+)$")
-NON_LOGIC_CELLS = ("fakeram", "fakeregfile", "TAPCELL", "TIEHI", "TIELO") + FILL_CELLS
+NON_LOGIC_CELLS = ("fakeram", "fakeregfile", "TAPCELL", "TIEHI", "TIELO", "BUF", "HB", "INV", "CKINV") + FILL_CELLS
 
 DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -165,7 +166,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--core-margin", type=float, default=2.16)
     parser.add_argument("--routed", action="store_true", help="routed layout: utilization is reported, not held to the window")
-    parser.add_argument("--spare-islands", type=int, help="planned number of spare islands")
+    parser.add_argument("--spare-islands", type=int, help="planned number of density islands, the least number of islands")
     parser.add_argument("--spare-mix", help="cells of one island as MASTER:COUNT, blank-separated")
     parser.add_argument("--spare-reach-um", type=float, help="largest Manhattan distance from a logic cell to a full island")
     args = parser.parse_args()
@@ -399,10 +400,10 @@ def check_spares(design, sizes, pins, args):
         if int(match.group(2)) >= sum(mix.values()):
             failures.append(f"spares: {name} is numbered beyond the {sum(mix.values())} cells of an island")
         islands.setdefault(int(match.group(1)), []).append(name)
-    if len(islands) != args.spare_islands:
-        failures.append(f"spares: {len(islands)} islands where the plan gives {args.spare_islands}")
-    elif sorted(islands) != list(range(args.spare_islands)):
-        failures.append(f"spares: islands numbered {min(islands):02d} to {max(islands):02d}, not 00 to {args.spare_islands - 1:02d}")
+    if len(islands) < args.spare_islands:
+        failures.append(f"spares: {len(islands)} islands where the plan gives at least {args.spare_islands}")
+    elif sorted(islands) != list(range(len(islands))):
+        failures.append(f"spares: islands numbered {min(islands):02d} to {max(islands):02d}, not 00 to {len(islands) - 1:02d}")
 
     # Mix of each island
     full = []
@@ -495,7 +496,7 @@ def check_spares(design, sizes, pins, args):
     spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1]
                      for members in islands.values() for name in members)
     cell_count = sum(by_master.values())
-    print(f"spares: {len(islands)} islands, {len(full)} full, plan {args.spare_islands} islands of {sum(mix.values())} cells")
+    print(f"spares: {len(islands)} islands, {len(full)} full, plan at least {args.spare_islands} islands of {sum(mix.values())} cells")
     listed = ", ".join(f"{master} {count}" for master, count in sorted(by_master.items()))
     print(f"spares: {cell_count} cells by master: {listed or 'none'}")
     print(f"spares: area {spare_area:.1f} um2, {100 * spare_area / logic_area:.2f}% of the logic cells' {logic_area:.0f} um2")
