@@ -118,6 +118,11 @@ spares_check_bad: final
 	    cat $(CASES_DIR)/spares_bad.log; echo "check_floorplan_routed failed the altered spares without reporting both faults"; exit 1; \
 	fi
 
+# The grade's own checks alone, between layouts.
+.PHONY: fast_checks
+fast_checks:
+	$(call fast_level,-k $(FAST_CHECKS))
+
 # The views are built first, so that the rebuilt check compares the committed ones with this layout's.
 FAST_VIEW_CHECKS := fast_views_check fast_views_check_bad fast_model_check fast_period_check_bad banned_check_bad
 

@@ -49,7 +49,8 @@ FILL_CELLS = ("FILLER", "DECAP")
 
 # Spare cells are named spare_iNN_cKK (island NN, cell KK). Their reach is measured from every
 # gate and register, that is every standard cell except taps, fill, tie cells, buffers and
-# inverters, which only carry a net between gates.
+# inverters, which only carry a net between gates. The SRAMs' own clock gates stand at the SRAMs'
+# clock pins by the tree's need and are reached through the logic that drives their enables.
 SPARE_PREFIX = "spare_"
 SPARE_NAME = re.compile(r"^spare_i(\d+)_c(\d+)$")
 NON_LOGIC_CELLS = ("fakeram", "fakeregfile", "TAPCELL", "TIEHI", "TIELO", "BUF", "HB", "INV", "CKINV") + FILL_CELLS
@@ -302,7 +303,7 @@ def main():
 
     # Spare cells
     if args.spare_islands is not None:
-        failures += check_spares(design, sizes, read_lef_pins(args.platform), args)
+        failures += check_spares(design, sizes, read_lef_pins(args.platform), args, macro_clock_gates)
 
     for failure in failures:
         print("FAIL " + failure)
@@ -371,7 +372,7 @@ def check_chains(design):
     return failures
 
 
-def check_spares(design, sizes, pins, args):
+def check_spares(design, sizes, pins, args, macro_clock_gates):
     failures = []
     components = design["components"]
     dbu = design["dbu"]
@@ -478,6 +479,8 @@ def check_spares(design, sizes, pins, args):
     logic_area = 0.0
     for name, (master, x, y, orient) in components.items():
         if name.startswith(SPARE_PREFIX) or master not in sizes or master.startswith(NON_LOGIC_CELLS):
+            continue
+        if name in macro_clock_gates:
             continue
         logic_area += sizes[master][0] * sizes[master][1]
         x, y = centre(name)
