@@ -9,13 +9,26 @@ import json
 import sys
 
 
-def level_design(source, clock, period_ns):
+def level_design(source, clock, period_ns, sources=None, extend_runs=()):
     design = json.loads(json.dumps(source))
     matched = [entry for entry in design["clocks"] if entry["port"] == clock]
     if len(matched) != 1:
         raise SystemExit(f"level_design: clock {clock} found {len(matched)} times in the source")
     matched[0]["period_ns"] = period_ns
     matched[0]["target_ns"] = period_ns
+
+    # patched copies of the RTL, the bench and the model
+    if sources:
+        design["files"] = [f"{sources}/{path}" for path in design["files"]]
+        design["bench"]["files"] = [f"{sources}/{path}" for path in design["bench"]["files"]]
+        design["model"] = f"{sources}/{design['model']}"
+
+    plusargs = design["bench"]["plusargs"]
+    for entry, more in extend_runs:
+        found = [index for index, run in enumerate(plusargs) if run == entry]
+        if len(found) != 1:
+            raise SystemExit(f"level_design: run '{entry}' found {len(found)} times in the source")
+        plusargs[found[0]] = f"{entry} {more}"
     return json.dumps(design, indent=1) + "\n"
 
 
@@ -24,12 +37,20 @@ def main():
     parser.add_argument("--source", default="design.json")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--sources", help="folder of patched copies of the RTL, the bench and the model")
+    parser.add_argument("--extend-run", nargs=2, action="append", default=[], metavar=("RUN", "PLUSARGS"),
+                        help="plusargs appended to the run given by its plusargs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
     args = parser.parse_args()
 
     with open(args.source) as handle:
-        text = level_design(json.load(handle), args.clock, args.period_ns)
+        text = level_design(json.load(handle), args.clock, args.period_ns, args.sources, args.extend_run)
+    changes = f"{args.clock} at {args.period_ns} ns"
+    if args.sources:
+        changes += f", sources from {args.sources}"
+    for entry, more in args.extend_run:
+        changes += f", '{more}' after '{entry}'"
 
     if not args.check:
         with open(args.out, "w") as handle:
@@ -44,9 +65,9 @@ def main():
         print(f"LEVEL DESIGN FAIL: {error}")
         return 1
     if committed != text:
-        print(f"LEVEL DESIGN FAIL: {args.out} differs from {args.source} with {args.clock} at {args.period_ns} ns")
+        print(f"LEVEL DESIGN FAIL: {args.out} differs from {args.source} with {changes}")
         return 1
-    print(f"LEVEL DESIGN PASS: {args.out} is {args.source} with {args.clock} at {args.period_ns} ns")
+    print(f"LEVEL DESIGN PASS: {args.out} is {args.source} with {changes}")
     return 0
 
 
