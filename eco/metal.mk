@@ -183,3 +183,142 @@ metal_vectors_config_check_bad: metal_sources
 	else \
 	    cat $(METAL_VECTORS_DIR)/config_bad.log; echo "the configuration check failed without naming the wrong count"; exit 1; \
 	fi
+
+# --------------------------------------------------------------------
+# Design description of the revision
+# --------------------------------------------------------------------
+
+# designs/schio_fast_metal.json is the grade's description with the patched RTL, bench and model
+# of build/metal_sources. The sign-off command takes twelve runs at most and the locked runs
+# fill them, so the revision's tests follow the configuration run inside its simulation.
+METAL_DESIGN      := designs/schio_fast_metal.json
+METAL_TESTS       := iterations_config,iterations
+METAL_DESIGN_ARGS := --source design.json --period-ns 0.$(FAST_PERIOD_PS) --sources $(METAL_SOURCES) \
+                     --extend-run "+test=config" "+then=$(METAL_TESTS)"
+
+.PHONY: metal_design metal_design_check metal_design_check_bad
+
+metal_design:
+	$(PYTHON_EXE) scripts/level_design.py $(METAL_DESIGN_ARGS) --out $(METAL_DESIGN)
+
+metal_design_check:
+	$(PYTHON_EXE) scripts/level_design.py $(METAL_DESIGN_ARGS) --out $(METAL_DESIGN) --check
+
+# The committed file held to the grade's description without the revision's runs. The target
+# fails if the check passes it.
+metal_design_check_bad:
+	@if $(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.$(FAST_PERIOD_PS) \
+	        --sources $(METAL_SOURCES) --out $(METAL_DESIGN) --check; then \
+	    echo "metal_design_check passed a description without the revision's runs"; exit 1; \
+	else \
+	    echo "metal_design_check rejected the description without the revision's runs as expected"; \
+	fi
+
+# --------------------------------------------------------------------
+# Bench of the revision
+# --------------------------------------------------------------------
+
+# The runs, files and period come from the level description, as the sign-off command reads them.
+# A run passes when it exits with 0 and its last bench line is BENCH PASS.
+METAL_BENCH_DIR   := $(METAL_BUILD)/bench
+METAL_DESIGN_LIST  = $(PYTHON) -c "import json; design = json.load(open('$(METAL_DESIGN)')); print($(1))"
+METAL_RTL          = $(shell $(call METAL_DESIGN_LIST,' '.join(design['files'])))
+METAL_BENCH_TB     = $(shell $(call METAL_DESIGN_LIST,' '.join(design['bench']['files'])))
+METAL_BENCH_FILES  = $(wildcard tb/models/*.v) $(METAL_BENCH_TB)
+
+# level_runs DIR COMMAND: COMMAND run with each plusargs entry of the level description
+define level_runs
+	@mkdir -p $(1)
+	@$(call METAL_DESIGN_LIST,'\n'.join(design['bench']['plusargs'])) > $(1)/runs.txt
+	@period=$$($(call METAL_DESIGN_LIST,design['clocks'][0]['period_ns'])); \
+	status=0; total=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+	    start=$$(date +%s%N); \
+	    $(2) $$args +period_ns=$$period < /dev/null > $(1)/$$name.log 2>&1; code=$$?; \
+	    tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); total=$$((total + tenths)); \
+	    if [ $$code -eq 0 ] && [ "$$(grep '^BENCH' $(1)/$$name.log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "PASS $$args ($$((tenths / 10)).$$((tenths % 10)) s)"; \
+	    else \
+	        echo "FAIL $$args ($$((tenths / 10)).$$((tenths % 10)) s), log $(1)/$$name.log"; \
+	        grep "^BENCH FAIL" $(1)/$$name.log | head -3; status=1; \
+	    fi; \
+	done < $(1)/runs.txt; \
+	echo "$$(wc -l < $(1)/runs.txt) runs in $$((total / 10)).$$((total % 10)) s"; \
+	exit $$status
+endef
+
+.PHONY: metal_bench metal_bench_runs metal_bench_verilator metal_bench_base_bad metal_bench_discard_bad
+
+# Every run of the level on the patched RTL in the simulator, and the default configuration's
+# frame interval of the workload run held to the patched model's.
+METAL_RUNS_DIR ?= $(METAL_BENCH_DIR)/simulator
+METAL_RUNS_RTL ?= $(METAL_RTL)
+
+metal_bench_runs:
+	$(call level_runs,$(METAL_RUNS_DIR),$(call simulate_bench,$(METAL_RUNS_RTL) $(METAL_BENCH_FILES),))
+
+metal_bench: metal_sources
+	$(MAKE) --no-print-directory metal_bench_runs
+	$(PYTHON) $(METAL_MODEL)/schio_model.py > $(METAL_BENCH_DIR)/model.log
+	$(PYTHON) scripts/bench_figure.py --log $(METAL_BENCH_DIR)/simulator/test-workload.log --model $(METAL_BENCH_DIR)/model.log
+
+# The same runs in Verilator, which the sign-off command uses.
+metal_bench_verilator: BENCH_FILES = $(METAL_BENCH_FILES)
+metal_bench_verilator: metal_sources
+	rm -rf $(METAL_BENCH_DIR)/verilator && mkdir -p $(METAL_BENCH_DIR)/verilator
+	$(call bench_build,$(METAL_BENCH_DIR)/verilator/obj,$(METAL_RTL)) > $(METAL_BENCH_DIR)/verilator/build.log 2>&1 \
+	    || { tail -20 $(METAL_BENCH_DIR)/verilator/build.log; exit 1; }
+	$(call level_runs,$(METAL_BENCH_DIR)/verilator,$(METAL_BENCH_DIR)/verilator/obj/Vschio_tb)
+
+# bench_must_fail DIR RTL_FILES PLUSARGS MESSAGE: the patched bench on other RTL, which must fail
+# with MESSAGE
+define bench_must_fail
+	@mkdir -p $(1)
+	@if $(call simulate_bench,$(2) $(METAL_BENCH_FILES),$(3) +period_ns=0.$(FAST_PERIOD_PS)) > $(1)/run.log 2>&1; then \
+	    tail -3 $(1)/run.log; echo "$(3) passed, log $(1)/run.log"; exit 1; \
+	elif grep -q "$(strip $(4))" $(1)/run.log; then \
+	    grep -m 1 "$(strip $(4))" $(1)/run.log; echo "$(3) failed as expected, log $(1)/run.log"; \
+	else \
+	    grep "BENCH\|rror" $(1)/run.log | tail -5; echo "$(3) failed without the expected message, log $(1)/run.log"; exit 1; \
+	fi
+endef
+
+# The revision's tests on the released RTL, which discards every count above four. Each must
+# fail on its first frame at such a count. The level's runs on the same RTL must then fail in
+# the run that holds them alone, after its configuration test has passed.
+METAL_RELEASED := $(METAL_BENCH_DIR)/released_rtl
+
+metal_bench_base_bad: metal_sources
+	$(call bench_must_fail,$(METAL_RELEASED)/iterations,$(BENCH_RTL),+test=iterations,\
+	    ^BENCH FAIL: frame 0 (iterations8_exchanges1 0) beat [0-9]*: expected .*test iterations$(comma))
+	$(call bench_must_fail,$(METAL_RELEASED)/iterations_config,$(BENCH_RTL),+test=iterations_config,\
+	    ^BENCH FAIL: frame 0 (iterations7_exchanges1 0) beat [0-9]*: expected .*test iterations_config$(comma))
+	@if $(MAKE) --no-print-directory metal_bench_runs METAL_RUNS_DIR=$(METAL_RELEASED)/level METAL_RUNS_RTL="$(BENCH_RTL)" \
+	        > $(METAL_RELEASED)/level.log 2>&1; then \
+	    cat $(METAL_RELEASED)/level.log; echo "the level's runs passed on the released RTL"; exit 1; \
+	elif [ "$$(grep -c '^PASS ' $(METAL_RELEASED)/level.log)" = 11 ] && [ "$$(grep -c '^FAIL ' $(METAL_RELEASED)/level.log)" = 1 ] \
+	        && grep -A1 '^FAIL +test=config +then=$(METAL_TESTS) ' $(METAL_RELEASED)/level.log \
+	        | grep -q '^BENCH FAIL: frame 10 (iterations7_exchanges1 0) beat [0-9]*: expected .*test iterations_config,'; then \
+	    grep -A1 "^FAIL" $(METAL_RELEASED)/level.log; echo "the level's runs failed on the released RTL as expected"; \
+	else \
+	    cat $(METAL_RELEASED)/level.log; echo "the level's runs failed on the released RTL in another way"; exit 1; \
+	fi
+
+# Patched RTL copies whose parser takes the counts 9 to 15, or the count 0. The run of
+# discarded beats must fail on the frames behind them.
+METAL_FAULTS := $(METAL_BENCH_DIR)/faults
+
+$(METAL_FAULTS)/%/schio_packet_parser.sv: tests/cases/%.sed metal_sources
+	mkdir -p $(dir $@)
+	sed -f $< $(METAL_SOURCES)/rtl/schio_packet_parser.sv > $@
+	@! cmp -s $(METAL_SOURCES)/rtl/schio_packet_parser.sv $@ || { echo "$< changed nothing"; exit 1; }
+
+metal_bench_discard_bad: $(METAL_FAULTS)/iterations_upper_bad/schio_packet_parser.sv \
+                         $(METAL_FAULTS)/iterations_zero_bad/schio_packet_parser.sv
+	$(call bench_must_fail,$(METAL_FAULTS)/iterations_upper_bad,\
+	    $(patsubst %/schio_packet_parser.sv,$<,$(METAL_RTL)),+test=iterations_config,\
+	    ^BENCH FAIL: frame [01] (iterations7_exchanges1 [01]) beat [0-9]*: expected)
+	$(call bench_must_fail,$(METAL_FAULTS)/iterations_zero_bad,\
+	    $(patsubst %/schio_packet_parser.sv,$(word 2,$^),$(METAL_RTL)),+test=iterations_config,\
+	    ^BENCH FAIL: frame [23] (iterations5_exchanges1 [01]) beat [0-9]*: expected)
