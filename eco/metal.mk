@@ -142,15 +142,15 @@ metal_vectors_check: metal_sources
 	@$(call compare_vectors,$(METAL_VECTORS_DIR)/fresh,tests/cases,$(METAL_VECTOR_FILES) $(RELEASE_VECTOR_FILES))
 	@echo "metal_vectors_check: $(words $(METAL_VECTOR_FILES) $(RELEASE_VECTOR_FILES)) files equal to a fresh generation"
 
-# A copy of the committed files with one expected beat changed. The target fails unless the
-# comparison fails.
-metal_vectors_check_bad: metal_vectors_check
+# The comparison of the committed files with a copy in which one expected beat is changed. The
+# target fails unless the comparison fails.
+metal_vectors_check_bad:
 	rm -rf $(METAL_VECTORS_DIR)/bad && mkdir -p $(METAL_VECTORS_DIR)/bad
 	cp $(addprefix tests/cases/,$(METAL_VECTOR_FILES)) $(METAL_VECTORS_DIR)/bad/
 	sed -i '20{s/^0/1/;t;s/^./0/}' $(METAL_VECTORS_DIR)/bad/iterations8_exchanges4.decoded.hex
 	@! cmp -s tests/cases/iterations8_exchanges4.decoded.hex $(METAL_VECTORS_DIR)/bad/iterations8_exchanges4.decoded.hex \
 	    || { echo "the bad copy changed nothing"; exit 1; }
-	@if ( $(call compare_vectors,$(METAL_VECTORS_DIR)/fresh,$(METAL_VECTORS_DIR)/bad,$(METAL_VECTOR_FILES)) ) \
+	@if ( $(call compare_vectors,tests/cases,$(METAL_VECTORS_DIR)/bad,$(METAL_VECTOR_FILES)) ) \
 	        > $(METAL_VECTORS_DIR)/bad.log 2>&1; then \
 	    echo "metal_vectors_check passed a changed decoded beat"; exit 1; \
 	elif grep -q "iterations8_exchanges4.decoded.hex differ: .* line 20" $(METAL_VECTORS_DIR)/bad.log; then \
@@ -322,3 +322,26 @@ metal_bench_discard_bad: $(METAL_FAULTS)/iterations_upper_bad/schio_packet_parse
 	$(call bench_must_fail,$(METAL_FAULTS)/iterations_zero_bad,\
 	    $(patsubst %/schio_packet_parser.sv,$(word 2,$^),$(METAL_RTL)),+test=iterations_config,\
 	    ^BENCH FAIL: frame [23] (iterations5_exchanges1 [01]) beat [0-9]*: expected)
+
+# --------------------------------------------------------------------
+# All checks of the revision's model, vectors and bench
+# --------------------------------------------------------------------
+
+METAL_VERIFICATION := metal_model_test metal_vectors_check metal_vectors_check_bad metal_vectors_config_check \
+                      metal_vectors_config_check_bad metal_design_check metal_design_check_bad metal_bench \
+                      metal_bench_verilator metal_bench_base_bad metal_bench_discard_bad
+
+.PHONY: metal_verification
+
+# Each check runs in a make of its own, so that every one is reported and a failure fails the target.
+metal_verification:
+	@status=0; \
+	for check in $(METAL_VERIFICATION); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$check > $(METAL_BUILD)/$$check.log 2>&1; then \
+	        echo "PASS $$check ($$(( $$(date +%s) - start )) s)"; \
+	    else \
+	        echo "FAIL $$check ($$(( $$(date +%s) - start )) s), log $(METAL_BUILD)/$$check.log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
