@@ -104,6 +104,7 @@ metal_model_check:
 	$(call check_models,$(METAL_COMMITTED_VIEWS),$(METAL_BUILD)/eco.odb,$(MODEL_CHECK_DIR)/fast_metal,$(FAST_VIEW_ENV))
 	@$(call fast_period_check,$(foreach corner,ss tt ff,$(MODEL_CHECK_DIR)/fast_metal/flat_$(corner).rpt))
 
+# --------------------------------------------------------------------
 # Model and vectors of the revision
 # --------------------------------------------------------------------
 
