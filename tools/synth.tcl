@@ -43,7 +43,12 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # Design
 # --------------------------------------------------------------------
 
-set_thread_count 8
+# The netlist is the same at any thread count, so a shared machine may run with fewer.
+set thread_count 8
+if {[info exists ::env(SCHIO_THREADS)] && $::env(SCHIO_THREADS) ne ""} {
+    set thread_count $::env(SCHIO_THREADS)
+}
+set_thread_count $thread_count
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
