@@ -22,3 +22,16 @@ metal_sources:
 	for patch in $(METAL_PATCHES); do \
 	    patch --no-backup-if-mismatch -s -p1 -F0 -d $(METAL_SOURCES) < $$patch || exit 1; \
 	done
+
+# --------------------------------------------------------------------
+# Synthesis of the revision
+# --------------------------------------------------------------------
+
+# The patched RTL is synthesized at the grade's own settings, on the updated kit with inferred
+# clock gates. This netlist is the reference of the revision's sign-off.
+.PHONY: metal_synth
+
+metal_synth: metal_sources $(KIT_DIR)/replacements.txt
+	$(MAKE) --no-print-directory $(FAST_LEVEL) SCHIO_BUILD=$(METAL_BUILD) \
+	    RTL_FILES="$$(LC_ALL=C ls $(METAL_SOURCES)/rtl/*.sv | tr "\n" " ")" synth
+
