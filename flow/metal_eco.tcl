@@ -12,8 +12,9 @@ apply_routing_layers
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# patch_gates: {name master {pin source ...} output}, patch_pins: {instance pin source}. A source is
-# {pin INSTANCE PIN}, the net on that base pin, {gate NAME}, a patch gate's output, or {tie 0|1}.
+# patch_gates: {name master {pin source ...} output}, patch_pins: {instance pin source before}. A
+# source is {pin INSTANCE PIN}, the net on that base pin, or {gate NAME}, a patch gate's output.
+# A moved pin must still be on the net of its source before, or the patch belongs to another base.
 source $::env(SCHIO_METAL_PATCH)
 
 # --------------------------------------------------------------------
@@ -43,7 +44,7 @@ set used [dict create]
 set gate_inst [dict create]
 set anchors [dict create]
 foreach entry $patch_pins {
-    lassign $entry instance pin source
+    lassign $entry instance pin source before
     if {[lindex $source 0] eq "gate"} {
         dict lappend anchors [lindex $source 1] [centre_of [[iterm_of $instance $pin] getInst]]
     }
@@ -123,9 +124,6 @@ proc source_net {source} {
         gate {
             return [dict get $::gate_net [lindex $source 1]]
         }
-        tie {
-            error "patch: constant sources are not mapped"
-        }
     }
     error "patch: unknown source $source"
 }
@@ -138,8 +136,12 @@ foreach gate $patch_gates {
     }
 }
 foreach entry $patch_pins {
-    lassign $entry instance pin source
-    lappend connections [iterm_of $instance $pin] [source_net $source]
+    lassign $entry instance pin source before
+    set iterm [iterm_of $instance $pin]
+    if {[$iterm getNet] ne [source_net $before]} {
+        error "patch: $instance/$pin is not on the net of [join [lrange $before 1 2] /] in this base"
+    }
+    lappend connections $iterm [source_net $source]
 }
 
 foreach {iterm net} $connections {
