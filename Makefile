@@ -377,7 +377,7 @@ power_sources_check_bad: floorplan
 # Also the routed layout, where utilization is reported but no longer held to the window of the
 # first placement. A level with spare cells (fast/fast.mk) also holds them to its spare plan.
 spare_check_options = $(if $(SCHIO_SPARE_ISLANDS), --spare-islands $(SCHIO_SPARE_ISLANDS) --spare-mix "$(SCHIO_SPARE_MIX)" \
-                      --spare-reach-um $(SCHIO_SPARE_REACH_UM))
+                      --spare-reach-um $(SCHIO_SPARE_REACH_UM)$(if $(SCHIO_SPARES_USED), --spares-used $(SCHIO_SPARES_USED)))
 
 check_floorplan_routed: final
 	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/final.def --setup flow/setup.tcl --routed$(spare_check_options)

@@ -102,11 +102,22 @@ proc mark_dirty {net} {
     }
 }
 
+# The spares that the patch takes, and their islands' zero nets, are freed from dont_touch.
+dict for {name inst} $gate_inst {
+    unset_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match spare_i*_zero [$net getName]]} {
+            unset_dont_touch [get_nets [$net getName]]
+        }
+    }
+}
+
 # The nets on base pins and the spares' tie nets are taken before any pin moves.
 set gate_net [dict create]
 foreach gate $patch_gates {
     lassign $gate name master inputs output
-    set net [odb::dbNet_create $block metal_$name]
+    set net [odb::dbNet_create $block $name]
     dict set gate_net $name $net
     [[dict get $gate_inst $name] findITerm $output] connect $net
     mark_dirty $net
@@ -163,6 +174,12 @@ dict for {name net} $dirty {
         odb::dbWire_destroy $wire
     }
 }
+
+set used_file [open $build_dir/used_spares.txt w]
+dict for {name inst} $gate_inst {
+    puts $used_file "[$inst getName] $name [[$inst getMaster] getName]"
+}
+close $used_file
 
 set nets_file [open $build_dir/patch_nets.txt w]
 puts $nets_file [join [lsort [dict keys $dirty]] \n]

@@ -170,6 +170,7 @@ def main():
     parser.add_argument("--spare-islands", type=int, help="planned number of density islands, the least number of islands")
     parser.add_argument("--spare-mix", help="cells of one island as MASTER:COUNT, blank-separated")
     parser.add_argument("--spare-reach-um", type=float, help="largest Manhattan distance from a logic cell to a full island")
+    parser.add_argument("--spares-used", help="file of spares that a metal patch has taken, one name a line")
     args = parser.parse_args()
     spare_options = (args.spare_islands, args.spare_mix, args.spare_reach_um)
     if any(option is not None for option in spare_options) and None in spare_options:
@@ -422,7 +423,15 @@ def check_spares(design, sizes, pins, args, macro_clock_gates):
         else:
             full.append(island)
 
-    # Ties and open outputs
+    # Ties and open outputs, of the spares that no patch has taken
+    used = set()
+    if args.spares_used:
+        with open(args.spares_used) as handle:
+            used = {line.split()[0] for line in handle if line.strip()}
+        unknown = sorted(name for name in used if name not in components or not SPARE_NAME.match(name))
+        if unknown:
+            failures.append(f"spares: {len(unknown)} cells listed as used are no spares of this layout, first {unknown[0]}")
+        print(f"spares: {len(used)} spares taken by a patch are not held to the ties")
     connections = {}
     spare_pins = {}
     for net, members in design["nets"].items():
@@ -443,6 +452,8 @@ def check_spares(design, sizes, pins, args, macro_clock_gates):
             failures.append(f"spares: the TIELO output of island {island:02d} is on no net")
         expected_loads = 1
         for name in sorted(members):
+            if name in used:
+                continue
             for pin, direction in sorted(pins.get(components[name][0], {}).items()):
                 net = spare_pins.get((name, pin))
                 if direction == "INPUT":

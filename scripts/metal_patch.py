@@ -23,6 +23,10 @@ SEED = "schio-metal"
 SPARE_MASTERS = ["NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L", "INVx1_ASAP7_75t_L", "BUFx2_ASAP7_75t_L",
                  "AOI21x1_ASAP7_75t_L", "OAI21x1_ASAP7_75t_L", "XOR2xp5_ASAP7_75t_L", "XNOR2xp5_ASAP7_75t_L",
                  "AO22x1_ASAP7_75t_L"]
+# Base nets wired on the layers that a metal-only change must keep, which may neither gain nor
+# lose a pin (derive --held)
+HELD = set()
+
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L")
 
@@ -1346,7 +1350,7 @@ def divisor_nets(base, cone, extra_nets, support_nets, exclude):
     chosen = []
     for net in sorted(nets, key=lambda net: candidate_order(base, net, False, None)[1:]):
         driver = base.netlist.driver.get(net)
-        if driver is None:
+        if driver is None or net in HELD:
             continue
         if driver[0] != "port" and (any(fnmatch.fnmatchcase(driver[0], pattern) for pattern in exclude)
                                     or base.master(driver[0]).name.startswith("TIE")
@@ -1379,15 +1383,17 @@ def rectify_candidates(base, new, cone, key, divisors, counterexamples, limit):
             return None
         return wrong_low & (wrong_high ^ MASK), wrong_high & (wrong_low ^ MASK)
 
-    # Care sets of one point, and of a second point once the first is moved
+    # Care sets of one point, and of a second point once the first is moved. A pin on a held net
+    # stays where it is.
+    points_free = [point for point in cone.points if base.netlist.cells[point[0]][1][point[1]] not in HELD]
     cares = []
-    for point in cone.points:
+    for point in points_free:
         care = requirement(cone.evaluate({point: 0}, base_values), cone.evaluate({point: MASK}, base_values))
         if care is not None and care[0] | care[1]:
             cares.append(([point], [], care))
     constants = [Term(0, 1, 0, ("const", 0)), Term(MASK, 1, 0, ("const", 1))]
-    for first in cone.points:
-        for second in cone.points:
+    for first in points_free:
+        for second in points_free:
             if first == second:
                 continue
             outputs = {(a, b): cone.evaluate({first: a, second: b}, base_values) for a in (0, MASK) for b in (0, MASK)}
@@ -1545,7 +1551,7 @@ def base_index(base, exclude):
     index = {}
     for net, value in base.signatures.items():
         driver = base.netlist.driver.get(net)
-        if driver is None:
+        if driver is None or net in HELD:
             continue
         cell, _ = driver
         if cell != "port":
@@ -1596,7 +1602,8 @@ def same_driver(base, new, net):
         return net if net in base.netlist.inputs else None
     if new.master(driver[0]).kind == "logic" or driver[0] not in base.netlist.cells:
         return None
-    return base.netlist.cells[driver[0]][1].get(driver[1])
+    twin = base.netlist.cells[driver[0]][1].get(driver[1])
+    return None if twin in HELD else twin
 
 
 def find_cut(base, new, targets, exclude, work, attempts=8):
@@ -1666,9 +1673,10 @@ def patch_function(new, targets, cut, patch_cells):
     lines += [f"  output target_{position};" for position in range(len(targets))]
     internal = {}
 
+    # A port carries its base net, so a cut net equal to a base net's complement reads it inverted.
     def name_of(net):
         if net in names:
-            return names[net]
+            return f"(~{names[net]})" if cut[net][2] else names[net]
         if net in cut and cut[net][0] == "constant":
             return "1'b1" if cut[net][1] else "1'b0"
         return internal.setdefault(net, f"node_{len(internal)}")
@@ -1777,6 +1785,10 @@ def read_mapped(data):
 
 def command_derive(arguments):
     started = time.time()
+    if arguments.held:
+        with open(arguments.held) as handle:
+            HELD.update(handle.read().split())
+        log(f"held: {len(HELD)} base nets on kept layers may neither gain nor lose a pin")
     masters, (base, new) = load_designs([arguments.base, arguments.new], arguments.liberty, arguments.ignore)
     check_gates(masters)
     failures = []
@@ -2150,6 +2162,7 @@ def main():
                         help="base instances never used as patch inputs")
     derive.add_argument("--out", required=True)
     derive.add_argument("--verilog", required=True)
+    derive.add_argument("--held", help="file of base nets that may neither gain nor lose a pin")
     derive.add_argument("--no-rectify", dest="rectify", action="store_false",
                         help="keep the mapped cut cone even where moving pins of the base cone is cheaper")
 

@@ -104,11 +104,12 @@ def special_wiring(entry, widths):
     for segment in segments:
         if "rect" in segment:
             x1, y1, x2, y2 = segment["rect"]
+            # A special wire's width must be even, so an odd patch grows by one unit.
             if x2 - x1 >= y2 - y1:
-                width, yc = y2 - y1, (y1 + y2) // 2
+                width, yc = y2 - y1 + (y2 - y1) % 2, (y1 + y2 + 1) // 2
                 points = f"( {x1} {yc} 0 ) ( {x2} {yc} 0 )"
             else:
-                width, xc = x2 - x1, (x1 + x2) // 2
+                width, xc = x2 - x1 + (x2 - x1) % 2, (x1 + x2 + 1) // 2
                 points = f"( {xc} {y1} 0 ) ( {xc} {y2} 0 )"
             lines.append(f"{segment['layer']} {width} {points}")
             continue
@@ -164,13 +165,8 @@ def scratch(arguments):
         held.append(text + " ;\n")
     if arguments.base:
         _, base_entries, _ = read_sections(arguments.base)
-        high = []
-        for entry in base_entries:
-            if net_name(entry) in dirty:
-                layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", entry))
-                layers |= {f"M{top}" for top in re.findall(r"\bvia\d_?(\d)", entry, re.I)}
-                if any(int(layer[1:]) >= arguments.lowest_held for layer in layers):
-                    high.append(f"{net_name(entry)} ({' '.join(sorted(layers))})")
+        high = [f"{name} ({' '.join(layers)})" for name, layers in held_nets(base_entries, arguments.lowest_held)
+                if name in dirty]
         if high:
             sys.exit(f"patch nets wired on held layers in the base: {', '.join(high)}")
     missing = dirty - {net_name(entry) for entry in kept}
@@ -185,6 +181,23 @@ def scratch(arguments):
     with open(arguments.out, "w") as handle:
         handle.write(before + f"NETS {len(kept)} ;\n" + "".join(kept) + "END NETS\n" + after)
     print(f"scratch: {len(kept)} patch nets to route, {len(held)} nets held as special wiring")
+
+
+def held_nets(entries, lowest_held):
+    """Nets with wires on the lowest held metal or above, or vias up to it, and those layers."""
+    for entry in entries:
+        layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", entry))
+        layers |= {f"M{top}" for top in re.findall(r"\bvia\d_?(\d)", entry, re.I)}
+        if any(int(layer[1:]) >= lowest_held for layer in layers):
+            yield net_name(entry), sorted(layers, key=lambda layer: int(layer[1:]))
+
+
+def held(arguments):
+    _, entries, _ = read_sections(arguments.base)
+    names = [name for name, _ in held_nets(entries, arguments.lowest_held)]
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(names) + "\n")
+    print(f"held: {len(names)} of {len(entries)} nets reach M{arguments.lowest_held} or above")
 
 
 def via_section(text):
@@ -241,8 +254,12 @@ def main():
     second.add_argument("--routed", required=True)
     second.add_argument("--nets", required=True)
     second.add_argument("--out", required=True)
+    third = steps.add_parser("held")
+    third.add_argument("--base", required=True)
+    third.add_argument("--out", required=True)
+    third.add_argument("--lowest-held", type=int, default=5, help="lowest held metal, M5 by default")
     arguments = parser.parse_args()
-    scratch(arguments) if arguments.step == "scratch" else splice(arguments)
+    {"scratch": scratch, "splice": splice, "held": held}[arguments.step](arguments)
 
 
 if __name__ == "__main__":
