@@ -164,13 +164,14 @@ views: gds
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
-# The views of both kits and of the 1.2 GHz grade are built afresh and copied, so that sign-off's
+# The views of both kits, of the 1.2 GHz grade and of its metal ECO are built afresh and copied, so that sign-off's
 # rebuilt check holds the committed files to the last build.
-copy_views: views eco_views fast_views
-	@mkdir -p views/eco views/fast
+copy_views: views eco_views fast_views metal_views
+	@mkdir -p views/eco views/fast views/fast_metal
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/eco/
 	cp $(addprefix $(FAST_VIEWS_DIR)/,$(VIEW_FILES)) views/fast/
+	cp $(addprefix $(METAL_VIEWS_DIR)/,$(VIEW_FILES)) views/fast_metal/
 
 # --------------------------------------------------------------------
 # Checks of the views
