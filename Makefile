@@ -541,6 +541,7 @@ signoff: gds views
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco_signoff || status=1; \
 	$(MAKE) fast_signoff || status=1; \
+	$(MAKE) metal_signoff || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------
@@ -567,6 +568,9 @@ ci:
 	$(call ci_step,design description of the 1.2 GHz grade,$(MAKE) fast_design_check fast_design_check_bad)
 	$(call ci_step,1.2 GHz grade to placement,$(MAKE) fast_place)
 	$(call ci_step,early sign-off of the 1.2 GHz grade,$(MAKE) fast_early)
+	$(call ci_step,spare cells of the 1.2 GHz grade,$(MAKE) fast_spares_checks)
+	$(call ci_step,eight-iteration revision's description and bench,$(MAKE) metal_design_check metal_design_check_bad metal_bench metal_bench_base_bad)
+	$(call ci_step,early sign-off of the eight-iteration revision,$(MAKE) metal_early)
 
 clean:
 	rm -rf $(SCHIO_BUILD)
