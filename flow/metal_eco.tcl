@@ -39,7 +39,53 @@ proc centre_of {inst} {
 }
 
 # Each gate goes to the nearest free spare of its master, seen from the mean place of the base
-# pins that it reads and drives, with the patch's own gates taken in the order given.
+# pins that it reads and drives, with the patch's own gates taken in the order given. The XOR2
+# and XNOR2 spares are too weak for a wire beyond their island, so such a gate goes to an island
+# that also holds free spares for every patch gate that it drives, and those go there with it.
+set xor_loads [dict create]
+set readers [dict create]
+foreach gate $patch_gates {
+    lassign $gate name master inputs output
+    foreach {pin source} $inputs {
+        if {[lindex $source 0] eq "gate"} {
+            dict lappend readers [lindex $source 1] [list $name $master]
+        }
+    }
+}
+foreach gate $patch_gates {
+    lassign $gate name master inputs output
+    if {![regexp {^X(N)?OR} $master]} continue
+    foreach entry $patch_pins {
+        if {[lindex $entry 2] eq [list gate $name]} {
+            error "patch: $master gate $name drives base pin [lindex $entry 0]/[lindex $entry 1] outside its island"
+        }
+    }
+    dict set xor_loads $name [expr {[dict exists $readers $name] ? [dict get $readers $name] : {}}]
+}
+
+proc island_of {inst} {
+    regsub {_c[0-9]+$} [$inst getName] {} island
+    return $island
+}
+
+# free_spare MASTER ISLAND X Y: the nearest free spare of a master, in one island or in any
+proc free_spare {master island x y} {
+    set best NULL
+    set best_distance Inf
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_i* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+        if {[dict exists $::used [$inst getName]]} continue
+        if {$island ne "" && [island_of $inst] ne $island} continue
+        lassign [centre_of $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    list $best $best_distance
+}
+
 set used [dict create]
 set gate_inst [dict create]
 set anchors [dict create]
@@ -51,6 +97,7 @@ foreach entry $patch_pins {
 }
 foreach gate $patch_gates {
     lassign $gate name master inputs output
+    if {[dict exists $gate_inst $name]} continue
     foreach {pin source} $inputs {
         if {[lindex $source 0] eq "pin"} {
             dict lappend anchors $name [centre_of [[iterm_of {*}[lrange $source 1 2]] getInst]]
@@ -71,16 +118,37 @@ foreach gate $patch_gates {
     set anchor_x [expr {$sum_x / $count}]
     set anchor_y [expr {$sum_y / $count}]
 
-    set best NULL
-    set best_distance Inf
-    foreach inst [$block getInsts] {
-        if {![string match spare_i* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
-        if {[dict exists $used [$inst getName]]} continue
-        lassign [centre_of $inst] x y
-        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+    if {![dict exists $xor_loads $name]} {
+        lassign [free_spare $master "" $anchor_x $anchor_y] best best_distance
+    } else {
+        # The nearest XOR spare whose island can also take the gates that it drives
+        set best NULL
+        set best_distance Inf
+        foreach inst [$block getInsts] {
+            if {![string match spare_i* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+            if {[dict exists $used [$inst getName]]} continue
+            set needed [dict create]
+            foreach load [dict get $xor_loads $name] {
+                dict incr needed [lindex $load 1]
+            }
+            set fits 1
+            dict for {load_master count} $needed {
+                set free 0
+                foreach other [$block getInsts] {
+                    if {[island_of $other] eq [island_of $inst] && [[$other getMaster] getName] eq $load_master
+                            && ![dict exists $used [$other getName]] && [string match spare_i* [$other getName]]} {
+                        incr free
+                    }
+                }
+                if {$free < $count} { set fits 0 }
+            }
+            if {!$fits} continue
+            lassign [centre_of $inst] x y
+            set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
         }
     }
     if {$best eq "NULL"} {
@@ -89,6 +157,20 @@ foreach gate $patch_gates {
     dict set used [$best getName] $name
     dict set gate_inst $name $best
     puts [format "Patch: %-8s %-22s on %s, %.1f um from its pins" $name $master [$best getName] [expr {$best_distance / $dbu}]]
+
+    if {[dict exists $xor_loads $name]} {
+        lassign [centre_of $best] x y
+        foreach load [dict get $xor_loads $name] {
+            lassign $load load_name load_master
+            if {[dict exists $gate_inst $load_name]} {
+                error "patch: $load_name, driven by $name, was placed before it"
+            }
+            lassign [free_spare $load_master [island_of $best] $x $y] spare distance
+            dict set used [$spare getName] $load_name
+            dict set gate_inst $load_name $spare
+            puts [format "Patch: %-8s %-22s on %s, beside its driver %s" $load_name $load_master [$spare getName] $name]
+        }
+    }
 }
 
 # --------------------------------------------------------------------
