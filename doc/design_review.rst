@@ -26,6 +26,13 @@ R23 to R30 came from a review of the grade's power recovery (specification secti
 reviewer with only the requirements, the plan and the grade's limits. Their covers are the runs
 of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks named.
 
+R31 to R41 came from a review of release 1.3's plan (specification sections 15 to 17: the
+grade's spare cells, the eight-iteration revision and its metal-only ECO), by one reviewer with
+only the requirements, that plan, the interface change and the grade's limits. Their covers are
+run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 28 (the revision,
+``runs/17_metal_eco.rst``) and the checks named. The revision's bench runs are those of
+``designs/schio_fast_metal.json``.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -310,8 +317,10 @@ of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks
        lever.
      - medium
      - Section 14.1 states how the figure is formed, and the breakdown shows the two parts
-       apart. The goal and the limits stay as locked.
-     - ``make power_groups``, which fails unless its groups add up to the sign-off's figure
+       apart. The goal and the limits stay as locked. From release 1.3 the locked goal holds
+       the slice's power, ``power_mw`` less the 33.37 mW.
+     - ``make power_groups``, which fails unless its groups add up to the sign-off's figure,
+       and run 27, in which ``slice_power_mw`` is 51.08 mW against 83.3 mW
    * - R27
      - A tree rebuilt by step 3 after step 2 had ordered the chains by leaf would part
        neighbours again, and step 2's gain shows only after the hold repair on global routes.
@@ -346,3 +355,95 @@ of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks
      - Section 4 now rules such a read out, and each register file wrapper asserts it.
      - the locked testbench with the assertion in place, and ``regfile_collision_check_bad``,
        in which a colliding read fails the assertion
+   * - R31
+     - Eight iterations with four exchanges take 15,600 cycles a frame, so 24 slices carry
+       5.7 Gb/s, not the 10 Gb/s link. One slice stalled by ``s_ready`` holds up the
+       round-robin distributor.
+     - high
+     - Section 16.2 and the integration notes give the rate of each setting and the limit of
+       three iterations at four exchanges for the full link rate. The deeper settings serve
+       frames in deep fades at a lower frame rate, as the revision intends, and the goal of
+       7,248 cycles binds the default configuration.
+     - the revision's run ``+test=iterations``, which holds each interval at 5 to 8 iterations
+       to the model's (10,608 to 15,600 cycles), and ``bench_frame_cycles`` of 5,616 in run 28
+   * - R32
+     - The setting of the reach (45 um) exceeds the 39 um that section 15.3 derives. A cell
+       45 um from an island, patched by an x1 spare, runs a 90 um detour of 154 ps against a
+       budget of 129 ps.
+     - high
+     - The reach is 39 um in the settings, the spare stage and the floorplan check.
+     - run 27, farthest gate or register 26.4 um from an island, and ``spares_check_bad``
+   * - R33
+     - The plan accepted the ECO on frozen, equivalence and timing alone, leaving out DRC,
+       LVS, electrical limits, drop, power, the bench, coverage, mutants, crossings and the
+       own scripts. Power and drop were measured only at the default configuration.
+     - high
+     - ``schio-fast-metal`` passes the whole sign-off with the grade's limits, and
+       ``make metal_signoff`` adds the grade's own checks on the ECO's layout, the views and
+       models, the revision's model, vectors and bench, and the patch's proofs. Power and drop
+       at eight iterations are not measured and are listed as open in the README.
+     - run 28 and ``make metal_signoff``
+   * - R34
+     - The detour budget charges only a spare-driven wire, not the base driver of the first
+       leg, the load that a tap adds to its net, or the slow edge at the far end.
+     - medium
+     - The reach only plans the islands. The patch's paths are timed after routing with
+       extracted wires, which charges all three, and the sign-off times every path.
+     - the patch path report of run 28: at least +166 ps of setup at SS and +133 ps of hold at
+       FF through every patch net
+   * - R35
+     - K-means follows density, so sparse edge logic such as the parser near the notch can
+       lie beyond the reach.
+     - medium
+     - The stage adds an island at the farthest gate or register until all lie within the
+       reach less 6 um, fails if the reach is missed after legalization, and the floorplan
+       check holds the placed and the routed grade to it.
+     - run 27 (no island needed adding, 26.4 um at most), ``check_floorplan_spares`` in CI
+       and ``check_floorplan_routed``
+   * - R36
+     - The control paths' slack behind the reach was measured on release 1.2's layout, which
+       has no spares.
+     - medium
+     - The classes were timed again on run 27's layout. Their least slack, 124.1 ps, allows a
+       reach of 37.6 um, which the built islands meet.
+     - ``make fast_path_classes STAGE=final`` on run 27's layout, section 15.3
+   * - R37
+     - A patch found from one hand-picked pin and cut at nets of the same name can miss a
+       changed endpoint or take a wrong cut.
+     - medium
+     - Every endpoint of the two syntheses is compared, 31,186 proved equal and one changed.
+       Each cut net is proved equal to its base net, the patched base is proved equal at
+       every endpoint, and the ECO's routed netlist is proved equal to the patched RTL. Base
+       nets are named by the pins that drive them.
+     - ``metal_compare`` and its bad case, ``metal_patch_check`` and its bad case,
+       ``metal_equivalence``, and the sign-off's equiv and rtl checks in run 28
+   * - R38
+     - If the scheduler's iteration count were 2 bits wide, 5 to 8 iterations would never end
+       a run and the slice would hang.
+     - medium
+     - Section 16.1 states that ``iteration`` and ``frame_iterations`` are 3 bits and compared
+       in 3 bits, and lists every reader of the stored value.
+     - the revision's runs at 5 to 8 iterations on the RTL and on the routed netlist, and a
+       core reset during an eight-iteration frame in ``+test=iterations_config``
+   * - R39
+     - Spare flops are neither dont_touch nor fixed, a used spare flop would be unscanned, and
+       each TIELO drives 29 inputs.
+     - low
+     - Every spare is locked in place after the spare stage. The zero nets are dont_touch, and
+       the flops stay free of dont_touch because the tree builder refuses such a flop. The
+       revision uses no spare flop, and section 17 states what a used one would cost in scan.
+     - run 27: spares in place at routing, 0 slew or capacitance misses
+   * - R40
+     - The reach was said to suit any spare, but an XOR2 or XNOR2 fits the budget only up to
+       48 um, and two capacitances were rounded wrongly.
+     - low
+     - Section 15.3 limits the XOR2 and XNOR2 to gates of their own island, and the ECO keeps
+       an XOR spare and the gates that it drives in one island. The table is corrected.
+     - run 28, whose XNOR2 spare drives a NAND2 of its own island
+   * - R41
+     - The plan did not say why the change is metal-only, when release 1.3 rebuilds the
+       grade's base layers anyway.
+     - low
+     - Release 1.3's base, the grade with spares, is signed off first as ``schio-fast``, and the
+       revision is an ECO on that frozen base, as on a part whose base layers are made.
+     - run 27, then run 28 with the frozen check against run 27's layout

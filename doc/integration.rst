@@ -45,8 +45,14 @@ pin order                        ``views/schio_pins.csv``      ``views/eco/schio
 
 The netlist, the parasitics of each corner, the GDS and the two constraint files stay in the
 build folder (``final.v`` and ``final.gds`` in ``build/views/`` and ``build/views_fast/``,
-``eco.v`` and ``eco.gds`` in ``build/views_eco/``) and are never committed. The grade's copy of
-the functional constraints sets its core period to 833 ps.
+``eco.v`` and ``eco.gds`` in ``build/views_eco/`` and ``build/views_fast_metal/``) and are never
+committed. The grade's copy of the functional constraints sets its core period to 833 ps.
+
+The eight-iteration revision of the grade (section 6) has views of its own in
+``views/fast_metal/``, written by ``make metal_views`` from the ECO's layout and copied by
+``make copy_views``. Its abstract and pin order equal the grade's, byte for byte below the
+header line. Only its timing models differ, because the patch's wires change a few input
+paths inside the block.
 
 2.2 Timing models
 -----------------
@@ -141,10 +147,39 @@ packet.
 5 Power
 =======
 
-The block draws 78.8 mW in the sustained workload at the typical corner, and the 1.2 GHz grade
-84.4 mW, most of it in the SRAM macros (runs 20 and 23 of the run records). Both figures include
-the macro powers that the sign-off limits give for the drop analysis, 30.5 mW at 1.1 GHz and
-33.37 mW at 1.2 GHz, on top of the macros' own Liberty power. The grade misses the receiver's
-budget of 83.3 mW a slice by 1.1 mW. Static drop inside the block is held to
+The block draws 78.8 mW in the sustained workload at the typical corner (run 24 of the run
+records), and the 1.2 GHz grade with its spare cells 84.45 mW (run 27), most of it in the SRAM
+macros. Both figures include the macro powers that the sign-off limits give for the drop
+analysis, 30.5 mW at 1.1 GHz and 33.37 mW at 1.2 GHz, on top of the macros' own Liberty power.
+Without that allowance the grade's slice draws 51.08 mW, against the receiver's budget of
+83.3 mW a slice. The eight-iteration revision draws the same at the default configuration
+(section 6). Static drop inside the block is held to
 3% per rail with the feed points named in ``signoff/schio.toml``. The drop of the receiver's
 own grid adds to it, so the receiver's budget must leave room for the block's share.
+
+6 Eight-iteration revision
+==========================
+
+Release 1.3 adds ``schio-fast-metal``, the 1.2 GHz grade with the configuration field
+``iterations`` widened to accept 1 to 8 (interface section 2.3). It is a metal-only ECO of the
+grade's routed layout with spare cells (specification section 17). Cells, placement, ports,
+pins, outline and every wire and via from V4 up equal the grade's, so a slot planned for the
+grade takes the revision unchanged. The differences seen at the block's boundary are listed
+below.
+
+==============================  ==========================  ===============================
+Item                            ``schio-fast``              ``schio-fast-metal``
+==============================  ==========================  ===============================
+legal ``iterations``            1 to 4                      1 to 8
+frame interval at 4 exchanges   3,952 to 8,944 cycles       3,952 to 15,600 cycles
+default configuration           2 iterations, 5,616 cycles  unchanged
+abstract, pin order             ``views/fast/``             equal to the grade's
+timing models                   ``views/fast/*.lib``        ``views/fast_metal/*.lib``
+==============================  ==========================  ===============================
+
+Each iteration above the default adds 1,664 cycles at four exchanges, so a slice at eight
+iterations delivers a frame every 13.0 us at 1.2 GHz, 2.8 times slower than at the default.
+With 24 slices the receiver then carries about 5.7 Gb/s, so settings above three iterations at
+four exchanges suit frames in deep fades at a lower frame rate, not the full link rate
+(specification section 16.2).
+
