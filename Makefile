@@ -563,14 +563,12 @@ ci:
 	$(call ci_step,flow to placement with its checks,$(MAKE) place)
 	$(call ci_step,bad cases of the flow checks,$(MAKE) flow_checks_bad)
 	$(call ci_step,equivalence of the placed netlist,$(MAKE) equivalence)
-	$(call ci_step,early sign-off of the placed layout,signoff run signoff/schio.toml --early $(SCHIO_BUILD)/place.def)
 	$(call ci_step,floorplan and scan targets,$(MAKE) check_floorplan check_floorplan_bad power_sources_check power_sources_check_bad)
 	$(call ci_step,design description of the 1.2 GHz grade,$(MAKE) fast_design_check fast_design_check_bad)
 	$(call ci_step,1.2 GHz grade to placement,$(MAKE) fast_place)
-	$(call ci_step,early sign-off of the 1.2 GHz grade,$(MAKE) fast_early)
 	$(call ci_step,spare cells of the 1.2 GHz grade,$(MAKE) fast_spares_checks)
 	$(call ci_step,eight-iteration revision's description and bench,$(MAKE) metal_design_check metal_design_check_bad metal_bench metal_bench_base_bad)
-	$(call ci_step,early sign-off of the eight-iteration revision,$(MAKE) metal_early)
+	$(call ci_step,early sign-off of every level,$(MAKE) -j3 --output-sync=target early fast_early metal_early)
 
 clean:
 	rm -rf $(SCHIO_BUILD)
