@@ -498,7 +498,7 @@ metal_signoff: metal_eco metal_views
 # --------------------------------------------------------------------
 
 # The patch's region: the spares that it took, the spares left and its wires by layer.
-METAL_RECORD_PICTURE ?= runs/16_metal_patch.png
+METAL_RECORD_PICTURE ?= runs/17_metal_patch.png
 
 metal_picture: metal_eco
 	$(PYTHON_EXE) scripts/metal_picture.py --def $(METAL_BUILD)/eco.def --nets $(METAL_BUILD)/patch_nets.txt \

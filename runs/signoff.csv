@@ -42,3 +42,18 @@ schio-fast,slice_power_mw,51.0792
 schio-fast,synth_cells,53690
 schio-fast,timed_endpoints,60740
 schio-fast,wire_length_um,447318
+schio-fast-metal,bench_frame_cycles,5616
+schio-fast-metal,cell_area_um2,10176.2
+schio-fast-metal,core_area_um2,49735.3
+schio-fast-metal,die_area_um2,51736.4
+schio-fast-metal,excepted_endpoints,236
+schio-fast-metal,exceptions,11
+schio-fast-metal,hold_slack_ns,0.006234
+schio-fast-metal,max_delays_ns,10.833
+schio-fast-metal,period_ns,0.833
+schio-fast-metal,power_mw,84.4522
+schio-fast-metal,setup_slack_ns,0.027275
+schio-fast-metal,slice_power_mw,51.0822
+schio-fast-metal,synth_cells,53875
+schio-fast-metal,timed_endpoints,60740
+schio-fast-metal,wire_length_um,447987
