@@ -41,6 +41,9 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 24     64f6d61   sign-off        +30.5 (x)   0         +11.1     0          0      10,625      ``15_release_1_2.rst``
 25     64f6d61   ECO sign-off    +26.4 (x)   0         +11.8     0          0      10,624      ``15_release_1_2.rst``
 26     64f6d61   grade, open     +22.8 (x)   0         +7.8      0          0      10,071      ``15_release_1_2.rst``
+27     aba7643   grade sign-off  +27.3 (x)   0         +6.2      0          0      10,176      ``16_spare_cells.rst``
+28     6ef7695   metal ECO       +27.3 (x)   0         +6.2      0          0      10,176      ``17_metal_eco.rst``
+29     581d866   metal ECO       +27.3 (x)   0         +6.2      0          0      10,176      ``17_metal_eco.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
