@@ -64,13 +64,34 @@ The patch takes 6 NAND2, 5 NOR2, 5 INV, 1 XNOR2, 1 AOI21 and 2 OAI21 spares of i
 spare input, the old enable net, which loses ENA, and the five islands' zero nets. Its wires lie
 on M2 (424 segments), M3 (474) and M4 (125), with pin access on M1 and vias V1 to V3 only. The
 patch paths end at the clock gate's enable, from the input FIFO's read data and valid registers,
-the parser's state and the core hold synchronizer. The worst of each patch net is listed in
-``build/fast_metal/reports/metal_patch_paths.rpt``, and the least are:
+the parser's state and the core hold synchronizer. The table below gives, for each patch net,
+its spare and the worst setup path at SS and hold path at FF through it, in ps, from
+``build/fast_metal/reports/metal_patch_paths.rpt`` of run 29.
 
-.. code-block:: text
-
-   metal_patch_12           max ss    166.2 ps  u_input.u_fifo.read_data[12]$_DFF_P_/QN -> u_input.u_parser.u_config_gate.u_icg/ENA
-   metal_patch_18           min ff    132.9 ps  u_input.u_fifo.read_data[7]$_DFF_P_/QN -> u_input.u_parser.u_config_gate.u_icg/ENA
+===============  ====================  ============  ==========  ==========
+Net              Spare                 Master        Setup SS    Hold FF
+===============  ====================  ============  ==========  ==========
+metal_patch_0    spare_i32_c05         INVx1         +389.5      +147.1
+metal_patch_1    spare_i13_c05         INVx1         +294.1      +174.8
+metal_patch_2    spare_i03_c05         INVx1         +231.7      +206.7
+metal_patch_3    spare_i13_c04         INVx1         +358.1      +150.9
+metal_patch_4    spare_i00_c04         INVx1         +359.2      +137.0
+metal_patch_5    spare_i13_c02         NOR2x1        +346.8      +148.8
+metal_patch_6    spare_i13_c01         NAND2x1       +346.8      +148.8
+metal_patch_7    spare_i13_c10         XNOR2xp5      +346.8      +132.9
+metal_patch_8    spare_i32_c00         NAND2x1       +384.2      +144.0
+metal_patch_9    spare_i32_c01         NAND2x1       +199.8      +156.2
+metal_patch_10   spare_i32_c03         NOR2x1        +199.8      +156.2
+metal_patch_11   spare_i13_c03         NOR2x1        +249.7      +174.8
+metal_patch_12   spare_i30_c01         NAND2x1       +166.2      +199.3
+metal_patch_13   spare_i32_c02         NOR2x1        +288.9      +144.0
+metal_patch_14   spare_i03_c00         NAND2x1       +288.9      +141.1
+metal_patch_15   spare_i30_c02         NOR2x1        +166.2      +199.3
+metal_patch_16   spare_i13_c08         OAI21x1       +166.2      +174.8
+metal_patch_17   spare_i32_c07         AOI21x1       +166.2      +156.2
+metal_patch_18   spare_i13_c00         NAND2x1       +166.2      +132.9
+metal_patch_19   spare_i32_c08         OAI21x1       +166.2      +132.9
+===============  ====================  ============  ==========  ==========
 
 The frozen check of run 29 compared the ECO's DEF with the grade's routed DEF of run 27:
 
