@@ -51,9 +51,9 @@ schio-fast-metal,exceptions,11
 schio-fast-metal,hold_slack_ns,0.006234
 schio-fast-metal,max_delays_ns,10.833
 schio-fast-metal,period_ns,0.833
-schio-fast-metal,power_mw,84.4522
+schio-fast-metal,power_mw,84.4519
 schio-fast-metal,setup_slack_ns,0.027275
-schio-fast-metal,slice_power_mw,51.0822
+schio-fast-metal,slice_power_mw,51.0819
 schio-fast-metal,synth_cells,53875
 schio-fast-metal,timed_endpoints,60740
-schio-fast-metal,wire_length_um,447987
+schio-fast-metal,wire_length_um,447958
