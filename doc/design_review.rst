@@ -29,7 +29,7 @@ of the recovery, from run 19 on (``runs/14_power_recovery.rst``), and the checks
 R31 to R41 came from a review of release 1.3's plan (specification sections 15 to 17: the
 grade's spare cells, the eight-iteration revision and its metal-only ECO), by one reviewer with
 only the requirements, that plan, the interface change and the grade's limits. Their covers are
-run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 28 (the revision,
+run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 29 (the revision,
 ``runs/17_metal_eco.rst``) and the checks named. The revision's bench runs are those of
 ``designs/schio_fast_metal.json``.
 
@@ -365,7 +365,7 @@ run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 28 (the revisio
        frames in deep fades at a lower frame rate, as the revision intends, and the goal of
        7,248 cycles binds the default configuration.
      - the revision's run ``+test=iterations``, which holds each interval at 5 to 8 iterations
-       to the model's (10,608 to 15,600 cycles), and ``bench_frame_cycles`` of 5,616 in run 28
+       to the model's (10,608 to 15,600 cycles), and ``bench_frame_cycles`` of 5,616 in run 29
    * - R32
      - The setting of the reach (45 um) exceeds the 39 um that section 15.3 derives. A cell
        45 um from an island, patched by an x1 spare, runs a 90 um detour of 154 ps against a
@@ -382,14 +382,14 @@ run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 28 (the revisio
        ``make metal_signoff`` adds the grade's own checks on the ECO's layout, the views and
        models, the revision's model, vectors and bench, and the patch's proofs. Power and drop
        at eight iterations are not measured and are listed as open in the README.
-     - run 28 and ``make metal_signoff``
+     - run 29 and ``make metal_signoff``
    * - R34
      - The detour budget charges only a spare-driven wire, not the base driver of the first
        leg, the load that a tap adds to its net, or the slow edge at the far end.
      - medium
      - The reach only plans the islands. The patch's paths are timed after routing with
        extracted wires, which charges all three, and the sign-off times every path.
-     - the patch path report of run 28: at least +166 ps of setup at SS and +133 ps of hold at
+     - the patch path report of run 29: at least +166 ps of setup at SS and +133 ps of hold at
        FF through every patch net
    * - R35
      - K-means follows density, so sparse edge logic such as the parser near the notch can
@@ -416,7 +416,7 @@ run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 28 (the revisio
        every endpoint, and the ECO's routed netlist is proved equal to the patched RTL. Base
        nets are named by the pins that drive them.
      - ``metal_compare`` and its bad case, ``metal_patch_check`` and its bad case,
-       ``metal_equivalence``, and the sign-off's equiv and rtl checks in run 28
+       ``metal_equivalence``, and the sign-off's equiv and rtl checks in run 29
    * - R38
      - If the scheduler's iteration count were 2 bits wide, 5 to 8 iterations would never end
        a run and the slice would hang.
@@ -439,11 +439,12 @@ run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 28 (the revisio
      - low
      - Section 15.3 limits the XOR2 and XNOR2 to gates of their own island, and the ECO keeps
        an XOR spare and the gates that it drives in one island. The table is corrected.
-     - run 28, whose XNOR2 spare drives a NAND2 of its own island
+     - run 29, whose XNOR2 spare drives a NAND2 of its own island, where run 28's drove one
+       36 um away
    * - R41
      - The plan did not say why the change is metal-only, when release 1.3 rebuilds the
        grade's base layers anyway.
      - low
      - Release 1.3's base, the grade with spares, is signed off first as ``schio-fast``, and the
        revision is an ECO on that frozen base, as on a part whose base layers are made.
-     - run 27, then run 28 with the frozen check against run 27's layout
+     - run 27, then run 29 with the frozen check against run 27's layout
