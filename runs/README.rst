@@ -44,6 +44,10 @@ Run    Commit    Stage           WNS         TNS       Hold FF   Overflow   DRC 
 27     aba7643   grade sign-off  +27.3 (x)   0         +6.2      0          0      10,176      ``16_spare_cells.rst``
 28     6ef7695   metal ECO       +27.3 (x)   0         +6.2      0          0      10,176      ``17_metal_eco.rst``
 29     581d866   metal ECO       +27.3 (x)   0         +6.2      0          0      10,176      ``17_metal_eco.rst``
+30     c712802   sign-off        +30.5 (x)   0         +11.1     0          0      10,625      ``18_release_1_3.rst``
+31     c712802   ECO sign-off    +26.4 (x)   0         +11.8     0          0      10,624      ``18_release_1_3.rst``
+32     c712802   grade sign-off  +27.3 (x)   0         +6.2      0          0      10,176      ``18_release_1_3.rst``
+33     c712802   metal ECO       +27.3 (x)   0         +6.2      0          0      10,176      ``18_release_1_3.rst``
 =====  ========  ==============  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
