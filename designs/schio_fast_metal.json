@@ -65,7 +65,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=config +then=iterations_config,iterations",
+   "+test=config +then=iterations_config,iterations,sustained",
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
    "+test=malformed",

@@ -1,6 +1,6 @@
 --- a/tb/schio_tb.sv
 +++ b/tb/schio_tb.sv
-@@ -26,9 +26,15 @@
+@@ -26,9 +26,16 @@
    localparam int         SET_ALT           = 1;
    localparam int         SET_SHORT         = 2;
    localparam int         SET_DEEP          = 3;
@@ -13,11 +13,12 @@
 +  localparam int         ITERATION_FRAMES  = 4;
 +  localparam int         ITERATION_SYMBOLS = 1 + ITERATION_FRAMES * SYMBOL_BEATS;
 +  localparam int         ITERATION_OUTPUTS = 1 + ITERATION_FRAMES * OUTPUT_BEATS;
++  localparam int         SUSTAINED_FRAMES  = 4;
 +
    localparam logic [7:0] TYPE_FRAME        = 8'h01;
    localparam logic [7:0] TYPE_CONFIG       = 8'h02;
  
-@@ -94,10 +100,27 @@
+@@ -94,10 +101,27 @@
    real         clk_high_ns;
    real         clk_low_ns;
    longint      cycle_limit;
@@ -45,7 +46,7 @@
      if (!$value$plusargs("cases=%s", cases_dir))
        cases_dir = "tests/cases";
      if (!$value$plusargs("seed=%d", seed))
-@@ -183,9 +206,23 @@
+@@ -183,9 +207,23 @@
    logic [63:0] short_config    [0:0];
    logic [63:0] deep_config     [0:0];
  
@@ -72,7 +73,7 @@
  
    function automatic logic [63:0] symbol_beat(int set, int frame, int beat);
      int index = 1 + frame * SYMBOL_BEATS + beat;
-@@ -193,7 +230,8 @@
+@@ -193,7 +231,8 @@
        SET_DEFAULT: return default_symbols[index];
        SET_ALT:     return alt_symbols[index];
        SET_SHORT:   return short_symbols[index];
@@ -82,7 +83,7 @@
      endcase
    endfunction
  
-@@ -203,7 +241,8 @@
+@@ -203,7 +242,8 @@
        SET_DEFAULT: return default_decoded[index];
        SET_ALT:     return alt_decoded[index];
        SET_SHORT:   return short_decoded[index];
@@ -92,7 +93,7 @@
      endcase
    endfunction
  
-@@ -231,7 +270,7 @@
+@@ -231,7 +271,7 @@
  
    function automatic bit config_legal(logic [63:0] beat);
      return beat[3:0] >= 1 && beat[3:0] <= 4 &&
@@ -101,7 +102,7 @@
             beat[15:8] != 0;
    endfunction
  
-@@ -288,6 +327,30 @@
+@@ -288,6 +328,30 @@
      set_frames[SET_SHORT]   = int'(short_symbols[0]);
      set_frames[SET_DEEP]    = int'(deep_symbols[0]);
  
@@ -132,15 +133,16 @@
      if (default_decoded[0] !== default_symbols[0] ||
          alt_decoded[0]     !== alt_symbols[0]     ||
          short_decoded[0]   !== short_symbols[0]   ||
-@@ -754,6 +817,7 @@
+@@ -754,6 +818,8 @@
    int          output_beat     = 0;
    int          frames_received = 0;
    longint      first_beat_cycle [$];
 +  int          first_beat_tag   [$];
++  realtime     first_beat_ns    [$];
    bit          hold_pending    = 0;
    logic [63:0] held_data;
    logic        held_last;
-@@ -836,8 +900,10 @@
+@@ -836,8 +902,11 @@
      int          frame    = tag % 256;
      logic [63:0] expected = decoded_beat(set, frame, output_beat);
  
@@ -148,11 +150,12 @@
 +    if (output_beat == 0) begin
        first_beat_cycle.push_back(core_cycle + 1);
 +      first_beat_tag.push_back(tag);
++      first_beat_ns.push_back($realtime);
 +    end
      if (m_data !== expected)
        fail($sformatf("frame %0d (%s %0d) beat %0d: expected %h, seen %h", frames_received,
                       set_name[set], frame, output_beat, expected, m_data));
-@@ -1057,10 +1123,24 @@
+@@ -1057,10 +1126,25 @@
        $display("BENCH FAIL: %0d errors", error_count);
        $fatal(1);
      end
@@ -167,6 +170,7 @@
 +  task automatic start_part();
 +    first_beat_cycle.delete();
 +    first_beat_tag.delete();
++    first_beat_ns.delete();
 +    gap_percent = 0;
 +    gap_run     = 0;
 +    hold_valid  = 0;
@@ -177,7 +181,7 @@
    // ------------------------------------------------------------------
    // Workload
    // ------------------------------------------------------------------
-@@ -1117,7 +1197,8 @@
+@@ -1117,7 +1201,8 @@
      send_config(set_config[SET_SHORT]);
      send_frame(SET_SHORT, 1);
      send_config(with_iterations(set_config[SET_ALT], 0));
@@ -187,7 +191,7 @@
      send_config(with_scale(set_config[SET_DEEP], 0));
      send_frame(SET_SHORT, 3);
  
-@@ -1533,9 +1614,131 @@
+@@ -1533,9 +1618,182 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -294,6 +298,56 @@
 +    finish_run();
 +  endtask
 +
++  // Four frames of four exchanges back to back at the full input rate,
++  // eight iterations unless +sustained_iterations gives five to seven, or
++  // the set that +sustained_set names. From the first beat of frame 0 to
++  // that of frame 2, each interval holds one decode, the frame arriving
++  // behind it and the frame leaving ahead of it, and the run prints that
++  // window for the power analysis.
++  task automatic test_sustained();
++    int     iterations;
++    int     set = NO_SET;
++    string  name;
++    longint interval;
++    longint longest = 0;
++
++    if ($value$plusargs("sustained_set=%s", name)) begin
++      for (int index = 0; index < SET_COUNT; index++)
++        if (set_name[index] == name)
++          set = index;
++      if (set == NO_SET)
++        bench_error($sformatf("no vector set %s", name));
++    end else begin
++      if (!$value$plusargs("sustained_iterations=%d", iterations))
++        iterations = 8;
++      if (iterations < 5 || iterations > 8)
++        bench_error($sformatf("no set of four exchanges at %0d iterations", iterations));
++      set = iteration_set(iterations, 4);
++    end
++
++    cycle_limit = core_cycle + 90000;
++    start_resets(6, 6);
++    send_config(set_config[set]);
++    for (int frame = 0; frame < SUSTAINED_FRAMES; frame++)
++      send_frame(set, frame % set_frames[set]);
++    wait_drained();
++    check_intervals();
++
++    if (first_beat_cycle.size() != SUSTAINED_FRAMES)
++      fail($sformatf("%0d of %0d sustained frames left the block", first_beat_cycle.size(), SUSTAINED_FRAMES));
++    for (int frame = 1; frame < first_beat_cycle.size(); frame++) begin
++      interval = first_beat_cycle[frame] - first_beat_cycle[frame - 1];
++      if (interval > longest)
++        longest = interval;
++    end
++    $display("FIGURE sustained_frame_cycles %0d", longest);
++    if (first_beat_ns.size() >= SUSTAINED_FRAMES - 1) begin
++      $display("FIGURE sustained_from_ns %0.3f", first_beat_ns[0]);
++      $display("FIGURE sustained_to_ns %0.3f", first_beat_ns[SUSTAINED_FRAMES - 2]);
++    end
++    finish_run();
++  endtask
++
 +  // ------------------------------------------------------------------
    // Run selection
    // ------------------------------------------------------------------
@@ -312,6 +366,7 @@
 +      "fe_lure":           test_fe_lure();
 +      "iterations":        test_iterations();
 +      "iterations_config": test_iterations_config();
++      "sustained":         test_sustained();
 +      default:             bench_error($sformatf("unknown test %s", name));
 +    endcase
 +  endtask
@@ -319,7 +374,7 @@
    initial begin : run
      rst_n    = 1'b1;
      fe_rst_n = 1'b1;
-@@ -1551,19 +1754,13 @@
+@@ -1551,19 +1809,13 @@
      load_vectors();
      active_config = set_config[SET_DEFAULT];
  

@@ -14,14 +14,25 @@ METAL_PATCHES := $(wildcard eco/iterations_*.patch)
 # --------------------------------------------------------------------
 
 # The released RTL, model, testbench and vectors stay as they are. The revision's patches are
-# applied to copies, and a patch that does not apply cleanly stops the target.
+# applied to copies, and a patch that does not apply cleanly stops the target. The copies are
+# made in a folder of this run's own and only files whose content differs are replaced, so that
+# a run reading the sources meanwhile never finds them missing.
 metal_sources:
 	@test -n "$(METAL_PATCHES)" || { echo "no revision patches in eco/"; exit 1; }
-	rm -rf $(METAL_SOURCES) && mkdir -p $(METAL_SOURCES)
-	cp -r rtl model tb tests $(METAL_SOURCES)/
+	@fresh=$(METAL_SOURCES).new.$$$$; \
+	rm -rf $$fresh && mkdir -p $$fresh $(METAL_SOURCES) && cp -r rtl model tb tests $$fresh/ || exit 1; \
 	for patch in $(METAL_PATCHES); do \
-	    patch --no-backup-if-mismatch -s -p1 -F0 -d $(METAL_SOURCES) < $$patch || exit 1; \
-	done
+	    patch --no-backup-if-mismatch -s -p1 -F0 -d $$fresh < $$patch || { rm -rf $$fresh; exit 1; }; \
+	done; \
+	( cd $$fresh && find . -type f ) | while read -r file; do \
+	    cmp -s $$fresh/$$file $(METAL_SOURCES)/$$file \
+	        || { mkdir -p $(METAL_SOURCES)/$$(dirname $$file) && cp $$fresh/$$file $(METAL_SOURCES)/$$file; } || exit 1; \
+	done; \
+	( cd $(METAL_SOURCES) && find . -type f ) | while read -r file; do \
+	    test -f $$fresh/$$file || rm $(METAL_SOURCES)/$$file; \
+	done; \
+	rm -rf $$fresh; \
+	echo "metal_sources: $(METAL_SOURCES) holds the released sources with $(words $(METAL_PATCHES)) patches"
 
 # --------------------------------------------------------------------
 # Synthesis of the revision
@@ -320,7 +331,7 @@ metal_vectors_config_check_bad: metal_sources
 # of build/metal_sources. The sign-off command takes twelve runs at most and the locked runs
 # fill them, so the revision's tests follow the configuration run inside its simulation.
 METAL_DESIGN      := designs/schio_fast_metal.json
-METAL_TESTS       := iterations_config,iterations
+METAL_TESTS       := iterations_config,iterations,sustained
 METAL_DESIGN_ARGS := --source design.json --period-ns 0.$(FAST_PERIOD_PS) --sources $(METAL_SOURCES) \
                      --extend-run "+test=config" "+then=$(METAL_TESTS)"
 

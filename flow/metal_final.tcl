@@ -6,6 +6,47 @@
 source flow/setup.tcl
 read_def $build_dir/eco.def
 set ::clock_tree_built 1
+
+# --------------------------------------------------------------------
+# Supply pin order
+# --------------------------------------------------------------------
+
+# The DEF lists VDD and VSS ahead of the signal pins, so read_def creates them first, where the
+# base's power grid step added them last. The abstract writer follows the database's order, so
+# each supply pin is made again at the end with the same shapes, as in the base.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "metal_final: no supply pin $name in $build_dir/eco.def"
+    }
+    set net     [$bterm getNet]
+    set io_type [$bterm getIoType]
+    set use     [$bterm getSigType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io_type
+    $bterm setSigType $use
+    if {$special} { $bterm setSpecial }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+    }
+}
 load_constraints
 apply_routing_layers
 global_connect
