@@ -9,6 +9,7 @@ include tests/tests.mk
 include eco/eco.mk
 include fast/fast.mk
 include eco/metal.mk
+include compact/compact.mk
 
 # --------------------------------------------------------------------
 # Settings
@@ -38,11 +39,12 @@ LEVEL_SETTINGS = $(strip platform=$(PLATFORM_DIR) tech=$(SCHIO_TECH_DIR) period=
                  slvt=$(SCHIO_SLVT) synth_vts=$(SCHIO_SYNTH_VTS) \
                  $(foreach setting,$(RECOVERY_SETTINGS),$(if $($(setting)),$(setting)=$($(setting)))))
 
-# The grade's power recovery settings enter the stamp only where a level sets them, so that the
-# stamps of schio and schio-eco stay as they were.
+# The grade's power recovery and spare settings and a derivative's box width enter the stamp only
+# where a level sets them, so that the stamps of schio and schio-eco stay as they were.
 RECOVERY_SETTINGS := SCHIO_SYNTH_CLOCK_GATING SCHIO_CLOCK_LEAF_BUFFERS SCHIO_CLOCK_CLUSTER_SIZE SCHIO_CLOCK_MAX_SLEW \
                      SCHIO_SCAN_RESTITCH SCHIO_CTS_HOLD_MARGINS SCHIO_GROUTE_HOLD_MARGINS \
-                     SCHIO_SPARE_ISLANDS SCHIO_SPARE_MIX SCHIO_SPARE_REACH_UM
+                     SCHIO_SPARE_ISLANDS SCHIO_SPARE_MIX SCHIO_SPARE_REACH_UM SCHIO_BOX_WIDTH \
+                     SCHIO_GRID_MID_PITCH SCHIO_GRID_M8_WIDE
 
 # --------------------------------------------------------------------
 # Content stamps
@@ -164,14 +166,15 @@ views: gds
 	cp constraints/schio_func.sdc constraints/schio_shift.sdc $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
-# The views of both kits, of the 1.2 GHz grade and of its metal ECO are built afresh and copied, so that sign-off's
-# rebuilt check holds the committed files to the last build.
-copy_views: views eco_views fast_views metal_views
-	@mkdir -p views/eco views/fast views/fast_metal
+# The views of both kits, of the 1.2 GHz grade, of its metal ECO and of the compact derivative are built
+# afresh and copied, so that sign-off's rebuilt check holds the committed files to the last build.
+copy_views: views eco_views fast_views metal_views compact_views
+	@mkdir -p views/eco views/fast views/fast_metal views/compact
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/eco/
 	cp $(addprefix $(FAST_VIEWS_DIR)/,$(VIEW_FILES)) views/fast/
 	cp $(addprefix $(METAL_VIEWS_DIR)/,$(VIEW_FILES)) views/fast_metal/
+	cp $(addprefix $(COMPACT_VIEWS_DIR)/,$(VIEW_FILES)) views/compact/
 
 # --------------------------------------------------------------------
 # Checks of the views
@@ -347,8 +350,11 @@ shift_paths: final
 # Floorplan check
 # --------------------------------------------------------------------
 
+# A derivative with another outline gives its own utilization window (SCHIO_UTILIZATION).
+utilization_option = $(if $(SCHIO_UTILIZATION), --utilization $(SCHIO_UTILIZATION))
+
 check_floorplan: place
-	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/place.def --setup flow/setup.tcl
+	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/place.def --setup flow/setup.tcl$(utilization_option)
 
 # The bad case must fail; the target fails if the check passes it.
 check_floorplan_bad:
@@ -542,6 +548,7 @@ signoff: gds views
 	$(MAKE) eco_signoff || status=1; \
 	$(MAKE) fast_signoff || status=1; \
 	$(MAKE) metal_signoff || status=1; \
+	$(MAKE) compact_signoff || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------
@@ -568,7 +575,10 @@ ci:
 	$(call ci_step,1.2 GHz grade to placement,$(MAKE) fast_place)
 	$(call ci_step,spare cells of the 1.2 GHz grade,$(MAKE) fast_spares_checks)
 	$(call ci_step,eight-iteration revision's description and bench,$(MAKE) metal_design_check metal_design_check_bad metal_bench metal_bench_base_bad)
-	$(call ci_step,early sign-off of every level,$(MAKE) -j3 --output-sync=target early fast_early metal_early)
+	$(call ci_step,compact derivative's description,$(MAKE) compact_design_check compact_design_check_bad)
+	$(call ci_step,compact derivative to placement,$(MAKE) compact_place)
+	$(call ci_step,floorplan$(comma) scan and spares of the compact derivative,$(MAKE) compact_place_checks)
+	$(call ci_step,early sign-off of every level,$(MAKE) -j4 --output-sync=target early fast_early metal_early compact_early)
 
 clean:
 	rm -rf $(SCHIO_BUILD)

@@ -100,7 +100,7 @@ spares_routed = $(if $(filter final,$(SPARES_STAGE)), --routed)
 spares_check_bad: $(SPARES_STAGE)
 	@test -n "$(SCHIO_SPARE_ISLANDS)" || { echo "no spare plan at this level: the grade's checks run this target"; exit 1; }
 	@mkdir -p $(CASES_DIR)
-	@python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/$(SPARES_STAGE).def --setup flow/setup.tcl$(spares_routed)$(spare_check_options) \
+	@python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/$(SPARES_STAGE).def --setup flow/setup.tcl$(spares_routed)$(utilization_option)$(spare_check_options) \
 	    > $(CASES_DIR)/spares_good.log; \
 	moved=$$(sed -n 's/^spares: .* one full island only, most of island \([0-9]*\) .*/\1/p' $(CASES_DIR)/spares_good.log); \
 	islands=$$(sed -n 's/^spares: \([0-9]*\) islands, .*/\1/p' $(CASES_DIR)/spares_good.log); \
@@ -108,7 +108,7 @@ spares_check_bad: $(SPARES_STAGE)
 	removed=$$(expr \( $$moved + 1 \) % $$islands); \
 	awk -v removed=$$removed -v moved=$$moved -f tests/cases/spares_bad.awk $(SCHIO_BUILD)/$(SPARES_STAGE).def > $(CASES_DIR)/spares_bad.def \
 	    || { echo "spares_bad.awk found no cell $$removed/00 or no island $$moved"; exit 1; }; \
-	python3 scripts/check_floorplan.py --def $(CASES_DIR)/spares_bad.def --setup flow/setup.tcl$(spares_routed)$(spare_check_options) \
+	python3 scripts/check_floorplan.py --def $(CASES_DIR)/spares_bad.def --setup flow/setup.tcl$(spares_routed)$(utilization_option)$(spare_check_options) \
 	    > $(CASES_DIR)/spares_bad.log; status=$$?; \
 	beyond() { sed -n 's/^FAIL spares: \([0-9]*\) logic cells farther than .*/\1/p' $$1 | grep . || echo 0; }; \
 	echo "island $$moved moved, one spare of island $$(printf %02d $$removed) removed"; \
@@ -124,7 +124,7 @@ spares_check_bad: $(SPARES_STAGE)
 # The spare plan on the stage that places the spares, with its bad case, as CI runs it.
 .PHONY: check_floorplan_spares fast_spares_checks
 check_floorplan_spares: spares
-	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/spares.def --setup flow/setup.tcl$(spare_check_options)
+	python3 scripts/check_floorplan.py --def $(SCHIO_BUILD)/spares.def --setup flow/setup.tcl$(utilization_option)$(spare_check_options)
 
 fast_spares_checks: $(KIT_DIR)/replacements.txt
 	$(call fast_level,check_floorplan_spares spares_check_bad SPARES_STAGE=spares)

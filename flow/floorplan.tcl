@@ -27,6 +27,10 @@ load_constraints
 #   L-shaped core, (W - 4.32)(H - 4.32) - 0.18 W H   40,477
 #   Utilization                                        48.0%
 set box_width   287.90
+# A derivative with a smaller slot sets its own box width (compact/compact.mk).
+if {[info exists ::env(SCHIO_BOX_WIDTH)]} {
+    set box_width $::env(SCHIO_BOX_WIDTH)
+}
 set aspect      1.6
 set notch_x     0.6
 set notch_y     0.55

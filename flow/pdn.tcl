@@ -21,12 +21,24 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # and its register files draw VSS sideways along M8 from the bumps 30 um west. M8 and M9 are
 # therefore half again as dense as M7, which also puts two or three straps of each rail under
 # every pad.
+# A level can set the M6 and M7 pitch (SCHIO_GRID_MID_PITCH). The compact derivative halves it,
+# so that each register file at the east end gets twice the via stacks down to its M5 straps.
+set mid_pitch 8.64
+if {[info exists ::env(SCHIO_GRID_MID_PITCH)]} {
+    set mid_pitch $::env(SCHIO_GRID_MID_PITCH)
+}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64  -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64  -offset 6.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.76  -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mid_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mid_pitch -offset [expr {fmod(6.0, $mid_pitch)}]
+# A level can also widen the M8 straps to the layer's 2 um limit (SCHIO_GRID_M8_WIDE), at the
+# pitch that the deck's 1 um spacing of wide straps then needs.
+if {[info exists ::env(SCHIO_GRID_M8_WIDE)] && $::env(SCHIO_GRID_M8_WIDE)} {
+    add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+} else {
+    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.76  -offset 4.0
+}
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.76  -offset 4.0
 
 # The kit's deck wants wider via spacing than the default arrays give between M6 and M7 and

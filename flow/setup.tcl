@@ -133,12 +133,44 @@ proc save_stage {stage} {
 # every other cell locked. A design with no intruder is left untouched.
 set pin_band_width 10.0
 
+# A clock gate may stand in a band only if it clocks SRAMs alone, through repeaters at most.
+proc clocks_only_macros {inst} {
+    set loads {}
+    set nets {}
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+    }
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set load [$term getInst]
+                if {[regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                } else {
+                    lappend loads $load
+                }
+            }
+        }
+        set nets $next
+    }
+    if {![llength $loads] || [llength $nets]} { return 0 }
+    foreach load $loads {
+        if {![[$load getMaster] isBlock]} { return 0 }
+    }
+    return 1
+}
+
 proc pin_band_intruders {bands} {
     set intruders {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || ![$inst isPlaced]} continue
-        if {[regexp {^(BUF|HB|INV|TIEHI|TIELO|TAPCELL|FILLER|DECAP|ICG)} [$master getName]]} continue
+        if {[regexp {^(BUF|HB|INV|TIEHI|TIELO|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        if {[string match ICG* [$master getName]] && [clocks_only_macros $inst]} continue
         set box [$inst getBBox]
         foreach band $bands {
             lassign $band x1 y1 x2 y2

@@ -13,6 +13,23 @@ schio,setup_slack_ns,0.030478
 schio,synth_cells,52309
 schio,timed_endpoints,60504
 schio,wire_length_um,435799
+schio-compact,bench_frame_cycles,5616
+schio-compact,bench_sustained_frame_cycles,15600
+schio-compact,bench_sustained_from_ns,242183
+schio-compact,bench_sustained_to_ns,270543
+schio-compact,cell_area_um2,9995.35
+schio-compact,core_area_um2,37884.7
+schio-compact,die_area_um2,41362.9
+schio-compact,excepted_endpoints,236
+schio-compact,exceptions,11
+schio-compact,hold_slack_ns,0.00671
+schio-compact,max_delays_ns,10.909
+schio-compact,period_ns,0.909
+schio-compact,power_mw,85.2717
+schio-compact,setup_slack_ns,0.028165
+schio-compact,synth_cells,51979
+schio-compact,timed_endpoints,60740
+schio-compact,wire_length_um,443044
 schio-eco,bench_frame_cycles,5616
 schio-eco,cell_area_um2,10624.3
 schio-eco,core_area_um2,49735.3
@@ -43,6 +60,9 @@ schio-fast,synth_cells,53690
 schio-fast,timed_endpoints,60740
 schio-fast,wire_length_um,447318
 schio-fast-metal,bench_frame_cycles,5616
+schio-fast-metal,bench_sustained_frame_cycles,15600
+schio-fast-metal,bench_sustained_from_ns,224514
+schio-fast-metal,bench_sustained_to_ns,250503
 schio-fast-metal,cell_area_um2,10176.2
 schio-fast-metal,core_area_um2,49735.3
 schio-fast-metal,die_area_um2,51736.4
@@ -51,9 +71,9 @@ schio-fast-metal,exceptions,11
 schio-fast-metal,hold_slack_ns,0.006234
 schio-fast-metal,max_delays_ns,10.833
 schio-fast-metal,period_ns,0.833
-schio-fast-metal,power_mw,84.4519
+schio-fast-metal,power_mw,92.94
 schio-fast-metal,setup_slack_ns,0.027275
-schio-fast-metal,slice_power_mw,51.0819
+schio-fast-metal,slice_power_mw,59.57
 schio-fast-metal,synth_cells,53875
 schio-fast-metal,timed_endpoints,60740
 schio-fast-metal,wire_length_um,447958

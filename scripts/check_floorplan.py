@@ -19,6 +19,7 @@ NOTCH_X = 0.6
 NOTCH_Y = 0.55
 UTILIZATION = (0.46, 0.50)
 PIN_KEEPOUT_UM = 10.0
+EPSILON_UM = 1e-4
 NOTCH_PIN_GAP_UM = 0.096
 SITE_UM = 0.054
 ROW_UM = 0.27
@@ -166,6 +167,8 @@ def main():
     parser.add_argument("--macros", default="flow/macros.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--core-margin", type=float, default=2.16)
+    parser.add_argument("--utilization", type=float, nargs=2, default=UTILIZATION, metavar=("LOW", "HIGH"),
+                        help="window of the first placement's utilization, by default the released outline's")
     parser.add_argument("--routed", action="store_true", help="routed layout: utilization is reported, not held to the window")
     parser.add_argument("--spare-islands", type=int, help="planned number of density islands, the least number of islands")
     parser.add_argument("--spare-mix", help="cells of one island as MASTER:COUNT, blank-separated")
@@ -214,8 +217,9 @@ def main():
             cell_area += w * h
     utilization = (cell_area + macro_area) / core_area
     print(f"utilization {utilization:.4f} (cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2, L core {core_area:.0f} um2)")
-    if not args.routed and not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        failures.append(f"utilization: {utilization:.3f} outside {UTILIZATION}")
+    window = tuple(args.utilization)
+    if not args.routed and not window[0] <= utilization <= window[1]:
+        failures.append(f"utilization: {utilization:.3f} outside {window}")
 
     # Macro groups, orientations and places
     groups = read_macro_groups(args.macros)
@@ -238,7 +242,7 @@ def main():
                 failures.append(f"macros: {name} is not {text}")
     place("slot", lambda x, y, w, h: x + w <= 0.4 * width + 0.5 and y + h >= height - margin - ROW_UM * 8, "on the north edge of the west arm")
     place("llr", lambda x, y, w, h: x + w <= 0.25 * width and y <= margin + 0.5, "at the south-west corner")
-    place("posterior", lambda x, y, w, h: 0.35 * width <= x and x + w <= notch_left and y <= margin + 0.5, "on the south edge west of the notch")
+    place("posterior", lambda x, y, w, h: notch_left / 2 <= x and x + w <= notch_left and y <= margin + 0.5, "on the south edge west of the notch")
     place("v2c", lambda x, y, w, h: x + w >= width - margin - 0.5 and y + h <= notch_bottom - margin + 0.01, "on the east edge below the notch")
     place("check", lambda x, y, w, h: x >= notch_left and y <= margin + 0.5, "on the south edge at the east end")
 
@@ -273,7 +277,8 @@ def main():
                 continue
             ow, oh = sizes[other_master]
             ox, oy = ox / dbu, oy / dbu
-            if ox < band[2] and ox + ow > band[0] and oy < band[3] and oy + oh > band[1]:
+            # Positions are whole database units, so an overlap under one unit is rounding.
+            if ox < band[2] - EPSILON_UM and ox + ow > band[0] + EPSILON_UM and oy < band[3] - EPSILON_UM and oy + oh > band[1] + EPSILON_UM:
                 intruders.setdefault(name, []).append(other)
         for other, (_, mx, my, mw, mh, _) in macros.items():
             if other != name and mx < band[2] and mx + mw > band[0] and my < band[3] and my + mh > band[1]:

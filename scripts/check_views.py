@@ -168,7 +168,7 @@ def normal(words):
 
 
 def read_abstract(path):
-    abstract = {'units': None, 'macros': [], 'attributes': {}, 'pins': {}, 'obstructions': {}}
+    abstract = {'units': None, 'macros': [], 'attributes': {}, 'pins': {}, 'sequence': [], 'obstructions': {}}
     context = 'library'
     pin = None
     layer = None
@@ -188,6 +188,7 @@ def read_abstract(path):
                 if keyword == 'PIN':
                     pin = abstract['pins'].setdefault(words[1], {'count': 0, 'attributes': {}, 'shapes': set()})
                     pin['count'] += 1
+                    abstract['sequence'].append(words[1])
                     context = 'pin'
                 elif keyword == 'OBS':
                     context = 'obstruction'
@@ -259,6 +260,16 @@ def compare_abstract(path, reference_path):
         for layer, shape in sorted(pin['shapes'] - other['shapes']):
             faults.append(f'pin {name}: {shape} on {layer} is not in the reference')
 
+    # Pin order of the abstract, which follows the writer's database
+    sequence = found['sequence']
+    reference_sequence = reference['sequence']
+    if sequence != reference_sequence:
+        position = next((index for index, (first, second) in enumerate(zip(sequence, reference_sequence)) if first != second),
+                        min(len(sequence), len(reference_sequence)))
+        mine = sequence[position] if position < len(sequence) else 'the end'
+        theirs = reference_sequence[position] if position < len(reference_sequence) else 'the end'
+        faults.append(f'the abstract leaves the reference pin order at pin {position + 1}, with {mine} where the reference has {theirs}')
+
     # Obstructions
     blocked = found['obstructions']
     reference_blocked = reference['obstructions']
@@ -274,7 +285,12 @@ def compare_abstract(path, reference_path):
     return faults
 
 
-def compare_pin_order(rows, reference_rows):
+# A derivative with another outline keeps each pin's side, layer and place in the order, and only
+# the positions differ.
+ORDER_COLUMNS = ('name', 'direction', 'layer', 'edge')
+
+
+def compare_pin_order(rows, reference_rows, columns=None):
     faults = []
     if not rows or not reference_rows:
         return ['the pin order or the reference pin order is empty']
@@ -287,7 +303,7 @@ def compare_pin_order(rows, reference_rows):
     for name in sorted(set(found) - set(reference)):
         faults.append(f'{name} is in the pin order but not in the reference')
     for name in sorted(set(found) & set(reference)):
-        for column in reference_rows[0]:
+        for column in columns or reference_rows[0]:
             if found[name][column] != reference[name][column]:
                 faults.append(f'{name} has {column} {found[name][column]} where the reference pin order gives {reference[name][column]}')
     sequence = [row['name'] for row in rows]
@@ -397,6 +413,8 @@ def check(args):
         faults += compare_abstract(args.lef, args.reference)
     if args.reference_pins:
         faults += compare_pin_order(rows, read_pin_order(args.reference_pins))
+    if args.reference_order:
+        faults += compare_pin_order(rows, read_pin_order(args.reference_order), ORDER_COLUMNS)
     return faults, len(rows), len(pins)
 
 
@@ -409,6 +427,7 @@ def main():
     parser.add_argument('--integration', required=True)
     parser.add_argument('--reference', help='abstract that this one must equal in outline, pins and layers')
     parser.add_argument('--reference-pins', help='pin order that this one must equal')
+    parser.add_argument('--reference-order', help='pin order that this one must equal in all but the positions')
     args = parser.parse_args()
 
     try:
@@ -422,6 +441,8 @@ def main():
     if faults:
         return 1
     equal = [path for path in (args.reference, args.reference_pins) if path]
+    if args.reference_order:
+        equal.append(f'{args.reference_order} but for positions')
     print(f'VIEWS CHECK PASS: {args.lef} and {args.pins}, {rows} ports in order, {pins} pins'
           + (f', equal to {" and ".join(equal)}' if equal else ''))
     return 0
