@@ -30,8 +30,14 @@ R31 to R41 came from a review of release 1.3's plan (specification sections 15 t
 grade's spare cells, the eight-iteration revision and its metal-only ECO), by one reviewer with
 only the requirements, that plan, the interface change and the grade's limits. Their covers are
 run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 29 (the revision,
-``runs/17_metal_eco.rst``) and the checks named. The revision's bench runs are those of
+``runs/17_metal_eco.rst``), runs 34 and 35 (the revision's power at eight iterations,
+``runs/19_revision_deep_power.rst``) and the checks named. The revision's bench runs are those of
 ``designs/schio_fast_metal.json``.
+
+R42 to R49 came from a review of the compact derivative's plan (specification section 18), by one
+reviewer with only the requirements and that plan. Their covers are the derivative's attempts,
+runs 36 to 42 (``runs/20_compact_floorplan.rst``), its sign-off in the release, run 47
+(``runs/21_release_1_4.rst``), and the checks named.
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +384,15 @@ run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 29 (the revisio
        LVS, electrical limits, drop, power, the bench, coverage, mutants, crossings and the
        own scripts. Power and drop were measured only at the default configuration.
      - high
-     - ``schio-fast-metal`` passes the whole sign-off with the grade's limits, and
+     - ``schio-fast-metal`` passed the whole sign-off with the grade's limits (run 29), and
        ``make metal_signoff`` adds the grade's own checks on the ECO's layout, the views and
-       models, the revision's model, vectors and bench, and the patch's proofs. Power and drop
-       at eight iterations are not measured and are listed as open in the README.
-     - run 29 and ``make metal_signoff``
+       models, the revision's model, vectors and bench, and the patch's proofs. The level's
+       power and drop are taken from the bench's sustained run at eight iterations after each
+       of four exchanges: 92.94 mW (slice 59.57 mW), and 3.27% on VSS against the limit of 3%,
+       which is open in ``signoff/pending`` with the settings that stay within it in the
+       integration notes, section 6.
+     - run 29, ``make metal_signoff``, run 34 at eight iterations and run 35 at five to seven
+       iterations and with the ``deep`` and ``alt`` sets
    * - R34
      - The detour budget charges only a spare-driven wire, not the base driver of the first
        leg, the load that a tap adds to its net, or the slow edge at the far end.
@@ -448,3 +458,73 @@ run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 29 (the revisio
      - Release 1.3's base, the grade with spares, is signed off first as ``schio-fast``, and the
        revision is an ECO on that frozen base, as on a part whose base layers are made.
      - run 27, then run 29 with the frozen check against run 27's layout
+   * - R42
+     - The plan's drop estimate mixed two distances and left out the block's own rise. Worked
+       consistently it gives VSS 3.7% on the default workload and 4.3% at eight iterations,
+       against 3%.
+     - high
+     - The first routed layout was measured before closure went on. It read 3.33% on VSS on
+       the default workload, at the east variable-to-check file, 46 to 55 um from the nearest
+       VSS bumps. The derivative's grid has M6 and M7 straps at a third of the released pitch
+       and 2 um M8 straps (section 18.4).
+     - runs 37 to 41, and run 47 at eight iterations
+   * - R43
+     - The feed points assume that each slice's origin lies on the 50 um bump grid. In a row of
+       257.04 um slices on one grid, most slices see the bumps shifted, and some lose a bump
+       column near the east end.
+     - medium
+     - The bumps of each slice belong to the top level. The integration notes (section 7) state
+       that the slice was signed off with its feed points at its own origin, as the released
+       slice was, whose width is not a multiple of 50 um either, and that a top with one bump
+       grid over the row must repeat the drop analysis at its own alignment.
+     - ``power_sources_check_compact`` holds the configuration to the model at the slice's
+       origin. Shifted alignments were not analysed.
+   * - R44
+     - The spare budget at 909 ps was taken as 200 ps, where section 18.6's own reasoning gives
+       about 140 ps. A reach of 39 um needs 129.5 ps.
+     - medium
+     - Section 18.5 takes the budget from the routed layout's least control class, the
+       scheduler at 129.4 ps, which meets the reach of 39 um within 0.1 ps by that fit. The
+       farthest logic cell stands 24.3 um from an island, and its detour of 48.6 um needs
+       about 75 ps. The reach setting is kept.
+     - ``make compact_path_classes STAGE=final`` on run 41's layout, and the spare rules of
+       the floorplan check in run 47
+   * - R45
+     - Two of the exchange unit's clock gates stood in the soft channels of the first two
+       posteriors, and none of the plan's check changes cleared them.
+     - medium
+     - The band guard of the tree and routing stages now moves every clock gate that clocks
+       registers out of a band, as the floorplan check has it. The released layouts have no
+       such gate in a band and are unchanged.
+     - ``check_floorplan_routed`` on the derivative, 0 violations in run 47
+   * - R46
+     - The requirements' starting utilization of 48% cannot hold in 80% of the box, and the plan
+       moved the check's window with no stated exception.
+     - medium
+     - Section 18.1 states the exception and its cause. The area goal of the derivative fixes a
+       core of 32,136 um2, and the netlist with its macros fills 61.0% of it at first placement.
+       The derivative's floorplan check holds 59% to 63% at first placement, and the released
+       levels keep 46% to 50%.
+     - ``check_floorplan`` on the derivative's first placement (61.0%), and the same window
+       rejecting the grade's first placement (48.9%)
+   * - R47
+     - The keep-out edge was compared in floating point, so abutting cells were counted inside.
+     - low
+     - The check counts an overlap only beyond 0.1 nm, a tenth of a database unit, so an
+       overlap of one unit still fails.
+     - a copy of run 36's placed DEF with one cell moved 1 nm into a keep-out is rejected, and
+       the abutting cell passes
+   * - R48
+     - The check record read, the only decoder net group that grows, lies outside
+       ``decoder_slack``'s groups, and its slack was not given.
+     - low
+     - The path classes report it with the check memory. Their worst setup slack on the routed
+       derivative is +141.9 ps at SS, and that of the decoder lanes that it feeds +87.4 ps,
+       both above the 40 ps floor of the decoder groups.
+     - ``make compact_path_classes STAGE=final`` on run 41's layout
+   * - R49
+     - The balance table used another L core area (32,090 um2) than the floorplan check
+       (32,136 um2).
+     - low
+     - Section 18.1 uses the floorplan check's figure throughout.
+     - the floorplan check's printed core area in run 47

@@ -48,11 +48,13 @@ build folder (``final.v`` and ``final.gds`` in ``build/views/`` and ``build/view
 ``eco.v`` and ``eco.gds`` in ``build/views_eco/`` and ``build/views_fast_metal/``) and are never
 committed. The grade's copy of the functional constraints sets its core period to 833 ps.
 
-The eight-iteration revision of the grade (section 6) has views of its own in
+The compact derivative (section 7) has its own outline and pin positions, and its views are in
+``views/compact/``, written by ``make compact_views``. The eight-iteration revision of the grade
+(section 6) has views of its own in
 ``views/fast_metal/``, written by ``make metal_views`` from the ECO's layout and copied by
 ``make copy_views``. Its abstract and pin order equal the grade's, byte for byte below the
-header line. Only its timing models differ, because the patch's wires change a few input
-paths inside the block.
+header line, and ``metal_views_check`` holds the abstract's pin order to the grade's too. Only
+its timing models differ, because the patch's wires change a few input paths inside the block.
 
 2.2 Timing models
 -----------------
@@ -152,8 +154,9 @@ records), and the 1.2 GHz grade with its spare cells 84.45 mW (run 27), most of 
 macros. Both figures include the macro powers that the sign-off limits give for the drop
 analysis, 30.5 mW at 1.1 GHz and 33.37 mW at 1.2 GHz, on top of the macros' own Liberty power.
 Without that allowance the grade's slice draws 51.08 mW, against the receiver's budget of
-83.3 mW a slice. The eight-iteration revision draws the same at the default configuration
-(section 6). Static drop inside the block is held to
+83.3 mW a slice. The eight-iteration revision draws the same at the default configuration and
+more at deeper settings (section 6), and the compact derivative 85.3 mW at eight iterations
+(section 7). Static drop inside the block is held to
 3% per rail with the feed points named in ``signoff/schio.toml``. The drop of the receiver's
 own grid adds to it, so the receiver's budget must leave room for the block's share.
 
@@ -174,6 +177,7 @@ legal ``iterations``            1 to 4                      1 to 8
 frame interval at 4 exchanges   3,952 to 8,944 cycles       3,952 to 15,600 cycles
 default configuration           2 iterations, 5,616 cycles  unchanged
 abstract, pin order             ``views/fast/``             equal to the grade's
+static drop on VSS              2.44% at the default        up to 3.27% at 8 iterations
 timing models                   ``views/fast/*.lib``        ``views/fast_metal/*.lib``
 ==============================  ==========================  ===============================
 
@@ -183,3 +187,90 @@ With 24 slices the receiver then carries about 5.7 Gb/s, so settings above three
 four exchanges suit frames in deep fades at a lower frame rate, not the full link rate
 (specification section 16.2).
 
+At eight iterations after each of four exchanges, with frames back to back at the full input
+rate, the revision draws 92.94 mW at TT, 59.57 mW without the drop allowance, within the slice's
+budget of 83.3 mW (run 34). The static drop then reaches 2.17% on VDD and 3.27% on VSS, at the
+variable-to-check register files on the east edge, above the block's 3% on VSS. The metal-only
+ECO cannot change the grid, so the excess stays open (specification section 16.3). The drop
+follows the decoder's share of the frame interval, and the settings measured on the same run
+with frames at the full input rate are listed below (runs 29, 34 and 35).
+
+=====================  ==========  ==============  ========  ========  ==================
+Setting                Exchanges   Decoder share   VDD       VSS       Within 3%
+=====================  ==========  ==============  ========  ========  ==================
+2 iterations, default  4           60.8%           1.61%     2.44%     yes
+3 iterations           2           68.9%           1.84%     2.77%     yes
+4 iterations           3           75.1%           1.96%     2.95%     yes
+5 iterations           1           68.3%           1.84%     2.77%     yes
+5 iterations           4           79.3%           2.04%     3.08%     no
+6 iterations           4           82.1%           2.10%     3.16%     no
+7 iterations           4           84.2%           2.14%     3.22%     no
+8 iterations           4           85.9%           2.17%     3.27%     no
+=====================  ==========  ==============  ========  ========  ==================
+
+A setting stays within 3% on both rails when it has at most four iterations, or five iterations
+with one exchange, whose frames decode faster than they arrive. Four iterations at four
+exchanges has no vector set and was not measured, but keeps the decoder busy 75.4% of the
+interval against the 75.1% measured at three exchanges. Five iterations at two or more exchanges
+and six or more iterations at any count exceed 3% on VSS, by up to 0.27% (1.9 mV) at eight
+iterations and four exchanges, the settings at five iterations with two and three exchanges by
+their decoder share (78.6% and 79.0%) without a measurement. A receiver that holds the block to
+3% must keep to the first group, and one that uses the deeper settings must budget the excess on
+VSS in its own grid.
+
+
+7 Compact derivative
+====================
+
+Release 1.4 adds ``schio-compact`` for a receiver that places its 24 slices in a tighter row. It
+has the function of the eight-iteration revision (``iterations`` accepts 1 to 8), the ports, pin
+sides, layers and pin order of the slice, and the L outline at 80% of the released box area. It
+runs at 909 ps on the updated kit and carries the grade's spare cells (specification section 18).
+Its views are in ``views/compact/``, written by ``make compact_views`` and copied by
+``make copy_views``. ``make compact_views_check`` holds its abstract to the port list and the pin
+sides of section 3, and its pin order to release 1.0's in names, directions, layers, edges and
+sequence. Only the positions differ. ``make compact_model_check`` holds its models to flat timing
+within 5 ps at each corner.
+
+The outline and the pin stretches are listed below, with the origin at the die's lower-left
+corner.
+
+=============================  ==============================  ==============================
+Item                           Released slice                  ``schio-compact``
+=============================  ==============================  ==============================
+die                            287.712 by 179.82 um            257.04 by 160.92 um
+box area                       51,736 um2                      41,363 um2
+notch (distributor)            x > 172.800, y > 98.82 um       x > 154.224, y > 88.56 um
+slot input pins, M4            x = 172.608, y = 103.356 to     x = 154.032, y = 93.036 to
+                               175.308 um                      156.444 um
+output, clock and reset, M5    y = 0.096, x = 164.412 to       y = 0.096, x = 145.788 to
+                               211.980 um                      181.404 um
+scan pins, M4                  x = 0.096, y = 48.780 to        x = 0.096, y = 48.492 to
+                               88.284 um                       69.132 um
+timing models                  ``views/eco/`` (909 ps)         ``views/compact/`` (909 ps)
+=============================  ==============================  ==============================
+
+The slice's supply pins are its M9 straps, 1.6 um wide on a 5.76 um pitch as released. Below
+them the grid is denser than the released slice's (M6 and M7 at 2.88 um, M8 straps 2 um wide),
+which the top does not see. The drop was signed off with bumps on the released model at the
+slice's own origin: 16 um pads on a 50 um grid for each rail from (25, 25) um, VSS 25 um east of
+VDD. That gives 13 VDD pads and 10 VSS pads whose feed points are listed in
+``signoff/schio_compact.toml``, because the VSS column at x = 250 um does not fit in 257.04 um.
+A top that puts every slice on one bump grid shifts each slice against it by its row pitch, and
+must then repeat the drop analysis at its own alignment, as for the released slice, whose width
+is not a multiple of 50 um either.
+
+At eight iterations after each of four exchanges the derivative draws 85.3 mW at TT (run 41) and
+its drop is 1.53% on VDD and 2.67% on VSS, both within 3%, at the east variable-to-check files.
+The drop of the receiver's own grid adds to it.
+
+A top level that takes the derivative in place of the released slice changes the following.
+
+- The slot pitch of the row and the distributor's corner, whose notch is 102.816 by 72.36 um in
+  place of 114.912 by 81.0 um.
+- The pin positions of every side, from ``views/compact/schio_pins.csv``, at the released order
+  and layers. The notch edge carries its 69 pins at 0.91 to 0.96 um and the south edge its 69 at
+  0.48 to 0.53 um, against 1.06 to 1.10 and 0.67 to 0.72 um.
+- The bump map under each slice, as above.
+- The timing models, from ``views/compact/``. The port budgets of section 2.3 are unchanged.
+- The configuration it sends, since ``iterations`` accepts 1 to 8 as in section 6.

@@ -83,16 +83,17 @@ Correction entry i sits in bits 16+3i+2 to 16+3i, and the default entries 0 to 7
 previous values stay.
 
 The table above holds for ``schio``, ``schio-eco`` and ``schio-fast``. The level
-``schio-fast-metal``, the 1.2 GHz grade with the eight-iteration revision of release 1.3, differs
-in one field, listed below.
+``schio-fast-metal``, the 1.2 GHz grade with the eight-iteration revision of release 1.3, and the
+compact derivative ``schio-compact`` of release 1.4 differ in one field, listed below.
 
-==========  ===============  ======================================  ========================
-Bits        Field            Legal range, other levels               ``schio-fast-metal``
-==========  ===============  ======================================  ========================
+==========  ===============  ======================================  ================================
+Bits        Field            Legal range, other levels               ``schio-fast-metal``,
+                                                                     ``schio-compact``
+==========  ===============  ======================================  ================================
 7:4         iterations       1 to 4                                  1 to 8
-==========  ===============  ======================================  ========================
+==========  ===============  ======================================  ================================
 
-In that level a beat with ``iterations`` 0 or 9 to 15 is discarded whole, and the previous values
+In those levels a beat with ``iterations`` 0 or 9 to 15 is discarded whole, and the previous values
 stay. The default stays 2. More iterations lengthen the frame interval, which specification
 section 16.2 gives for each setting.
 

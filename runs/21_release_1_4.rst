@@ -1,0 +1,94 @@
+.. --------------------------------------------------------------------
+.. 21_release_1_4.rst
+.. Release 1.4 from a clean checkout
+.. --------------------------------------------------------------------
+
+=========================================
+Runs 43 to 48: Release 1.4
+=========================================
+
+Release 1.4 is commit 09c6b4f. A clean clone of it, with an empty build folder, ran
+``SCHIO_THREADS=8 make signoff`` once, without ``--record``, so that every level's figures were
+compared with the committed ``runs/signoff.csv``. The run started at 08:28:55 and ended at
+11:09:31 UTC, 9,636 s (2 h 41 min) on the build machine's 15 cores, while little else ran. Its
+build folder grew to 23.5 GB, most of it the five levels' layouts and the sign-off outputs.
+
+1 Verdicts
+==========
+
+The run's verdicts, in the order of the target, are listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS schio: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS schio-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS schio-fast: 30 passed; not applicable: frozen, antenna, levels, faults
+   FAIL  record       16 of 17 items passed, 0 s
+           fail listed: 3 figures are not in runs/signoff.csv (--record writes them): bench_sustained_frame_cycles, bench_sustained_from_ns, bench_sustained_to_ns
+   SIGNOFF FAIL schio-fast-metal (not signed off): 29 passed; failed: record; open: ir; not applicable: antenna, levels, faults
+   SIGNOFF PASS schio-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed on every level it applies to and rejected its bad input, and the target
+failed only on the revision's sign-off verdict. The revision's drop on VSS (3.27%) is the open row
+of ``signoff/pending``, as planned. Its record check failed because the revision's sustained run
+adds three figures, and the partial ``--record`` run of run 34 had written only the power figures.
+Commit 848327d added the three rows, written by ``signoff run signoff/schio_fast_metal.toml
+--only bench --record`` (5,616, 15,600, 224,514 and 250,503, equal to run 46's). A clean clone of
+848327d then ran ``make metal_signoff`` with an empty build folder (run 48).
+
+Run 48 started at 11:13:10 and rebuilt the kit, the grade and the revision's ECO in its own
+folder, with the revision's ECO DEF equal to run 46's. Its sign-off ended as below, with only the
+pending row open. Every own check of the revision then passed, and the target ended with status 0
+after 2,696 s at 11:58:06, with a build folder of 6.9 GB.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   OPEN  ir           1 of 2 items passed, 1728 s
+           fail drop/VSS: 3.2701 % (at most 3), 22.9 mV at u_decoder.u_v2c_buffer.g_regfile[1].u_regfile.u_macro (281.092, 44.16) [open: ...]
+   SIGNOFF OPEN schio-fast-metal (not signed off): 30 passed; open: ir; not applicable: antenna, levels, faults
+
+The release is therefore signed off for ``schio``, ``schio-eco``, ``schio-fast`` and
+``schio-compact``, and ``schio-fast-metal`` is released with its drop on VSS at eight iterations
+open. A second whole ``make signoff`` from a clean checkout of 848327d was not run. Runs 43 to 47
+and run 48 together cover every level on the same sources, which differ only in the three
+recorded rows.
+
+2 Layouts
+=========
+
+Every level rebuilt the layout of its last signed-off run byte for byte. The routed DEF files of
+the clone have the SHA-256 sums listed below.
+
+====================  ============  ==========================================
+Level                 DEF sum       Equal to
+====================  ============  ==========================================
+``schio``             3ecc1a6f...   releases 1.2 and 1.3 (runs 24, 30)
+``schio-eco``         d79db3a5...   releases 1.2 and 1.3 (runs 25, 31)
+``schio-fast``        a9e555e7...   runs 27 and 32
+``schio-fast-metal``  05adf164...   runs 29 and 33
+``schio-compact``     2ccaa224...   runs 41 and 42
+====================  ============  ==========================================
+
+3 Figures
+=========
+
+The figures of the five sign-offs are listed below. The revision and the derivative take power
+and drop at eight iterations after each of four exchanges.
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Figure                      Run 43      Run 44      Run 45      Run 46      Run 47
+                            schio       schio-eco   schio-fast  revision    compact
+==========================  ==========  ==========  ==========  ==========  ==========
+setup slack at SS           +30.5 ps    +26.4 ps    +27.3 ps    +27.3 ps    +28.2 ps
+hold slack at FF            +11.1 ps    +11.8 ps    +6.2 ps     +6.2 ps     +6.7 ps
+power at TT                 78.81 mW    78.48 mW    84.45 mW    92.94 mW    85.27 mW
+drop on VDD                 1.50%       1.49%       1.61%       2.17%       1.53%
+drop on VSS                 2.26%       2.24%       2.44%       3.27%       2.67%
+die area                    51,736 um2  51,736 um2  51,736 um2  51,736 um2  41,363 um2
+cell area                   10,625 um2  10,624 um2  10,176 um2  10,176 um2  9,995 um2
+==========================  ==========  ==========  ==========  ==========  ==========
+
+The power and drop figures rest on the SRAMs' typical-only views and are estimates. Not run: the
+grade's power and drop at its deepest setting (four iterations after each of four exchanges),
+which the grade's default workload does not exercise.
