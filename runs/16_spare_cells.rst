@@ -71,18 +71,18 @@ among them:
 
 The table below compares run 27 with the grade of release 1.2 (run 26).
 
-==============================  ==================  ==================
-Figure                          Run 26              Run 27
-==============================  ==================  ==================
-spare and tie cells             0                   600
-cell area (sign-off)            10,070.8 um2        10,176.2 um2
-setup slack at SS               +22.8 ps            +27.3 ps
-hold slack at FF                +7.8 ps             +6.2 ps
-static drop, VDD and VSS        1.61%, 2.44%        1.61%, 2.44%
-power_mw at TT                  84.38 mW            84.45 mW
-slice_power_mw at TT            51.01 mW            51.08 mW
-mutants caught, all and control 26 of 30, 17 of 20  26 of 30, 17 of 20
-==============================  ==================  ==================
+================================  ==================  ==================
+Figure                            Run 26              Run 27
+================================  ==================  ==================
+spare and tie cells               0                   600
+cell area (sign-off)              10,070.8 um2        10,176.2 um2
+setup slack at SS                 +22.8 ps            +27.3 ps
+hold slack at FF                  +7.8 ps             +6.2 ps
+static drop, VDD and VSS          1.61%, 2.44%        1.61%, 2.44%
+power_mw at TT                    84.38 mW            84.45 mW
+slice_power_mw at TT              51.01 mW            51.08 mW
+mutants caught, all and control   26 of 30, 17 of 20  26 of 30, 17 of 20
+================================  ==================  ==================
 
 The spares take 63.6 um2 and about 0.3 uW of leakage at TT. The rest of the area change, and
 the slack changes, come from the tree and repair, which see a slightly different placement. On

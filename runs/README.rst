@@ -65,5 +65,5 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 48     848327d   metal ECO           +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
-The record ``13_power_breakdown.r    st`` adds no run. It splits the workload power of run 18, equal to
-run 15's, into groups of instance    s with ``make power_groups``.
+The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
+run 15's, into groups of instances with ``make power_groups``.
