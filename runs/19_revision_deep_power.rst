@@ -7,6 +7,10 @@
 Runs 34 and 35: Revision's Power at Eight Iterations
 ==========================================================
 
+The commits named below belong to a checkout whose build machine was shut down before its work
+was merged. They stand in no commit of this history; the work's final state was committed again
+as e1661b8 to 4f5b1e1 (see the run table's note).
+
 Runs 28, 29 and 33 measured the power and static drop of ``schio-fast-metal`` on the default
 configuration's workload, in which the decoder is busy 61% of a frame, while the revision allows
 eight iterations after each of four exchanges, 86% of a frame. The revision's bench therefore

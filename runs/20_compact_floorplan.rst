@@ -7,6 +7,10 @@
 Runs 36 to 42: Floorplan and Grid of the Derivative
 =====================================================
 
+The commits named below belong to a checkout whose build machine was shut down before its work
+was merged. They stand in no commit of this history; the work's final state was committed again
+as e1661b8 to 4f5b1e1 (see the run table's note).
+
 ``schio-compact`` is the eight-iteration function in the released L outline at 80% of its box
 area (specification section 18). Its only floorplan setting is the box width, 257.10 um, which
 snaps to a die of 257.04 by 160.92 um (41,362.9 um2 against the goal of 41,389 um2). Every stage

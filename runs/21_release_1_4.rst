@@ -4,10 +4,17 @@
 .. --------------------------------------------------------------------
 
 =========================================
-Runs 43 to 48: Release 1.4
+Runs 43 to 53: Release 1.4
 =========================================
 
-Release 1.4 is commit 09c6b4f. A clean clone of it, with an empty build folder, ran
+Release 1.4 is commit 4f5b1e1. Runs 43 to 48 were made on the first checkout of the release's
+work, whose build machine was shut down before the work was merged, so that their commits
+09c6b4f and 848327d stand in no commit of this history (see the run table's note). The work was
+committed again as e1661b8 to 4f5b1e1, and runs 49 to 53 repeat the release run from a clean
+clone of 4f5b1e1 on a new build machine (section 4). Both release runs gave the same figures and
+the same layouts.
+
+Commit 09c6b4f's clean clone, with an empty build folder, ran
 ``SCHIO_THREADS=8 make signoff`` once, without ``--record``, so that every level's figures were
 compared with the committed ``runs/signoff.csv``. The run started at 08:28:55 and ended at
 11:09:31 UTC, 9,636 s (2 h 41 min) on the build machine's 15 cores, while little else ran. Its
@@ -50,9 +57,9 @@ after 2,696 s at 11:58:06, with a build folder of 6.9 GB.
 
 The release is therefore signed off for ``schio``, ``schio-eco``, ``schio-fast`` and
 ``schio-compact``, and ``schio-fast-metal`` is released with its drop on VSS at eight iterations
-open. A second whole ``make signoff`` from a clean checkout of 848327d was not run. Runs 43 to 47
-and run 48 together cover every level on the same sources, which differ only in the three
-recorded rows.
+open. Runs 43 to 47 and run 48 together cover every level on the same sources, which differ only
+in the three recorded rows. Runs 49 to 53 then ran the whole target once on sources that hold
+the rows.
 
 2 Layouts
 =========
@@ -92,3 +99,33 @@ cell area                   10,625 um2  10,624 um2  10,176 um2  10,176 um2  9,99
 The power and drop figures rest on the SRAMs' typical-only views and are estimates. Not run: the
 grade's power and drop at its deepest setting (four iterations after each of four exchanges),
 which the grade's default workload does not exercise.
+
+4 Runs 49 to 53: the release from 4f5b1e1
+==========================================
+
+A clean clone of 4f5b1e1, with an empty build folder, ran ``SCHIO_THREADS=8 make signoff`` once,
+without ``--record``. The run started at 12:22:22 and ended at 14:00:59 UTC, 5,917 s (1 h 39 min)
+on the new build machine's 15 cores; CI ran beside it for its first 13 minutes with four
+threads. Its build folder grew to 22 GB. The target ended with status 0, and the verdicts were as
+below.
+
+.. code-block:: text
+
+   SIGNOFF PASS schio: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS schio-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS schio-fast: 30 passed; not applicable: frozen, antenna, levels, faults
+   OPEN  ir           1 of 2 items passed, 1012 s
+           fail drop/VSS: 3.2701 % (at most 3), 22.9 mV at u_decoder.u_v2c_buffer.g_regfile[1].u_regfile.u_macro (281.092, 44.16) [open: ...]
+   SIGNOFF OPEN schio-fast-metal (not signed off): 30 passed; open: ir; not applicable: antenna, levels, faults
+   SIGNOFF PASS schio-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every level's record check passed, so each figure that the sign-off reports equals its row in
+``runs/signoff.csv``, the figures of section 3 among them. Every own check passed on every level
+that it applies to, and each of their bad cases was rejected (36 rejections in the log). The
+routed DEF files have the sums of section 2: 3ecc1a6f (``schio``), d79db3a5 (``schio-eco``),
+a9e555e7 (``schio-fast``), 05adf164 (``schio-fast-metal``) and 2ccaa224 (``schio-compact``), so
+every level rebuilt its last signed-off layout byte for byte.
+
+``schio``, ``schio-eco``, ``schio-fast`` and ``schio-compact`` are signed off at 4f5b1e1.
+``schio-fast-metal`` is released with its drop on VSS at eight iterations open, as the pending
+row says. The grade's power and drop at its deepest setting were not run here either.

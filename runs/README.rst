@@ -48,22 +48,34 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 31     c712802   ECO sign-off        +26.4 (x)   0         +11.8     0          0      10,624      ``18_release_1_3.rst``
 32     c712802   grade sign-off      +27.3 (x)   0         +6.2      0          0      10,176      ``18_release_1_3.rst``
 33     c712802   metal ECO           +27.3 (x)   0         +6.2      0          0      10,176      ``18_release_1_3.rst``
-34     e3e70b0   metal, power        n/a         n/a       n/a       n/a        n/a    n/a         ``19_revision_deep_power.rst``
-35     c288345   metal, power        n/a         n/a       n/a       n/a        n/a    n/a         ``19_revision_deep_power.rst``
-36     aa2acfa   compact route       +39.4 (x)   0         +9.9      0          0      10,124      ``20_compact_floorplan.rst``
-37     681660c   compact, ir         +58.9 (x)   0         +9.2      0          0      9,994       ``20_compact_floorplan.rst``
-38     434dfe8   compact, grid       +30.4 (x)   0         +8.7      0          0      n/a         ``20_compact_floorplan.rst``
+34     e3e70b0*  metal, power        n/a         n/a       n/a       n/a        n/a    n/a         ``19_revision_deep_power.rst``
+35     c288345*  metal, power        n/a         n/a       n/a       n/a        n/a    n/a         ``19_revision_deep_power.rst``
+36     aa2acfa*  compact route       +39.4 (x)   0         +9.9      0          0      10,124      ``20_compact_floorplan.rst``
+37     681660c*  compact, ir         +58.9 (x)   0         +9.2      0          0      9,994       ``20_compact_floorplan.rst``
+38     434dfe8*  compact, grid       +30.4 (x)   0         +8.7      0          0      n/a         ``20_compact_floorplan.rst``
 39     n/a       compact, grid       +24.0 (x)   0         +6.6      0          0      n/a         ``20_compact_floorplan.rst``
-40     434dfe8   compact, grid       +70.9 (x)   0         +8.5      0          0      10,128      ``20_compact_floorplan.rst``
-41     13d6892   compact, grid       +22.2 (x)   0         +6.9      0          0      10,127      ``20_compact_floorplan.rst``
-42     13d6892   compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``20_compact_floorplan.rst``
-43     09c6b4f   sign-off            +30.5 (x)   0         +11.1     0          0      10,625      ``21_release_1_4.rst``
-44     09c6b4f   ECO sign-off        +26.4 (x)   0         +11.8     0          0      10,624      ``21_release_1_4.rst``
-45     09c6b4f   grade sign-off      +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
-46     09c6b4f   metal ECO, record   +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
-47     09c6b4f   compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``21_release_1_4.rst``
-48     848327d   metal ECO           +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
+40     434dfe8*  compact, grid       +70.9 (x)   0         +8.5      0          0      10,128      ``20_compact_floorplan.rst``
+41     13d6892*  compact, grid       +22.2 (x)   0         +6.9      0          0      10,127      ``20_compact_floorplan.rst``
+42     13d6892*  compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``20_compact_floorplan.rst``
+43     09c6b4f*  sign-off            +30.5 (x)   0         +11.1     0          0      10,625      ``21_release_1_4.rst``
+44     09c6b4f*  ECO sign-off        +26.4 (x)   0         +11.8     0          0      10,624      ``21_release_1_4.rst``
+45     09c6b4f*  grade sign-off      +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
+46     09c6b4f*  metal ECO, record   +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
+47     09c6b4f*  compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``21_release_1_4.rst``
+48     848327d*  metal ECO           +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
+49     4f5b1e1   sign-off            +30.5 (x)   0         +11.1     0          0      10,625      ``21_release_1_4.rst``
+50     4f5b1e1   ECO sign-off        +26.4 (x)   0         +11.8     0          0      10,624      ``21_release_1_4.rst``
+51     4f5b1e1   grade sign-off      +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
+52     4f5b1e1   metal ECO           +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
+53     4f5b1e1   compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``21_release_1_4.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
 run 15's, into groups of instances with ``make power_groups``.
+
+A commit marked * belongs to a checkout whose build machine was shut down before its work was
+merged, so it stands in no commit of this history. The same work, in its final state, was
+committed again as e1661b8 to 4f5b1e1. The intermediate states that runs 34 to 42 used are
+described in their records. Runs 43 to 47 used the sources of 4f5b1e1 without three rows of
+``runs/signoff.csv``, which 848327d added for run 48; documents and records aside, 848327d held
+what 4f5b1e1 holds.
