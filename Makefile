@@ -364,6 +364,24 @@ check_floorplan_bad:
 	    echo "check_floorplan rejected the bad floorplan as expected"; \
 	fi
 
+# The keep-out's edge: a two-input gate that abuts a macro's pin keep-out passes the floorplan
+# check, and the same gate one database unit inside fails it, for the keep-out alone. Both cases
+# are made from the level's first placement.
+KEEPOUT_MACRO ?= u_decoder.u_v2c_buffer.g_regfile[0].u_regfile.u_macro
+.PHONY: keepout_edge_check
+keepout_edge_check: place
+	python3 scripts/keepout_edge_case.py --def $(SCHIO_BUILD)/place.def --macro '$(KEEPOUT_MACRO)' --out $(CASES_DIR)/keepout
+	@python3 scripts/check_floorplan.py --def $(CASES_DIR)/keepout/edge.def --setup flow/setup.tcl$(utilization_option) \
+	    > $(CASES_DIR)/keepout/edge.log \
+	    || { echo "check_floorplan rejected the gate that abuts the keep-out:"; grep FAIL $(CASES_DIR)/keepout/edge.log; exit 1; }
+	@if python3 scripts/check_floorplan.py --def $(CASES_DIR)/keepout/inside.def --setup flow/setup.tcl$(utilization_option) \
+	    > $(CASES_DIR)/keepout/inside.log; then \
+	    echo "check_floorplan passed the gate one unit inside the keep-out"; exit 1; \
+	fi
+	@test "$$(grep -c '^FAIL' $(CASES_DIR)/keepout/inside.log)" = 1 && grep -q '^FAIL keep-out: 1 logic cells' $(CASES_DIR)/keepout/inside.log \
+	    || { echo "check_floorplan rejected the inside case for another reason:"; grep FAIL $(CASES_DIR)/keepout/inside.log; exit 1; }
+	@echo "check_floorplan passed the abutting gate and rejected it one unit inside the keep-out, as expected"
+
 # The drop analysis feeds each rail at points that must lie on that rail's M9 straps alone.
 # Every sign-off configuration must also list exactly the points of the bump model.
 power_sources_check: floorplan
@@ -530,7 +548,7 @@ early: place
 
 # The sign-off command runs first, so that the slack check can read its SPEF. The project's own
 # checks run even when it fails, and the target fails if anything did.
-OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorplan_bad check_floorplan_routed check_floorplan_routed_bad \
+OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorplan_bad keepout_edge_check check_floorplan_routed check_floorplan_routed_bad \
               power_sources_check power_sources_check_bad slvt_check slvt_check_bad decoder_slack decoder_slack_bad \
               reset_x_check reset_x_check_bad reset_x_check_netlist scoreboard_check scoreboard_check_bad \
               vectors_config_check vectors_config_check_bad sync_jitter_check sync_jitter_check_bad \
@@ -570,7 +588,7 @@ ci:
 	$(call ci_step,flow to placement with its checks,$(MAKE) place)
 	$(call ci_step,bad cases of the flow checks,$(MAKE) flow_checks_bad)
 	$(call ci_step,equivalence of the placed netlist,$(MAKE) equivalence)
-	$(call ci_step,floorplan and scan targets,$(MAKE) check_floorplan check_floorplan_bad power_sources_check power_sources_check_bad)
+	$(call ci_step,floorplan and scan targets,$(MAKE) check_floorplan check_floorplan_bad keepout_edge_check power_sources_check power_sources_check_bad)
 	$(call ci_step,design description of the 1.2 GHz grade,$(MAKE) fast_design_check fast_design_check_bad)
 	$(call ci_step,1.2 GHz grade to placement,$(MAKE) fast_place)
 	$(call ci_step,spare cells of the 1.2 GHz grade,$(MAKE) fast_spares_checks)

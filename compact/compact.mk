@@ -130,7 +130,7 @@ compact_model_check:
 # The floorplan check holds the first placement to the derivative's window and the layout to the
 # spare plan. The four-state check's bad case takes the released RTL, since only the netlist
 # differs.
-COMPACT_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorplan_routed check_floorplan_routed_bad \
+COMPACT_CHECKS := scan_check scan_check_bad shift_paths check_floorplan keepout_edge_check check_floorplan_routed check_floorplan_routed_bad \
                   spares_check_bad power_sources_check_compact slvt_check decoder_slack decoder_slack_bad reset_x_check_netlist
 COMPACT_LEVEL_CHECKS := compact_views_check compact_views_check_bad compact_model_check compact_design_check \
                         compact_design_check_bad check_floorplan_bad slvt_check_bad banned_check_bad reset_x_check_bad
@@ -155,7 +155,7 @@ compact_signoff: compact_gds compact_views
 # The floorplan, scan and spare targets of the placed derivative, as CI runs them.
 .PHONY: compact_place_checks
 compact_place_checks: metal_sources $(KIT_DIR)/replacements.txt
-	$(call compact_level,check_floorplan power_sources_check_compact check_floorplan_spares spares_check_bad SPARES_STAGE=spares)
+	$(call compact_level,check_floorplan keepout_edge_check power_sources_check_compact check_floorplan_spares spares_check_bad SPARES_STAGE=spares)
 
 # --------------------------------------------------------------------
 # Run record picture

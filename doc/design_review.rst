@@ -36,7 +36,7 @@ run 27 (the grade with spares, ``runs/16_spare_cells.rst``), run 29 (the revisio
 
 R42 to R49 came from a review of the compact derivative's plan (specification section 18), by one
 reviewer with only the requirements and that plan. Their covers are the derivative's attempts,
-runs 36 to 42 (``runs/20_compact_floorplan.rst``), its sign-off in the release, run 47
+runs 36 to 42 (``runs/20_compact_floorplan.rst``), its sign-off in the release, runs 47 and 53
 (``runs/21_release_1_4.rst``), and the checks named.
 
 .. list-table::
@@ -512,8 +512,9 @@ runs 36 to 42 (``runs/20_compact_floorplan.rst``), its sign-off in the release, 
      - low
      - The check counts an overlap only beyond 0.1 nm, a tenth of a database unit, so an
        overlap of one unit still fails.
-     - a copy of run 36's placed DEF with one cell moved 1 nm into a keep-out is rejected, and
-       the abutting cell passes
+     - ``keepout_edge_check``: a gate moved 1 nm into a keep-out of the level's first
+       placement is rejected and the abutting gate passes, on ``schio`` and ``schio-compact``
+       (runs 54 and 58, CI)
    * - R48
      - The check record read, the only decoder net group that grows, lies outside
        ``decoder_slack``'s groups, and its slack was not given.
