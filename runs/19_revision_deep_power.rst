@@ -23,7 +23,7 @@ frame intervals of 15,600 cycles in steady state.
 1 Frame figure
 ==============
 
-Three bench-only sign-offs (``--only bench``) showed how the sign-off picks the run of
+Two bench-only sign-offs (``--only bench``) and run 34 showed how the sign-off picks the run of
 ``bench_frame_cycles``. Two used a copy of the bench whose sustained test also printed
 ``FIGURE frame_cycles 15600``. Without ``[power] workload`` the figure stayed 5,616, from the run
 named after the workload. With the key naming the configuration run it became 15,600, which

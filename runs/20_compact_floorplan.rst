@@ -116,8 +116,8 @@ Run    Grid                        Workload     Power      VDD        VSS       
                                                                                  +6.9
 =====  ==========================  ===========  =========  =========  =========  =========
 
-The denser M6 and M7 cost no overflow. Run 40's final global route left 2 gcell edges over on M6,
-which detailed routing cleared with no violation, and run 41's had none. Setup at SS moved with the
+The denser M6 and M7 left no routing violation. Run 40's final global route left 2 gcell edges
+over on M6, which detailed routing cleared, and run 41's had none. Setup at SS moved with the
 repair's path choices rather than the grid.
 
 4 Sign-off, run 42
@@ -139,10 +139,10 @@ rows into ``runs/signoff.csv`` (commit 04b7382). It passed every check.
    SIGNOFF PASS schio-compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The drop read 1.53% on VDD and 2.67% on VSS at the east variable-to-check files, as in run 41.
-Mutants stood at the bars, 26 of 30 and 17 of 20. The level's own checks passed on the same
+Mutants were caught 26 of 30 (the bar) and 17 of 20 in control (bar 14). The level's own checks passed on the same
 layout before it (``make compact_checks`` and the view, model, design, floorplan, SLVT, banned
-master and four-state bad cases). The release's whole run of the level is run 47
-(``runs/21_release_1_4.rst``).
+master and four-state bad cases). The release's whole run of the level is run 47,
+repeated as run 53 (``runs/21_release_1_4.rst``).
 
 5 Not run
 =========

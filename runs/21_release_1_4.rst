@@ -40,7 +40,8 @@ failed only on the revision's sign-off verdict. The revision's drop on VSS (3.27
 of ``signoff/pending``, as planned. Its record check failed because the revision's sustained run
 adds three figures, and the partial ``--record`` run of run 34 had written only the power figures.
 Commit 848327d added the three rows, written by ``signoff run signoff/schio_fast_metal.toml
---only bench --record`` (5,616, 15,600, 224,514 and 250,503, equal to run 46's). A clean clone of
+--only bench --record`` (15,600, 224,514 and 250,503, equal to run 46's, with
+``bench_frame_cycles`` staying 5,616). A clean clone of
 848327d then ran ``make metal_signoff`` with an empty build folder (run 48).
 
 Run 48 started at 11:13:10 and rebuilt the kit, the grade and the revision's ECO in its own

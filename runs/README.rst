@@ -10,7 +10,9 @@ Run Table
 Each run of the design that decided something is listed below, with the stage it reached and
 its figures. Slack is the worst setup slack at SS and the worst hold slack at FF, in ps.
 Estimated figures (placement and global-route parasitics) are marked with e, extracted ones
-with x. Area is standard-cell area without macros. A run with a record has a file of its own.
+with x. Area is standard-cell area without macros. Rows of a layout stage give the flow's
+report, which counts the tap cells (132.1 um2 in the derivative), and sign-off rows give the
+sign-off's ``cell_area_um2``, which leaves them out. Overflow is that of the last global route. A run with a record has a file of its own.
 
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   DRC    Area um2    Record
@@ -54,7 +56,7 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 37     681660c*  compact, ir         +58.9 (x)   0         +9.2      0          0      9,994       ``20_compact_floorplan.rst``
 38     434dfe8*  compact, grid       +30.4 (x)   0         +8.7      0          0      n/a         ``20_compact_floorplan.rst``
 39     n/a       compact, grid       +24.0 (x)   0         +6.6      0          0      n/a         ``20_compact_floorplan.rst``
-40     434dfe8*  compact, grid       +70.9 (x)   0         +8.5      0          0      10,128      ``20_compact_floorplan.rst``
+40     434dfe8*  compact, grid       +70.9 (x)   0         +8.5      2          0      10,128      ``20_compact_floorplan.rst``
 41     13d6892*  compact, grid       +22.2 (x)   0         +6.9      0          0      10,127      ``20_compact_floorplan.rst``
 42     13d6892*  compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``20_compact_floorplan.rst``
 43     09c6b4f*  sign-off            +30.5 (x)   0         +11.1     0          0      10,625      ``21_release_1_4.rst``
