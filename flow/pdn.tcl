@@ -21,8 +21,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # and its register files draw VSS sideways along M8 from the bumps 30 um west. M8 and M9 are
 # therefore half again as dense as M7, which also puts two or three straps of each rail under
 # every pad.
-# A level can set the M6 and M7 pitch (SCHIO_GRID_MID_PITCH). The compact derivative halves it,
-# so that each register file at the east end gets twice the via stacks down to its M5 straps.
+# A level can set the M6 and M7 pitch (SCHIO_GRID_MID_PITCH). The compact derivative takes a third
+# of it, so that each register file at the east end gets three times the via stacks to its M5 straps.
 set mid_pitch 8.64
 if {[info exists ::env(SCHIO_GRID_MID_PITCH)]} {
     set mid_pitch $::env(SCHIO_GRID_MID_PITCH)

@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
 # --------------------------------------------------------------------
 # keepout_edge_case.py
-# Placed layouts with one cell at the edge of a macro's pin keep-out
+# Cases at the edge of a pin keep-out
 # --------------------------------------------------------------------
 
-# The floorplan check counts a logic cell inside a macro's pin keep-out (repeaters and ties may
-# stand there) only where it overlaps the band by more than a tenth of a database unit. This
-# script moves one two-input gate of a placed DEF so that it abuts the band (edge.def, which the
-# check must pass) and so that it overlaps the band by one database unit (inside.def, which the
-# check must reject).
+# Repeaters and ties may stand in a keep-out, so the cases move a two-input gate. The check
+# must pass it flush with the band (edge.def) and reject it one database unit inside (inside.def).
 
 import argparse
 import glob
