@@ -4,7 +4,7 @@
 .. --------------------------------------------------------------------
 
 =========================================
-Runs 43 to 53: Release 1.4
+Runs 43 to 58: Release 1.4
 =========================================
 
 Release 1.4 is commit 4f5b1e1. Runs 43 to 48 were made on the first checkout of the release's
@@ -130,3 +130,28 @@ every level rebuilt its last signed-off layout byte for byte.
 ``schio``, ``schio-eco``, ``schio-fast`` and ``schio-compact`` are signed off at 4f5b1e1.
 ``schio-fast-metal`` is released with its drop on VSS at eight iterations open, as the pending
 row says. The grade's power and drop at its deepest setting were not run here either.
+
+5 Runs 54 to 58: the keep-out edge check
+========================================
+
+Commit f931030 adds ``keepout_edge_check`` to ``make signoff`` on ``schio`` and ``schio-compact``
+and to CI. It moves one two-input gate of the first placement flush against a register file's
+pin keep-out, which the floorplan check must pass, and 1 nm inside it, which the check must
+reject for that keep-out alone (review finding R47). A clean clone of f931030 ran
+``SCHIO_THREADS=8 make signoff`` once, without ``--record``, from 14:16:03 to 15:53:54 UTC
+(5,871 s). CI ran beside it for its first 14 minutes. The build folder grew to 23 GB, and the
+target ended with status 0.
+
+.. code-block:: text
+
+   check_floorplan passed the abutting gate and rejected it one unit inside the keep-out, as expected
+   SIGNOFF PASS schio: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS schio-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS schio-fast: 30 passed; not applicable: frozen, antenna, levels, faults
+   OPEN  ir           1 of 2 items passed, 1008 s
+   SIGNOFF OPEN schio-fast-metal (not signed off): 30 passed; open: ir; not applicable: antenna, levels, faults
+   SIGNOFF PASS schio-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The verdicts, the record checks and the routed DEF sums equal runs 49 to 53. Every own check
+passed, and each bad case was rejected, the new check's on both levels. The commits after
+f931030 change documents, run records and comments only.

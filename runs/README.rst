@@ -70,6 +70,11 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 51     4f5b1e1   grade sign-off      +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
 52     4f5b1e1   metal ECO           +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
 53     4f5b1e1   compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``21_release_1_4.rst``
+54     f931030   sign-off            +30.5 (x)   0         +11.1     0          0      10,625      ``21_release_1_4.rst``
+55     f931030   ECO sign-off        +26.4 (x)   0         +11.8     0          0      10,624      ``21_release_1_4.rst``
+56     f931030   grade sign-off      +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
+57     f931030   metal ECO           +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
+58     f931030   compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``21_release_1_4.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
