@@ -398,6 +398,14 @@ power_sources_check_bad: floorplan
 	else \
 	    echo "power_sources_check rejected the misplaced points as expected"; \
 	fi
+	@if python3 scripts/power_sources.py --def $(SCHIO_BUILD)/floorplan.def --offset=50,0 > /dev/null; then \
+	    echo "power_sources.py took a bump phase of one whole pitch"; exit 1; \
+	elif python3 scripts/bump_phase_sweep.py --config signoff/schio.toml --def $(SCHIO_BUILD)/floorplan.def \
+	        --out $(SCHIO_BUILD)/phase_bad --phase 12.5,-25 | grep -q "^BUMP PHASE SWEEP FAIL: phase 12.5,-25 lies outside"; then \
+	    echo "the bump phase scripts rejected phases outside one pitch as expected"; \
+	else \
+	    echo "bump_phase_sweep.py did not reject a phase outside one pitch"; exit 1; \
+	fi
 
 # Also the routed layout, where utilization is reported but no longer held to the window of the
 # first placement. A level with spare cells (fast/fast.mk) also holds them to its spare plan.
@@ -538,6 +546,27 @@ power_groups_bad: $(KIT_DIR)/replacements.txt
 	@! cmp -s $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_BAD_DIR)/activity_line/activity/activity.tcl \
 	    || { echo "power_activity_bad.sed changed nothing"; exit 1; }
 	$(call power_groups_case,activity_line,$(POWER_BAD_DIR)/activity_line,$(POWER_BAD_DIR)/activity_line_timer,,cannot be parsed)
+
+# --------------------------------------------------------------------
+# Drop over bump phases
+# --------------------------------------------------------------------
+
+# A row of abutted slices sees the bump array at a phase of its own in every slice. The sweep runs
+# the power and drop checks on copies of a level's configuration whose feed points are those of
+# the shifted array, one folder of reports for each phase, and never changes the configuration.
+# Example: make bump_phase_sweep PHASE_CONFIG=signoff/schio_fast.toml PHASE_DEF=build/fast/final.def
+PHASE_CONFIG ?= signoff/schio.toml
+PHASE_DEF    ?= $(SCHIO_BUILD)/final.def
+PHASE_OUT    ?= $(SCHIO_BUILD)/phase/$(basename $(notdir $(PHASE_CONFIG)))
+PHASE_ARGS   ?= --step 12.5,25
+PHASE_JOBS   ?= 4
+
+.PHONY: bump_phase_sweep
+
+bump_phase_sweep:
+	@test -f $(PHASE_DEF) || { echo "no routed layout $(PHASE_DEF)"; exit 1; }
+	python3 scripts/bump_phase_sweep.py --config $(PHASE_CONFIG) --def $(PHASE_DEF) --out $(PHASE_OUT) \
+	    --jobs $(PHASE_JOBS) --cores 1 $(PHASE_ARGS)
 
 # --------------------------------------------------------------------
 # Sign-off

@@ -39,22 +39,26 @@ def pad_inside(polygon, x, y):
     return all(inside(polygon, x + dx, y + dy) for dx in (-half, half) for dy in (-half, half))
 
 
-def feed_points(def_path):
-    polygon = read_outline(def_path)
-    straps = read_straps(def_path)
+def read_layout(def_path):
+    return read_outline(def_path), read_straps(def_path)
+
+
+def feed_points(layout, offset=(0.0, 0.0)):
+    polygon, straps = read_layout(layout) if isinstance(layout, str) else layout
     width = max(x for x, _ in polygon)
     height = max(y for _, y in polygon)
     sources = {}
-    for net, offset in RAIL_OFFSET.items():
+    for net, rail_offset in RAIL_OFFSET.items():
         # Straps are upright on M9, so each one that lies wholly under a pad feeds it.
         columns = sorted({(box[0] + box[2]) / 2 for layer, box in straps.get(net, []) if layer == LAYER
                           and box[3] - box[1] > box[2] - box[0]})
         columns = [(x, next(box for layer, box in straps[net] if layer == LAYER and abs((box[0] + box[2]) / 2 - x) < 1e-6))
                    for x in columns]
+        # A shifted array starts at its first bump east and north of the origin.
         points = []
-        y = FIRST_ROW
+        y = (FIRST_ROW + offset[1]) % BUMP_PITCH
         while y + PAD / 2 <= height:
-            x = FIRST_ROW + offset
+            x = (FIRST_ROW + rail_offset + offset[0]) % BUMP_PITCH
             while x + PAD / 2 <= width:
                 if pad_inside(polygon, x, y):
                     for center, box in columns:
@@ -65,6 +69,27 @@ def feed_points(def_path):
             y += BUMP_PITCH
         sources[net] = points
     return sources
+
+
+def phase_intervals(layout, offset_y, point, step=0.01):
+    """Ranges of the x phase over which the feed points stay the same, at one y phase, with each
+    rail's distance in x from the point to its nearest fed strap."""
+    intervals = []
+    for index in range(round(BUMP_PITCH / step)):
+        sources = feed_points(layout, (index * step, offset_y))
+        key = tuple(tuple(sorted({round(x, 3) for x, _ in sources[net]})) for net in RAIL_OFFSET)
+        if intervals and intervals[-1][2] == key:
+            intervals[-1][1] = (index + 1) * step
+        else:
+            intervals.append([index * step, (index + 1) * step, key])
+    merged = []
+    for start, end, key in intervals:
+        distances = [round(min(abs(point[0] - x) for x in columns), 3) if columns else None for columns in key]
+        if merged and merged[-1][2] == distances:
+            merged[-1][1] = end
+        else:
+            merged.append([start, end, distances])
+    return merged
 
 
 def toml_block(sources):
@@ -82,9 +107,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", help="compare with this configuration's [power.sources] instead of printing")
+    parser.add_argument("--offset", default="0,0",
+                        help="bump array shifted east and north by X,Y um, each within one pitch")
+    parser.add_argument("--intervals", metavar="X,Y",
+                        help="list the x phases with one feed set at the offset's y, and each rail's distance from X,Y")
     args = parser.parse_args()
 
-    sources = feed_points(args.def_path)
+    offset = tuple(float(value) for value in args.offset.split(","))
+    if len(offset) != 2 or not all(0.0 <= value < BUMP_PITCH for value in offset):
+        print(f"POWER SOURCES FAIL: offset {args.offset} lies outside one bump pitch of {BUMP_PITCH:g} um")
+        return 1
+    if args.intervals:
+        point = tuple(float(value) for value in args.intervals.split(","))
+        print(f"x phase (um)        distance in x from ({point[0]:g}, {point[1]:g}) to the nearest fed strap (um)")
+        print(f"{'from':>8}{'to':>8}" + "".join(f"{net:>8}" for net in RAIL_OFFSET))
+        for start, end, distances in phase_intervals(read_layout(args.def_path), offset[1], point):
+            print(f"{start:8.2f}{end:8.2f}" + "".join(f"{value:8.1f}" if value is not None else "    none"
+                                                     for value in distances))
+        return 0
+
+    sources = feed_points(args.def_path, offset)
     if not all(sources.values()):
         print(f"POWER SOURCES FAIL: no feed point for {[net for net, points in sources.items() if not points]}")
         return 1
