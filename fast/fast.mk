@@ -170,6 +170,45 @@ fast_design_check_bad:
 	fi
 
 # --------------------------------------------------------------------
+# Vectors of the deepest setting
+# --------------------------------------------------------------------
+
+# The set of four iterations after each of four exchanges comes from the released model's
+# generator with a seed of its own (scripts/sustained_vectors.py), beside the released sets.
+FAST_VECTOR_SET   := iterations4_exchanges4
+FAST_VECTOR_FILES := $(addprefix $(FAST_VECTOR_SET).,config.hex symbols.hex decoded.hex)
+FAST_VECTORS_DIR  := $(FAST_BUILD)/vectors
+FAST_GENERATE      = $(PYTHON) scripts/sustained_vectors.py --processes $(SCHIO_THREADS)
+
+.PHONY: fast_vectors fast_vectors_check fast_vectors_check_bad
+
+fast_vectors:
+	$(FAST_GENERATE) --output-dir tests/cases
+
+fast_vectors_check:
+	rm -rf $(FAST_VECTORS_DIR)/fresh && mkdir -p $(FAST_VECTORS_DIR)/fresh
+	$(FAST_GENERATE) --output-dir $(FAST_VECTORS_DIR)/fresh > $(FAST_VECTORS_DIR)/fresh.log
+	@$(call compare_vectors,$(FAST_VECTORS_DIR)/fresh,tests/cases,$(FAST_VECTOR_FILES))
+	@echo "fast_vectors_check: $(words $(FAST_VECTOR_FILES)) files equal to a fresh generation"
+
+# The comparison of the committed files with a copy in which one expected beat is changed. The
+# target fails unless the comparison fails at that beat.
+fast_vectors_check_bad:
+	rm -rf $(FAST_VECTORS_DIR)/bad && mkdir -p $(FAST_VECTORS_DIR)/bad
+	cp $(addprefix tests/cases/,$(FAST_VECTOR_FILES)) $(FAST_VECTORS_DIR)/bad/
+	sed -i '20{s/^0/1/;t;s/^./0/}' $(FAST_VECTORS_DIR)/bad/$(FAST_VECTOR_SET).decoded.hex
+	@! cmp -s tests/cases/$(FAST_VECTOR_SET).decoded.hex $(FAST_VECTORS_DIR)/bad/$(FAST_VECTOR_SET).decoded.hex \
+	    || { echo "the bad copy changed nothing"; exit 1; }
+	@if ( $(call compare_vectors,tests/cases,$(FAST_VECTORS_DIR)/bad,$(FAST_VECTOR_FILES)) ) \
+	        > $(FAST_VECTORS_DIR)/bad.log 2>&1; then \
+	    echo "fast_vectors_check passed a changed decoded beat"; exit 1; \
+	elif grep -q "$(FAST_VECTOR_SET).decoded.hex differ: .* line 20" $(FAST_VECTORS_DIR)/bad.log; then \
+	    cat $(FAST_VECTORS_DIR)/bad.log; echo "fast_vectors_check rejected the changed beat as expected"; \
+	else \
+	    cat $(FAST_VECTORS_DIR)/bad.log; echo "fast_vectors_check failed without naming the changed file"; exit 1; \
+	fi
+
+# --------------------------------------------------------------------
 # Hand-off views of the grade
 # --------------------------------------------------------------------
 
