@@ -5,6 +5,7 @@
 
 FAST_BUILD       ?= build/fast
 FAST_VIEWS_DIR   ?= build/views_fast
+FAST_SOURCES     ?= build/fast_sources
 FAST_PERIOD_PS   := 833
 
 # Level settings
@@ -168,6 +169,29 @@ fast_design_check_bad:
 	else \
 	    echo "fast_design_check rejected the other period as expected"; \
 	fi
+
+# --------------------------------------------------------------------
+# Patched bench of the grade
+# --------------------------------------------------------------------
+
+# The released bench stays as it is. fast/sustained_bench.patch adds the chaining of tests and the
+# sustained test to a copy, and a patch that does not apply cleanly stops the target. The copy is
+# replaced by a rename and only when its content differs, so that a run reading it meanwhile
+# never finds it missing or half written.
+FAST_BENCH_PATCH := fast/sustained_bench.patch
+FAST_BENCH_TB    := $(FAST_SOURCES)/tb/schio_tb.sv
+
+.PHONY: fast_sources
+
+fast_sources:
+	@fresh=$(FAST_SOURCES).new.$$$$; \
+	rm -rf $$fresh && mkdir -p $$fresh/tb $(dir $(FAST_BENCH_TB)) && cp tb/schio_tb.sv $$fresh/tb/ || exit 1; \
+	patch --no-backup-if-mismatch -s -p1 -F0 -d $$fresh < $(FAST_BENCH_PATCH) || { rm -rf $$fresh; exit 1; }; \
+	if ! cmp -s $$fresh/tb/schio_tb.sv $(FAST_BENCH_TB); then \
+	    cp $$fresh/tb/schio_tb.sv $(FAST_BENCH_TB).new.$$$$ && mv -f $(FAST_BENCH_TB).new.$$$$ $(FAST_BENCH_TB) || exit 1; \
+	fi; \
+	rm -rf $$fresh; \
+	echo "fast_sources: $(FAST_BENCH_TB) is the released bench with $(FAST_BENCH_PATCH)"
 
 # --------------------------------------------------------------------
 # Vectors of the deepest setting
