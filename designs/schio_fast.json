@@ -55,7 +55,7 @@
  "bench": {
   "top": "schio_tb",
   "files": [
-   "tb/schio_tb.sv"
+   "build/fast_sources/tb/schio_tb.sv"
   ],
   "inc": [],
   "data": [
@@ -65,7 +65,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=config",
+   "+test=config +then=sustained",
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
    "+test=malformed",

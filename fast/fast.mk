@@ -150,9 +150,14 @@ fast_signoff: fast_gds fast_views
 # --------------------------------------------------------------------
 
 # designs/schio_fast.json is generated from design.json by make fast_design and committed, because
-# sign-off reads each level's description from the repository.
+# sign-off reads each level's description from the repository. It takes the bench from
+# build/fast_sources with the released RTL and model, and the sustained test follows the
+# configuration run, since the locked runs fill the sign-off's twelve.
 FAST_DESIGN      := designs/schio_fast.json
-FAST_DESIGN_ARGS := --source design.json --period-ns 0.$(FAST_PERIOD_PS) --out $(FAST_DESIGN)
+FAST_TESTS       := sustained
+FAST_DESIGN_RUNS := --extend-run "+test=config" "+then=$(FAST_TESTS)"
+FAST_DESIGN_ARGS := --source design.json --period-ns 0.$(FAST_PERIOD_PS) --bench-sources $(FAST_SOURCES) \
+                    $(FAST_DESIGN_RUNS) --out $(FAST_DESIGN)
 
 .PHONY: fast_design fast_design_check fast_design_check_bad
 
@@ -162,12 +167,20 @@ fast_design:
 fast_design_check:
 	$(PYTHON_EXE) scripts/level_design.py $(FAST_DESIGN_ARGS) --check
 
-# The committed file held to release 1.0's period. The target fails if the check passes it.
+# The committed file held to release 1.0's period, and to the grade's description without the
+# sustained run. The target fails if the check passes either.
 fast_design_check_bad:
-	@if $(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.909 --out $(FAST_DESIGN) --check; then \
+	@if $(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.909 --bench-sources $(FAST_SOURCES) \
+	        $(FAST_DESIGN_RUNS) --out $(FAST_DESIGN) --check; then \
 	    echo "fast_design_check passed a description with another period"; exit 1; \
 	else \
 	    echo "fast_design_check rejected the other period as expected"; \
+	fi
+	@if $(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.$(FAST_PERIOD_PS) \
+	        --bench-sources $(FAST_SOURCES) --out $(FAST_DESIGN) --check; then \
+	    echo "fast_design_check passed a description without the sustained run"; exit 1; \
+	else \
+	    echo "fast_design_check rejected the description without the sustained run as expected"; \
 	fi
 
 # --------------------------------------------------------------------

@@ -9,7 +9,7 @@ import json
 import sys
 
 
-def level_design(source, clock, period_ns, sources=None, extend_runs=()):
+def level_design(source, clock, period_ns, sources=None, bench_sources=None, extend_runs=()):
     design = json.loads(json.dumps(source))
     matched = [entry for entry in design["clocks"] if entry["port"] == clock]
     if len(matched) != 1:
@@ -22,6 +22,10 @@ def level_design(source, clock, period_ns, sources=None, extend_runs=()):
         design["files"] = [f"{sources}/{path}" for path in design["files"]]
         design["bench"]["files"] = [f"{sources}/{path}" for path in design["bench"]["files"]]
         design["model"] = f"{sources}/{design['model']}"
+
+    # a patched copy of the bench alone, with the released RTL and model
+    if bench_sources:
+        design["bench"]["files"] = [f"{bench_sources}/{path}" for path in design["bench"]["files"]]
 
     plusargs = design["bench"]["plusargs"]
     for entry, more in extend_runs:
@@ -38,17 +42,23 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--sources", help="folder of patched copies of the RTL, the bench and the model")
+    parser.add_argument("--bench-sources", help="folder of a patched copy of the bench alone")
     parser.add_argument("--extend-run", nargs=2, action="append", default=[], metavar=("RUN", "PLUSARGS"),
                         help="plusargs appended to the run given by its plusargs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
     args = parser.parse_args()
+    if args.sources and args.bench_sources:
+        parser.error("--sources already moves the bench, so --bench-sources cannot be given with it")
 
     with open(args.source) as handle:
-        text = level_design(json.load(handle), args.clock, args.period_ns, args.sources, args.extend_run)
+        text = level_design(json.load(handle), args.clock, args.period_ns, args.sources, args.bench_sources,
+                            args.extend_run)
     changes = f"{args.clock} at {args.period_ns} ns"
     if args.sources:
         changes += f", sources from {args.sources}"
+    if args.bench_sources:
+        changes += f", bench from {args.bench_sources}"
     for entry, more in args.extend_run:
         changes += f", '{more}' after '{entry}'"
 

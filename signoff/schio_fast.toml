@@ -219,8 +219,16 @@ reason = "input FIFO words, read only after the synchronized write pointer has p
 # after, with VSS 25 um east of VDD. Each 16 um pad feeds the rail's M9 straps under it at five
 # points 3 um apart. The points below follow the strap positions of the floorplan and are
 # written by scripts/power_sources.py, which power_sources_check compares with this list.
+#
+# Power and drop are judged at the deepest legal setting, four iterations after each of four
+# exchanges. The sustained test follows the configuration run, and only its two steady frame
+# intervals are counted. It prints no frame_cycles line, which would otherwise replace the
+# workload run's bench_frame_cycles.
 [power]
-mode = "func"
+mode     = "func"
+workload = "test=config,then=sustained"
+from_ns  = "sustained_from_ns"
+to_ns    = "sustained_to_ns"
 
 [power.sources]
 VDD = [
