@@ -589,7 +589,7 @@ ci:
 	$(call ci_step,bad cases of the flow checks,$(MAKE) flow_checks_bad)
 	$(call ci_step,equivalence of the placed netlist,$(MAKE) equivalence)
 	$(call ci_step,floorplan and scan targets,$(MAKE) check_floorplan check_floorplan_bad keepout_edge_check power_sources_check power_sources_check_bad)
-	$(call ci_step,design description of the 1.2 GHz grade,$(MAKE) fast_design_check fast_design_check_bad)
+	$(call ci_step,design description$(comma) vectors and bench of the 1.2 GHz grade,$(MAKE) fast_design_check fast_design_check_bad fast_vectors_check fast_vectors_check_bad fast_bench fast_bench_sustained_bad)
 	$(call ci_step,1.2 GHz grade to placement,$(MAKE) fast_place)
 	$(call ci_step,spare cells of the 1.2 GHz grade,$(MAKE) fast_spares_checks)
 	$(call ci_step,eight-iteration revision's description and bench,$(MAKE) metal_design_check metal_design_check_bad metal_bench metal_bench_base_bad)

@@ -43,7 +43,7 @@ fast_level = $(MAKE) --no-print-directory $(FAST_LEVEL) $(1)
 fast_synth fast_floorplan fast_place fast_place_report fast_spares fast_cts fast_route fast_gds fast_picture fast_path_classes: $(KIT_DIR)/replacements.txt
 	$(call fast_level,$(patsubst fast_%,%,$@))
 
-fast_early: fast_place
+fast_early: fast_place fast_sources
 	signoff run signoff/schio_fast.toml --early $(FAST_BUILD)/place.def
 
 # --------------------------------------------------------------------
@@ -138,11 +138,17 @@ fast_checks:
 # The views are built first, so that the rebuilt check compares the committed ones with this layout's.
 FAST_VIEW_CHECKS := fast_views_check fast_views_check_bad fast_model_check fast_period_check_bad banned_check_bad
 
-fast_signoff: fast_gds fast_views
+# The sign-off reads the patched bench of build/fast_sources, and the checks of its vectors,
+# description and bench run after it.
+FAST_BENCH_CHECKS := fast_vectors_check fast_vectors_check_bad fast_design_check fast_design_check_bad fast_bench \
+                     fast_bench_sustained_bad
+
+fast_signoff: fast_gds fast_views fast_sources
 	@status=0; \
 	signoff run signoff/schio_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(call fast_level,-k $(FAST_CHECKS)) || status=1; \
 	$(MAKE) -k $(FAST_VIEW_CHECKS) || status=1; \
+	$(MAKE) -k $(FAST_BENCH_CHECKS) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------
@@ -205,6 +211,49 @@ fast_sources:
 	fi; \
 	rm -rf $$fresh; \
 	echo "fast_sources: $(FAST_BENCH_TB) is the released bench with $(FAST_BENCH_PATCH)"
+
+# The level's runs in the simulator, with the files, runs and period of its description, which
+# level_runs of eco/metal.mk reads through METAL_DESIGN. The workload run's interval is held to
+# the model's default one, and the sustained test's to the model's at four iterations after four
+# exchanges, with no frame_cycles line of its own.
+FAST_BENCH_DIR   := $(FAST_BUILD)/bench
+FAST_BENCH_FILES  = $(wildcard tb/models/*.v) $(FAST_BENCH_TB)
+FAST_SUSTAINED    = test-config_then-$(FAST_TESTS)
+FAST_DEEPEST      = $$($(PYTHON) model/schio_model.py --config 129d1044 | sed -n 's/^frame_cycles //p')
+
+.PHONY: fast_bench fast_bench_runs fast_bench_sustained_bad
+
+fast_bench_runs: METAL_DESIGN = $(FAST_DESIGN)
+fast_bench_runs:
+	$(call level_runs,$(FAST_BENCH_DIR)/simulator,$(call simulate_bench,$(BENCH_RTL) $(FAST_BENCH_FILES),))
+
+fast_bench: fast_sources
+	$(MAKE) --no-print-directory fast_bench_runs
+	$(PYTHON) model/schio_model.py > $(FAST_BENCH_DIR)/model.log
+	$(PYTHON) scripts/bench_figure.py --log $(FAST_BENCH_DIR)/simulator/test-workload.log --model $(FAST_BENCH_DIR)/model.log
+	@log=$(FAST_BENCH_DIR)/simulator/$(FAST_SUSTAINED).log; deepest=$(FAST_DEEPEST); \
+	test -n "$$deepest" || { echo "the model gave no frame interval at four iterations"; exit 1; }; \
+	grep -q "^FIGURE sustained_frame_cycles $$deepest$$" $$log \
+	    || { grep "^FIGURE" $$log; echo "$$log: the sustained interval is not the model's $$deepest"; exit 1; }; \
+	! grep -q "^FIGURE frame_cycles " $$log || { echo "$$log prints frame_cycles"; exit 1; }; \
+	grep "^FIGURE sustained" $$log; echo "fast_bench: the sustained interval is the model's $$deepest cycles"
+
+# The sustained test on a copy of the vectors in which one decoded beat of frame 0 is changed.
+# The target fails unless the run fails at that beat.
+FAST_BENCH_BAD := $(FAST_BENCH_DIR)/sustained_bad
+
+fast_bench_sustained_bad: fast_sources
+	rm -rf $(FAST_BENCH_BAD) && mkdir -p $(FAST_BENCH_BAD)/cases
+	cp tests/cases/*.hex $(FAST_BENCH_BAD)/cases/
+	sed -i '20{s/^0/1/;t;s/^./0/}' $(FAST_BENCH_BAD)/cases/$(FAST_VECTOR_SET).decoded.hex
+	@if $(call simulate_bench,$(BENCH_RTL) $(FAST_BENCH_FILES),+test=sustained +cases=$(FAST_BENCH_BAD)/cases \
+	        +period_ns=0.$(FAST_PERIOD_PS)) > $(FAST_BENCH_BAD)/run.log 2>&1; then \
+	    tail -3 $(FAST_BENCH_BAD)/run.log; echo "the sustained test passed a changed decoded beat"; exit 1; \
+	elif grep -q "^BENCH FAIL: frame 0 ($(FAST_VECTOR_SET) 0) beat 18: expected" $(FAST_BENCH_BAD)/run.log; then \
+	    grep "^BENCH FAIL" $(FAST_BENCH_BAD)/run.log; echo "the sustained test rejected the changed beat as expected"; \
+	else \
+	    grep "BENCH\|rror" $(FAST_BENCH_BAD)/run.log | tail -5; echo "the sustained test failed without naming the beat"; exit 1; \
+	fi
 
 # --------------------------------------------------------------------
 # Vectors of the deepest setting
