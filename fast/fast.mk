@@ -396,3 +396,42 @@ FAST_RECORD_PICTURE ?= runs/14_fast_layout.png
 
 fast_record_picture: fast_picture
 	convert $(FAST_BUILD)/final.png -resize 50% -colors 64 $(FAST_RECORD_PICTURE)
+
+# --------------------------------------------------------------------
+# Power at the deepest setting on the other base levels
+# --------------------------------------------------------------------
+
+# Copies of the sign-off configurations of the grade, schio and schio-eco in build/deep_power,
+# whose layouts, kit and views are read from DEEP_POWER_FROM, for the power and drop analysis
+# of four iterations after each of four exchanges (--only power,ir). schio and schio-eco keep
+# their period of 909 ps and take a description with the grade's bench and runs, and [power]
+# names the sustained run and its window as the grade's does. The copies are no sign-off
+# configurations of those levels.
+DEEP_POWER_DIR  ?= build/deep_power
+DEEP_POWER_FROM ?= build
+DEEP_POWER_KEYS  = workload = "test=config,then=$(FAST_TESTS)"\nfrom_ns  = "sustained_from_ns"\nto_ns    = "sustained_to_ns"
+
+# deep_power_config CONFIG COPY DESIGN: CONFIG with its build paths moved and DESIGN as its description
+deep_power_config = sed -e 's|"build/|"$(DEEP_POWER_FROM)/|g' -e 's|^design  *= .*|design  = "$(3)"|' $(1) > $(2) \
+    && grep -q '^design  = "$(3)"$$' $(2) && ! grep -v '^design ' $(2) | grep -q '"build/' \
+    || { echo "$(2): the description was not set or a path into build/ is left"; exit 1; }
+
+.PHONY: deep_power_configs
+
+deep_power_configs: fast_sources
+	@mkdir -p $(DEEP_POWER_DIR)
+	$(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.909 --bench-sources $(FAST_SOURCES) \
+	    $(FAST_DESIGN_RUNS) --out $(DEEP_POWER_DIR)/design.json
+	@$(call deep_power_config,signoff/schio_fast.toml,$(DEEP_POWER_DIR)/schio_fast.toml,$(FAST_DESIGN))
+	@grep -q '^workload = "test=config,then=$(FAST_TESTS)"$$' $(DEEP_POWER_DIR)/schio_fast.toml \
+	    || { echo "signoff/schio_fast.toml does not name the sustained run"; exit 1; }
+	@for level in schio schio_eco; do \
+	    $(call deep_power_config,signoff/$$level.toml,$(DEEP_POWER_DIR)/$$level.toml.new,$(DEEP_POWER_DIR)/design.json); \
+	    sed -i '/^\[power\]$$/,/^\[power.sources\]$$/ s|^mode = "func"$$|mode     = "func"\n$(DEEP_POWER_KEYS)|' \
+	        $(DEEP_POWER_DIR)/$$level.toml.new; \
+	    grep -q '^workload = "test=config,then=$(FAST_TESTS)"$$' $(DEEP_POWER_DIR)/$$level.toml.new \
+	        || { echo "signoff/$$level.toml: no [power] mode line to follow"; exit 1; }; \
+	    mv $(DEEP_POWER_DIR)/$$level.toml.new $(DEEP_POWER_DIR)/$$level.toml; \
+	done
+	@for config in $(DEEP_POWER_DIR)/*.toml; do signoff validate $$config > /dev/null || { echo "$$config is not valid"; exit 1; }; done
+	@echo "deep_power_configs: $(DEEP_POWER_DIR) holds the copies of schio-fast, schio and schio-eco on $(DEEP_POWER_FROM)"
