@@ -45,6 +45,9 @@ schio-eco,synth_cells,52298
 schio-eco,timed_endpoints,60504
 schio-eco,wire_length_um,435780
 schio-fast,bench_frame_cycles,5616
+schio-fast,bench_sustained_frame_cycles,8944
+schio-fast,bench_sustained_from_ns,50304.4
+schio-fast,bench_sustained_to_ns,65205.1
 schio-fast,cell_area_um2,10176.2
 schio-fast,core_area_um2,49735.3
 schio-fast,die_area_um2,51736.4
@@ -53,9 +56,9 @@ schio-fast,exceptions,11
 schio-fast,hold_slack_ns,0.006234
 schio-fast,max_delays_ns,10.833
 schio-fast,period_ns,0.833
-schio-fast,power_mw,84.4492
+schio-fast,power_mw,90.5155
 schio-fast,setup_slack_ns,0.027275
-schio-fast,slice_power_mw,51.0792
+schio-fast,slice_power_mw,57.1455
 schio-fast,synth_cells,53690
 schio-fast,timed_endpoints,60740
 schio-fast,wire_length_um,447318
