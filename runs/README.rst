@@ -75,6 +75,11 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 56     f931030   grade sign-off      +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
 57     f931030   metal ECO           +27.3 (x)   0         +6.2      0          0      10,176      ``21_release_1_4.rst``
 58     f931030   compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``21_release_1_4.rst``
+59     53ecaae   grade, bench        n/a         n/a       n/a       n/a        n/a    n/a         ``22_deepest_setting.rst``
+60     53ecaae   grade, power        n/a         n/a       n/a       n/a        n/a    n/a         ``22_deepest_setting.rst``
+61     53ecaae   schio, power        n/a         n/a       n/a       n/a        n/a    n/a         ``22_deepest_setting.rst``
+62     53ecaae   ECO, power          n/a         n/a       n/a       n/a        n/a    n/a         ``22_deepest_setting.rst``
+63     53ecaae   grade, record       n/a         n/a       n/a       n/a        n/a    n/a         ``22_deepest_setting.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
