@@ -5,6 +5,7 @@
 
 FAST_BUILD       ?= build/fast
 FAST_VIEWS_DIR   ?= build/views_fast
+FAST_SOURCES     ?= build/fast_sources
 FAST_PERIOD_PS   := 833
 
 # Level settings
@@ -42,7 +43,7 @@ fast_level = $(MAKE) --no-print-directory $(FAST_LEVEL) $(1)
 fast_synth fast_floorplan fast_place fast_place_report fast_spares fast_cts fast_route fast_gds fast_picture fast_path_classes: $(KIT_DIR)/replacements.txt
 	$(call fast_level,$(patsubst fast_%,%,$@))
 
-fast_early: fast_place
+fast_early: fast_place fast_sources
 	signoff run signoff/schio_fast.toml --early $(FAST_BUILD)/place.def
 
 # --------------------------------------------------------------------
@@ -137,11 +138,17 @@ fast_checks:
 # The views are built first, so that the rebuilt check compares the committed ones with this layout's.
 FAST_VIEW_CHECKS := fast_views_check fast_views_check_bad fast_model_check fast_period_check_bad banned_check_bad
 
-fast_signoff: fast_gds fast_views
+# The sign-off reads the patched bench of build/fast_sources, and the checks of its vectors,
+# description and bench run after it.
+FAST_BENCH_CHECKS := fast_vectors_check fast_vectors_check_bad fast_design_check fast_design_check_bad fast_bench \
+                     fast_bench_sustained_bad
+
+fast_signoff: fast_gds fast_views fast_sources
 	@status=0; \
 	signoff run signoff/schio_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(call fast_level,-k $(FAST_CHECKS)) || status=1; \
 	$(MAKE) -k $(FAST_VIEW_CHECKS) || status=1; \
+	$(MAKE) -k $(FAST_BENCH_CHECKS) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------
@@ -149,9 +156,14 @@ fast_signoff: fast_gds fast_views
 # --------------------------------------------------------------------
 
 # designs/schio_fast.json is generated from design.json by make fast_design and committed, because
-# sign-off reads each level's description from the repository.
+# sign-off reads each level's description from the repository. It takes the bench from
+# build/fast_sources with the released RTL and model, and the sustained test follows the
+# configuration run, since the locked runs fill the sign-off's twelve.
 FAST_DESIGN      := designs/schio_fast.json
-FAST_DESIGN_ARGS := --source design.json --period-ns 0.$(FAST_PERIOD_PS) --out $(FAST_DESIGN)
+FAST_TESTS       := sustained
+FAST_DESIGN_RUNS := --extend-run "+test=config" "+then=$(FAST_TESTS)"
+FAST_DESIGN_ARGS := --source design.json --period-ns 0.$(FAST_PERIOD_PS) --bench-sources $(FAST_SOURCES) \
+                    $(FAST_DESIGN_RUNS) --out $(FAST_DESIGN)
 
 .PHONY: fast_design fast_design_check fast_design_check_bad
 
@@ -161,12 +173,125 @@ fast_design:
 fast_design_check:
 	$(PYTHON_EXE) scripts/level_design.py $(FAST_DESIGN_ARGS) --check
 
-# The committed file held to release 1.0's period. The target fails if the check passes it.
+# The committed file held to release 1.0's period, and to the grade's description without the
+# sustained run. The target fails if the check passes either.
 fast_design_check_bad:
-	@if $(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.909 --out $(FAST_DESIGN) --check; then \
+	@if $(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.909 --bench-sources $(FAST_SOURCES) \
+	        $(FAST_DESIGN_RUNS) --out $(FAST_DESIGN) --check; then \
 	    echo "fast_design_check passed a description with another period"; exit 1; \
 	else \
 	    echo "fast_design_check rejected the other period as expected"; \
+	fi
+	@if $(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.$(FAST_PERIOD_PS) \
+	        --bench-sources $(FAST_SOURCES) --out $(FAST_DESIGN) --check; then \
+	    echo "fast_design_check passed a description without the sustained run"; exit 1; \
+	else \
+	    echo "fast_design_check rejected the description without the sustained run as expected"; \
+	fi
+
+# --------------------------------------------------------------------
+# Patched bench of the grade
+# --------------------------------------------------------------------
+
+# The released bench stays as it is. fast/sustained_bench.patch adds the chaining of tests and the
+# sustained test to a copy, and a patch that does not apply cleanly stops the target. The copy is
+# replaced by a rename and only when its content differs, so that a run reading it meanwhile
+# never finds it missing or half written.
+FAST_BENCH_PATCH := fast/sustained_bench.patch
+FAST_BENCH_TB    := $(FAST_SOURCES)/tb/schio_tb.sv
+
+.PHONY: fast_sources
+
+fast_sources:
+	@fresh=$(FAST_SOURCES).new.$$$$; \
+	rm -rf $$fresh && mkdir -p $$fresh/tb $(dir $(FAST_BENCH_TB)) && cp tb/schio_tb.sv $$fresh/tb/ || exit 1; \
+	patch --no-backup-if-mismatch -s -p1 -F0 -d $$fresh < $(FAST_BENCH_PATCH) || { rm -rf $$fresh; exit 1; }; \
+	if ! cmp -s $$fresh/tb/schio_tb.sv $(FAST_BENCH_TB); then \
+	    cp $$fresh/tb/schio_tb.sv $(FAST_BENCH_TB).new.$$$$ && mv -f $(FAST_BENCH_TB).new.$$$$ $(FAST_BENCH_TB) || exit 1; \
+	fi; \
+	rm -rf $$fresh; \
+	echo "fast_sources: $(FAST_BENCH_TB) is the released bench with $(FAST_BENCH_PATCH)"
+
+# The level's runs in the simulator, with the files, runs and period of its description, which
+# level_runs of eco/metal.mk reads through METAL_DESIGN. The workload run's interval is held to
+# the model's default one, and the sustained test's to the model's at four iterations after four
+# exchanges, with no frame_cycles line of its own.
+FAST_BENCH_DIR   := $(FAST_BUILD)/bench
+FAST_BENCH_FILES  = $(wildcard tb/models/*.v) $(FAST_BENCH_TB)
+FAST_SUSTAINED    = test-config_then-$(FAST_TESTS)
+FAST_DEEPEST      = $$($(PYTHON) model/schio_model.py --config 129d1044 | sed -n 's/^frame_cycles //p')
+
+.PHONY: fast_bench fast_bench_runs fast_bench_sustained_bad
+
+fast_bench_runs: METAL_DESIGN = $(FAST_DESIGN)
+fast_bench_runs:
+	$(call level_runs,$(FAST_BENCH_DIR)/simulator,$(call simulate_bench,$(BENCH_RTL) $(FAST_BENCH_FILES),))
+
+fast_bench: fast_sources
+	$(MAKE) --no-print-directory fast_bench_runs
+	$(PYTHON) model/schio_model.py > $(FAST_BENCH_DIR)/model.log
+	$(PYTHON) scripts/bench_figure.py --log $(FAST_BENCH_DIR)/simulator/test-workload.log --model $(FAST_BENCH_DIR)/model.log
+	@log=$(FAST_BENCH_DIR)/simulator/$(FAST_SUSTAINED).log; deepest=$(FAST_DEEPEST); \
+	test -n "$$deepest" || { echo "the model gave no frame interval at four iterations"; exit 1; }; \
+	grep -q "^FIGURE sustained_frame_cycles $$deepest$$" $$log \
+	    || { grep "^FIGURE" $$log; echo "$$log: the sustained interval is not the model's $$deepest"; exit 1; }; \
+	! grep -q "^FIGURE frame_cycles " $$log || { echo "$$log prints frame_cycles"; exit 1; }; \
+	grep "^FIGURE sustained" $$log; echo "fast_bench: the sustained interval is the model's $$deepest cycles"
+
+# The sustained test on a copy of the vectors in which one decoded beat of frame 0 is changed.
+# The target fails unless the run fails at that beat.
+FAST_BENCH_BAD := $(FAST_BENCH_DIR)/sustained_bad
+
+fast_bench_sustained_bad: fast_sources
+	rm -rf $(FAST_BENCH_BAD) && mkdir -p $(FAST_BENCH_BAD)/cases
+	cp tests/cases/*.hex $(FAST_BENCH_BAD)/cases/
+	sed -i '20{s/^0/1/;t;s/^./0/}' $(FAST_BENCH_BAD)/cases/$(FAST_VECTOR_SET).decoded.hex
+	@if $(call simulate_bench,$(BENCH_RTL) $(FAST_BENCH_FILES),+test=sustained +cases=$(FAST_BENCH_BAD)/cases \
+	        +period_ns=0.$(FAST_PERIOD_PS)) > $(FAST_BENCH_BAD)/run.log 2>&1; then \
+	    tail -3 $(FAST_BENCH_BAD)/run.log; echo "the sustained test passed a changed decoded beat"; exit 1; \
+	elif grep -q "^BENCH FAIL: frame 0 ($(FAST_VECTOR_SET) 0) beat 18: expected" $(FAST_BENCH_BAD)/run.log; then \
+	    grep "^BENCH FAIL" $(FAST_BENCH_BAD)/run.log; echo "the sustained test rejected the changed beat as expected"; \
+	else \
+	    grep "BENCH\|rror" $(FAST_BENCH_BAD)/run.log | tail -5; echo "the sustained test failed without naming the beat"; exit 1; \
+	fi
+
+# --------------------------------------------------------------------
+# Vectors of the deepest setting
+# --------------------------------------------------------------------
+
+# The set of four iterations after each of four exchanges comes from the released model's
+# generator with a seed of its own (scripts/sustained_vectors.py), beside the released sets.
+FAST_VECTOR_SET   := iterations4_exchanges4
+FAST_VECTOR_FILES := $(addprefix $(FAST_VECTOR_SET).,config.hex symbols.hex decoded.hex)
+FAST_VECTORS_DIR  := $(FAST_BUILD)/vectors
+FAST_GENERATE      = $(PYTHON) scripts/sustained_vectors.py --processes $(SCHIO_THREADS)
+
+.PHONY: fast_vectors fast_vectors_check fast_vectors_check_bad
+
+fast_vectors:
+	$(FAST_GENERATE) --output-dir tests/cases
+
+fast_vectors_check:
+	rm -rf $(FAST_VECTORS_DIR)/fresh && mkdir -p $(FAST_VECTORS_DIR)/fresh
+	$(FAST_GENERATE) --output-dir $(FAST_VECTORS_DIR)/fresh > $(FAST_VECTORS_DIR)/fresh.log
+	@$(call compare_vectors,$(FAST_VECTORS_DIR)/fresh,tests/cases,$(FAST_VECTOR_FILES))
+	@echo "fast_vectors_check: $(words $(FAST_VECTOR_FILES)) files equal to a fresh generation"
+
+# The comparison of the committed files with a copy in which one expected beat is changed. The
+# target fails unless the comparison fails at that beat.
+fast_vectors_check_bad:
+	rm -rf $(FAST_VECTORS_DIR)/bad && mkdir -p $(FAST_VECTORS_DIR)/bad
+	cp $(addprefix tests/cases/,$(FAST_VECTOR_FILES)) $(FAST_VECTORS_DIR)/bad/
+	sed -i '20{s/^0/1/;t;s/^./0/}' $(FAST_VECTORS_DIR)/bad/$(FAST_VECTOR_SET).decoded.hex
+	@! cmp -s tests/cases/$(FAST_VECTOR_SET).decoded.hex $(FAST_VECTORS_DIR)/bad/$(FAST_VECTOR_SET).decoded.hex \
+	    || { echo "the bad copy changed nothing"; exit 1; }
+	@if ( $(call compare_vectors,tests/cases,$(FAST_VECTORS_DIR)/bad,$(FAST_VECTOR_FILES)) ) \
+	        > $(FAST_VECTORS_DIR)/bad.log 2>&1; then \
+	    echo "fast_vectors_check passed a changed decoded beat"; exit 1; \
+	elif grep -q "$(FAST_VECTOR_SET).decoded.hex differ: .* line 20" $(FAST_VECTORS_DIR)/bad.log; then \
+	    cat $(FAST_VECTORS_DIR)/bad.log; echo "fast_vectors_check rejected the changed beat as expected"; \
+	else \
+	    cat $(FAST_VECTORS_DIR)/bad.log; echo "fast_vectors_check failed without naming the changed file"; exit 1; \
 	fi
 
 # --------------------------------------------------------------------
@@ -271,3 +396,42 @@ FAST_RECORD_PICTURE ?= runs/14_fast_layout.png
 
 fast_record_picture: fast_picture
 	convert $(FAST_BUILD)/final.png -resize 50% -colors 64 $(FAST_RECORD_PICTURE)
+
+# --------------------------------------------------------------------
+# Power at the deepest setting on the other base levels
+# --------------------------------------------------------------------
+
+# Copies of the sign-off configurations of the grade, schio and schio-eco in build/deep_power,
+# whose layouts, kit and views are read from DEEP_POWER_FROM, for the power and drop analysis
+# of four iterations after each of four exchanges (--only power,ir). schio and schio-eco keep
+# their period of 909 ps and take a description with the grade's bench and runs, and [power]
+# names the sustained run and its window as the grade's does. The copies are no sign-off
+# configurations of those levels.
+DEEP_POWER_DIR  ?= build/deep_power
+DEEP_POWER_FROM ?= build
+DEEP_POWER_KEYS  = workload = "test=config,then=$(FAST_TESTS)"\nfrom_ns  = "sustained_from_ns"\nto_ns    = "sustained_to_ns"
+
+# deep_power_config CONFIG COPY DESIGN: CONFIG with its build paths moved and DESIGN as its description
+deep_power_config = sed -e 's|"build/|"$(DEEP_POWER_FROM)/|g' -e 's|^design  *= .*|design  = "$(3)"|' $(1) > $(2) \
+    && grep -q '^design  = "$(3)"$$' $(2) && ! grep -v '^design ' $(2) | grep -q '"build/' \
+    || { echo "$(2): the description was not set or a path into build/ is left"; exit 1; }
+
+.PHONY: deep_power_configs
+
+deep_power_configs: fast_sources
+	@mkdir -p $(DEEP_POWER_DIR)
+	$(PYTHON_EXE) scripts/level_design.py --source design.json --period-ns 0.909 --bench-sources $(FAST_SOURCES) \
+	    $(FAST_DESIGN_RUNS) --out $(DEEP_POWER_DIR)/design.json
+	@$(call deep_power_config,signoff/schio_fast.toml,$(DEEP_POWER_DIR)/schio_fast.toml,$(FAST_DESIGN))
+	@grep -q '^workload = "test=config,then=$(FAST_TESTS)"$$' $(DEEP_POWER_DIR)/schio_fast.toml \
+	    || { echo "signoff/schio_fast.toml does not name the sustained run"; exit 1; }
+	@for level in schio schio_eco; do \
+	    $(call deep_power_config,signoff/$$level.toml,$(DEEP_POWER_DIR)/$$level.toml.new,$(DEEP_POWER_DIR)/design.json); \
+	    sed -i '/^\[power\]$$/,/^\[power.sources\]$$/ s|^mode = "func"$$|mode     = "func"\n$(DEEP_POWER_KEYS)|' \
+	        $(DEEP_POWER_DIR)/$$level.toml.new; \
+	    grep -q '^workload = "test=config,then=$(FAST_TESTS)"$$' $(DEEP_POWER_DIR)/$$level.toml.new \
+	        || { echo "signoff/$$level.toml: no [power] mode line to follow"; exit 1; }; \
+	    mv $(DEEP_POWER_DIR)/$$level.toml.new $(DEEP_POWER_DIR)/$$level.toml; \
+	done
+	@for config in $(DEEP_POWER_DIR)/*.toml; do signoff validate $$config > /dev/null || { echo "$$config is not valid"; exit 1; }; done
+	@echo "deep_power_configs: $(DEEP_POWER_DIR) holds the copies of schio-fast, schio and schio-eco on $(DEEP_POWER_FROM)"
