@@ -39,6 +39,13 @@ reviewer with only the requirements and that plan. Their covers are the derivati
 runs 36 to 42 (``runs/20_compact_floorplan.rst``), its sign-off in the release, runs 47 and 53
 (``runs/21_release_1_4.rst``), and the checks named.
 
+R50 to R56 came from a review of the plan for release 1.5 (specification section 19: the drop at
+every setting and bump phase and the revision's supply change), by one reviewer with only the
+requirements and that plan. Their covers are the grade's runs at its deepest setting
+(``runs/22_deepest_setting.rst``), the revision's supply attempts
+(``runs/23_revision_supply.rst``), the phase sweeps (``runs/24_bump_phase.rst``) and the
+checks named.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -529,3 +536,71 @@ runs 36 to 42 (``runs/20_compact_floorplan.rst``), its sign-off in the release, 
      - low
      - Section 18.1 uses the floorplan check's figure throughout.
      - the floorplan check's printed core area in run 47
+   * - R50
+     - The choice of attempt and the sign-off looked at the origin alone. The grade at four
+       iterations after four exchanges passes at 2.96% there, but the fit gives 3.8% where a
+       VDD column has just left the outline, and the plan took attempt C only if B failed at
+       the origin.
+     - high
+     - Section 19.4 chooses the attempt on the worst phase. The sweep covers every level's
+       grid at its deepest setting, and each phase above 3% that no attempt closes is named in
+       the README's known weaknesses and in the integration notes with its figure. The sweep
+       is an analysis that ``make signoff`` does not run, so the misses are not rows of
+       ``signoff/pending``.
+     - the sweeps of ``runs/24_bump_phase.rst``
+   * - R51
+     - The slice takes the whole 3% with ideal sources at its pads, so the receiver's bump and
+       wiring have no share. At 2.96% the grade leaves 0.2 mV, about 21 mOhm for each VSS
+       bump path at 9.7 mA.
+     - high
+     - Section 19.6 states that the slice's limit of 3% is its share with ideal sources at the
+       pads, and the integration notes give the receiver the slice's measured drop at each
+       phase, against which the receiver's own share is set. The limit is the
+       specification's and is not changed.
+     - integration notes section 8, with the figures of runs 59 to 63 and the sweeps
+   * - R52
+     - The predictions of A and B did not follow the fit. A took its saving from the unscaled
+       distance term (3.10% against 3.05%), and B took the derivative's step from 4.32 to
+       2.88 um (0.35 points) where the revision's step from 8.64 to 2.88 um removes about
+       1.1 points.
+     - medium
+     - Section 19.4 gives 3.05% and 2.0% at the origin. A measured 3.02% and B 2.11%.
+     - the revision's attempts A and B at the origin (``runs/23_revision_supply.rst``)
+   * - R53
+     - The sweep's grid misses the worst phases. The feed points are fixed straps, so the drop
+       is constant in x between events and jumps at them. The worst VDD interval of the
+       released outline (4.72 to 6.96 um, 47.7 um from the worst point) lies between grid
+       points, and the one-row band in y is worst at its edges, not at dy = 25 um.
+     - medium
+     - ``power_sources.py --intervals`` lists the x intervals, and the sweep adds one phase
+       inside each rail's worst interval at the band's edges, (5.8, 32.9) and (32.4, 32.9) um
+       on the released outline and four phases on the derivative.
+     - the sweeps of ``runs/24_bump_phase.rst``, and ``power_sources_check_bad``, which sees
+       a phase outside one pitch rejected
+   * - R54
+     - The pad model drops a bump that crosses the outline, although in an abutted row it
+       lands on both slices, and a row pitch cannot be chosen, because abutted slices stand
+       at their own width. Only the array's x offset and the row's y phase are free.
+     - medium
+     - Section 19.2 keeps the sign-off's pessimistic model and says so, and
+       ``power_sources.py --crossing`` also feeds the straps under a crossing pad's inside
+       part. The integration notes give the phases that hold under each model, and the
+       landing of crossing bumps that the receiver must provide.
+     - the sweep's runs with ``--crossing`` in ``runs/24_bump_phase.rst``
+   * - R55
+     - B and C reroute signal nets, but ``--only power,ir`` runs no timing, routing, DRC, LVS
+       or frozen check, and a clock wire on M6 or M7 under a new strap would have to move.
+     - medium
+     - The chosen attempt is signed off whole. The rerouted nets keep the clock nets fixed,
+       and the attempt's record gives their count, the overflow and setup and hold before and
+       after.
+     - the revision's attempt B with its checks (``runs/23_revision_supply.rst``) and its
+       sign-off in the release
+   * - R56
+     - The plan said every level but the derivative exceeds 3% while its table gave ``schio``
+       2.9%, and section 18.4 put the VDD column at 275 um over the files, which lie 2 to
+       10 um east of it.
+     - low
+     - Both are corrected. ``schio`` at the default is 3.0% at the farthest column by the
+       fit.
+     - the text of sections 18.4 and 19.3
