@@ -44,8 +44,8 @@ def phase_config(config_text, block):
 
 
 def run_phase(args, config_text, phase):
-    label = f"x{phase[0]:g}_y{phase[1]:g}"
-    sources = feed_points(args.def_path, phase)
+    label = f"x{phase[0]:g}_y{phase[1]:g}" + ("_crossing" if args.crossing else "")
+    sources = feed_points(args.def_path, phase, args.crossing)
     if not all(sources.values()):
         return label, phase, sources, {"error": "a rail has no bump over the outline"}
     config = os.path.join(args.out, f"{label}.toml")
@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--cores", type=int, default=2)
     parser.add_argument("--reuse", action="store_true", help="read reports that a former sweep left")
     parser.add_argument("--limit", type=float, default=3.0)
+    parser.add_argument("--crossing", action="store_true",
+                        help="pads over the outline's edge also feed the straps under their inside part")
     args = parser.parse_args()
 
     try:

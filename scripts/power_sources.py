@@ -43,10 +43,18 @@ def read_layout(def_path):
     return read_outline(def_path), read_straps(def_path)
 
 
-def feed_points(layout, offset=(0.0, 0.0)):
+def pad_overlaps(polygon, x, y):
+    half = PAD / 2
+    return any(inside(polygon, x + dx, y + dy) for dx in (-half, 0.0, half) for dy in (-half, 0.0, half))
+
+
+def feed_points(layout, offset=(0.0, 0.0), crossing=False):
     polygon, straps = read_layout(layout) if isinstance(layout, str) else layout
     width = max(x for x, _ in polygon)
     height = max(y for _, y in polygon)
+    # With crossing, a pad over the outline's edge also feeds the straps under its inside part,
+    # as it does where the top level lands a bump that crosses two slices on both.
+    reach = PAD / 2 if crossing else -PAD / 2
     sources = {}
     for net, rail_offset in RAIL_OFFSET.items():
         # Straps are upright on M9, so each one that lies wholly under a pad feeds it.
@@ -56,27 +64,29 @@ def feed_points(layout, offset=(0.0, 0.0)):
                    for x in columns]
         # A shifted array starts at its first bump east and north of the origin.
         points = []
-        y = (FIRST_ROW + offset[1]) % BUMP_PITCH
-        while y + PAD / 2 <= height:
-            x = (FIRST_ROW + rail_offset + offset[0]) % BUMP_PITCH
-            while x + PAD / 2 <= width:
-                if pad_inside(polygon, x, y):
+        y = (FIRST_ROW + offset[1]) % BUMP_PITCH - (BUMP_PITCH if crossing else 0.0)
+        while y - reach <= height:
+            x = (FIRST_ROW + rail_offset + offset[0]) % BUMP_PITCH - (BUMP_PITCH if crossing else 0.0)
+            while x - reach <= width:
+                if pad_overlaps(polygon, x, y) if crossing else pad_inside(polygon, x, y):
                     for center, box in columns:
                         if x - PAD / 2 <= box[0] and box[2] <= x + PAD / 2:
                             for step in range(POINTS):
-                                points.append((center, y + (step - POINTS // 2) * POINT_STEP))
+                                point_y = y + (step - POINTS // 2) * POINT_STEP
+                                if box[1] <= point_y <= box[3] and inside(polygon, center, point_y):
+                                    points.append((center, point_y))
                 x += BUMP_PITCH
             y += BUMP_PITCH
         sources[net] = points
     return sources
 
 
-def phase_intervals(layout, offset_y, point, step=0.01):
+def phase_intervals(layout, offset_y, point, step=0.01, crossing=False):
     """Ranges of the x phase over which the feed points stay the same, at one y phase, with each
     rail's distance in x from the point to its nearest fed strap."""
     intervals = []
     for index in range(round(BUMP_PITCH / step)):
-        sources = feed_points(layout, (index * step, offset_y))
+        sources = feed_points(layout, (index * step, offset_y), crossing)
         key = tuple(tuple(sorted({round(x, 3) for x, _ in sources[net]})) for net in RAIL_OFFSET)
         if intervals and intervals[-1][2] == key:
             intervals[-1][1] = (index + 1) * step
@@ -109,6 +119,8 @@ def main():
     parser.add_argument("--config", help="compare with this configuration's [power.sources] instead of printing")
     parser.add_argument("--offset", default="0,0",
                         help="bump array shifted east and north by X,Y um, each within one pitch")
+    parser.add_argument("--crossing", action="store_true",
+                        help="also feed straps under the inside part of pads that cross the outline")
     parser.add_argument("--intervals", metavar="X,Y",
                         help="list the x phases with one feed set at the offset's y, and each rail's distance from X,Y")
     args = parser.parse_args()
@@ -121,12 +133,13 @@ def main():
         point = tuple(float(value) for value in args.intervals.split(","))
         print(f"x phase (um)        distance in x from ({point[0]:g}, {point[1]:g}) to the nearest fed strap (um)")
         print(f"{'from':>8}{'to':>8}" + "".join(f"{net:>8}" for net in RAIL_OFFSET))
-        for start, end, distances in phase_intervals(read_layout(args.def_path), offset[1], point):
+        for start, end, distances in phase_intervals(read_layout(args.def_path), offset[1], point,
+                                                      crossing=args.crossing):
             print(f"{start:8.2f}{end:8.2f}" + "".join(f"{value:8.1f}" if value is not None else "    none"
                                                      for value in distances))
         return 0
 
-    sources = feed_points(args.def_path, offset)
+    sources = feed_points(args.def_path, offset, args.crossing)
     if not all(sources.values()):
         print(f"POWER SOURCES FAIL: no feed point for {[net for net, points in sources.items() if not points]}")
         return 1
