@@ -1,18 +1,27 @@
 # --------------------------------------------------------------------
 # metal_route.tcl
-# Route the patch's nets on M2 to M4
+# Route a metal ECO's nets in a scratch copy
 # --------------------------------------------------------------------
 
 source flow/setup.tcl
 
-# Every net but the patch's is special wiring in this copy, so the router sees it as fixed and
-# routes the patch's nets alone.
-read_def $build_dir/scratch.def
-set_routing_layers -signal M2-M4
+# Every net but those to route is special wiring in this copy, so the router sees it as fixed and
+# routes them alone. The patch takes M2 to M4, and the supply step's reroute up to M7.
+set stem      scratch
+set top_layer M4
+if {[info exists ::env(SCHIO_METAL_STEM)]} {
+    set stem $::env(SCHIO_METAL_STEM)
+}
+if {[info exists ::env(SCHIO_METAL_TOP_LAYER)]} {
+    set top_layer $::env(SCHIO_METAL_TOP_LAYER)
+}
+read_def $build_dir/$stem.def
+set_routing_layers -signal M2-$top_layer
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/metal_congestion.rpt
-detailed_route -bottom_routing_layer M1 -top_routing_layer M4 -output_drc $report_dir/metal_drc.rpt -verbose 1
+set prefix [expr {$stem eq "scratch" ? "metal" : $stem}]
+global_route -congestion_report_file $report_dir/${prefix}_congestion.rpt
+detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $report_dir/${prefix}_drc.rpt -verbose 1
 
-write_def $build_dir/scratch_routed.def
+write_def $build_dir/${stem}_routed.def
