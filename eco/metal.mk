@@ -151,16 +151,79 @@ METAL_PATCH_FILE := $(METAL_BUILD)/patch.tcl
 METAL_ENV         = PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) SCHIO_BUILD=$(METAL_BUILD) \
                     SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) SCHIO_SLVT=1 SCHIO_METAL_PATCH=$(abspath $(METAL_PATCH_FILE))
 METAL_INPUTS      = $(METAL_BASE_DIR)/final.odb $(METAL_BASE_DIR)/final.def $(METAL_PATCH) $(FLOW_SETUP) \
-                    flow/metal_eco.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/metal_route.py scripts/merge_gds.py
+                    flow/metal_eco.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/metal_route.py scripts/merge_gds.py \
+                    $(if $(filter-out released,$(METAL_SUPPLY)),$(METAL_GRID_INPUTS))
+
+# --------------------------------------------------------------------
+# Supply grid of the revision
+# --------------------------------------------------------------------
+
+# The grid's straps are rebuilt by the grade's own floorplan stage in a scratch folder with other
+# grid settings, and the changed layers are spliced into the ECO's DEF. The stage's other supply
+# shapes must equal the base's. M9 stays, because its straps are the abstract's supply pins.
+#   released  the grade's grid unchanged
+#   wide      M8 straps at the layer's 2 um limit (pitch 6.0 um), with the V7 and V8 arrays that
+#             follow. No signal runs on M8, so no net is rerouted. The revision's VSS reaches the east
+#             variable-to-check files along M8 from bumps 27 to 45 um west, and these straps add a
+#             fifth to that metal.
+#   dense     wide, and M6 and M7 straps at a third of the pitch (2.88 um) beside and over those
+#             files, where the drop arises in the few via stacks that cross them (specification
+#             section 18.4). The signal nets on M5 to M7 over the region are rerouted on M2 to M7.
+METAL_SUPPLY        ?= wide
+METAL_GRID_DIR       = $(METAL_BUILD)/supply
+# The region starts 0.6 um inside the files' west edge, because their pins on M4 are reached there
+# on M5 to M7 by some 200 nets that straps would displace. Nets within 0.3 um of it are rerouted.
+METAL_GRID_REGION   := 277.5,2.16,285.6,87.0
+METAL_GRID_CLEAR    := 277.2,1.86,285.9,87.3
+METAL_GRID_INPUTS    = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan_insert.tcl $(FLOW_CHECKS) \
+                       $(FAST_BUILD)/synth/schio.v scripts/metal_grid.py
+METAL_GRID_ENV       = PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) \
+                       SCHIO_SLVT=1 SCHIO_NETLIST=$(FAST_BUILD)/synth/schio.v SCHIO_GRID_M8_WIDE=1
+METAL_SUPPLY_SETTING = supply=$(METAL_SUPPLY)$(if $(filter dense,$(METAL_SUPPLY)), region=$(METAL_GRID_REGION) clear=$(METAL_GRID_CLEAR))
 
 .PHONY: metal_eco metal_picture
 
 # metal_step NAME COMMAND: one step of the ECO, its log in the build folder
 metal_step = $(2) > $(METAL_BUILD)/$(1).log 2>&1 || { tail -20 $(METAL_BUILD)/$(1).log; exit 1; }
 
+# grid_floorplan NAME SETTINGS: the grade's floorplan stage in a scratch folder with other grid settings
+grid_floorplan = rm -rf $(METAL_GRID_DIR)/$(1) && mkdir -p $(METAL_GRID_DIR)/$(1) && \
+    $(call metal_step,grid_$(1),$(METAL_GRID_ENV) $(2) SCHIO_BUILD=$(METAL_GRID_DIR)/$(1) $(call layout,flow/floorplan.tcl))
+
+# Supply steps between the patch's splice and the final step, by METAL_SUPPLY
+METAL_SUPPLY_STEPS = $(METAL_SUPPLY_STEPS_$(METAL_SUPPLY))
+METAL_SUPPLY_STEPS_released = cp $(METAL_BUILD)/spliced.def $(METAL_BUILD)/eco.def || exit 1;
+METAL_SUPPLY_STEPS_wide = \
+	$(call grid_floorplan,wide,) ; \
+	$(call metal_step,grid_splice,$(PYTHON_EXE) scripts/metal_grid.py splice --eco $(METAL_BUILD)/spliced.def \
+	    --base $(METAL_BASE_DIR)/final.def --grid $(METAL_GRID_DIR)/wide/floorplan.def --layers M8$(comma)V7$(comma)V8 --held-length M7 \
+	    --out $(METAL_BUILD)/eco.def); \
+	cat $(METAL_BUILD)/grid_splice.log;
+METAL_SUPPLY_STEPS_dense = \
+	$(call grid_floorplan,wide,) ; \
+	$(call grid_floorplan,dense,SCHIO_GRID_MID_PITCH=2.88) ; \
+	$(call metal_step,grid_splice,$(PYTHON_EXE) scripts/metal_grid.py splice --eco $(METAL_BUILD)/spliced.def \
+	    --base $(METAL_BASE_DIR)/final.def --grid $(METAL_GRID_DIR)/wide/floorplan.def --layers M8$(comma)V7$(comma)V8 --held-length M7 \
+	    --dense $(METAL_GRID_DIR)/dense/floorplan.def --region $(METAL_GRID_REGION) \
+	    --region-layers M6$(comma)M7$(comma)V5$(comma)V6$(comma)V7 --dense-length M5 --out $(METAL_BUILD)/supply.def); \
+	$(call metal_step,grid_nets,$(PYTHON_EXE) scripts/metal_grid.py crossing --routed $(METAL_BUILD)/supply.def \
+	    --region $(METAL_GRID_CLEAR) --layers M5$(comma)M6$(comma)M7$(comma)V4$(comma)V5$(comma)V6 \
+	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --out $(METAL_BUILD)/grid_nets.txt); \
+	$(call metal_step,grid_scratch,$(PYTHON_EXE) scripts/metal_route.py scratch --patched $(METAL_BUILD)/supply.def \
+	    --nets $(METAL_BUILD)/grid_nets.txt --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --out $(METAL_BUILD)/grid_scratch.def); \
+	$(call metal_step,grid_route,$(METAL_ENV) SCHIO_METAL_STEM=grid_scratch SCHIO_METAL_TOP_LAYER=M7 \
+	    $(call layout,flow/metal_route.tcl)); \
+	test -f $(METAL_BUILD)/reports/grid_scratch_drc.rpt && ! test -s $(METAL_BUILD)/reports/grid_scratch_drc.rpt \
+	    || { echo "the supply step's reroute left DRC markers: $(METAL_BUILD)/reports/grid_scratch_drc.rpt"; exit 1; }; \
+	$(call metal_step,grid_resplice,$(PYTHON_EXE) scripts/metal_route.py splice --patched $(METAL_BUILD)/supply.def \
+	    --routed $(METAL_BUILD)/grid_scratch_routed.def --nets $(METAL_BUILD)/grid_nets.txt --out $(METAL_BUILD)/eco.def); \
+	cat $(METAL_BUILD)/grid_splice.log $(METAL_BUILD)/grid_nets.log $(METAL_BUILD)/grid_resplice.log;
+
 metal_eco: fast_gds metal_patch_check
 	@mkdir -p $(METAL_BUILD)
-	@hash=$$(sha256sum $(METAL_INPUTS) | sha256sum | cut -c1-64); \
+	@case "$(METAL_SUPPLY)" in released|wide|dense) ;; *) echo "METAL_SUPPLY=$(METAL_SUPPLY): give released, wide or dense"; exit 1;; esac
+	@hash=$$( { echo "$(METAL_SUPPLY_SETTING)"; sha256sum $(METAL_INPUTS); } | sha256sum | cut -c1-64); \
 	if [ -f $(METAL_BUILD)/eco.stamp ] && [ "$$(cat $(METAL_BUILD)/eco.stamp)" = "$$hash" ]; then \
 	    echo "$(METAL_BUILD)/eco.stamp: inputs unchanged"; exit 0; \
 	fi; \
@@ -174,7 +237,8 @@ metal_eco: fast_gds metal_patch_check
 	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --out $(METAL_BUILD)/scratch.def); \
 	$(call metal_step,route,$(METAL_ENV) $(call layout,flow/metal_route.tcl)); \
 	$(call metal_step,splice,$(PYTHON_EXE) scripts/metal_route.py splice --patched $(METAL_BUILD)/patched.def \
-	    --routed $(METAL_BUILD)/scratch_routed.def --nets $(METAL_BUILD)/patch_nets.txt --out $(METAL_BUILD)/eco.def); \
+	    --routed $(METAL_BUILD)/scratch_routed.def --nets $(METAL_BUILD)/patch_nets.txt --out $(METAL_BUILD)/spliced.def); \
+	$(METAL_SUPPLY_STEPS) \
 	$(call metal_step,final,$(METAL_ENV) $(call layout,flow/metal_final.tcl)); \
 	$(call metal_step,gds,$(PYTHON_EXE) scripts/merge_gds.py --def $(METAL_BUILD)/eco.def --platform $(abspath $(KIT_DIR)) \
 	    --out $(METAL_BUILD)/eco.gds); \
