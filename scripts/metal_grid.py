@@ -208,13 +208,13 @@ def lengths_only(first, second, layers, label):
             sys.exit(f"{label}: {net} differs on {','.join(layers)} in more than the straps' lengths")
 
 
-def enclosed(shape, geometry, metals):
-    """Whether each metal pad of a via lies inside one strap of that metal, where metals lists them."""
+def enclosed(shape, geometry, metals, skip=()):
+    """Whether each metal pad of a via lies inside one strap of that metal, but on the metals skipped."""
     boxes = geometry[shape.via]
     if boxes is None:
         sys.exit(f"via {shape.via}: no array rule to measure")
     for metal, (x1, y1, x2, y2) in boxes.items():
-        if metal not in metals:
+        if metal in skip:
             continue
         pad = (shape.x1 + x1, shape.y1 + y1, shape.x1 + x2, shape.y1 + y2)
         if not any(box[0] <= pad[0] and box[1] <= pad[1] and box[2] >= pad[2] and box[3] >= pad[3]
@@ -269,13 +269,20 @@ def splice(arguments):
         kept = [shape for shape in eco[2][name]["shapes"] if shape.layer not in layers]
         counts["removed"] += len(eco[2][name]["shapes"]) - len(kept)
 
-        # The grid's vias onto a held-length layer are taken where the base's straps enclose them.
-        straps = {metal: [shape.box() for shape in kept if shape.layer == metal and not shape.via] for metal in held}
+        # A via's pads on the metals that stay must lie inside their straps, so that those masks
+        # keep their shapes. The grid's vias are taken only where the kept straps enclose them.
+        straps = collections.defaultdict(list)
+        for shape in kept:
+            if not shape.via:
+                straps[shape.layer].append(shape.box())
+        for shape in eco[2][name]["shapes"]:
+            if shape.via and shape.layer in layers and not enclosed(shape, geometry, straps, layers):
+                sys.exit(f"{name} via {shape.text} of the ECO stands outside the straps that stay")
         result = list(kept)
         for shape in grid[2][name]["shapes"]:
             if shape.layer not in layers:
                 continue
-            if shape.via and not enclosed(shape, geometry, straps):
+            if shape.via and not enclosed(shape, geometry, straps, layers):
                 counts["dropped " + shape.layer] += 1
                 continue
             result.append(shape)
