@@ -245,6 +245,23 @@ metal_eco: fast_gds metal_patch_check
 	cat $(METAL_BUILD)/scratch.log $(METAL_BUILD)/splice.log $(METAL_BUILD)/reports/metal_patch_paths.rpt; \
 	echo $$hash > $(METAL_BUILD)/eco.stamp
 
+# A scratch floorplan with M6 and M7 at 2.88 um offered as the wide grid. The target fails unless
+# the splice refuses it for shapes that differ off M8, V7 and V8.
+.PHONY: metal_grid_check_bad
+
+metal_grid_check_bad: metal_eco
+	@$(call grid_floorplan,bad,SCHIO_GRID_MID_PITCH=2.88)
+	@$(PYTHON_EXE) scripts/metal_grid.py splice --eco $(METAL_BUILD)/spliced.def --base $(METAL_BASE_DIR)/final.def \
+	    --grid $(METAL_GRID_DIR)/bad/floorplan.def --layers M8,V7,V8 --held-length M7 --out $(METAL_GRID_DIR)/bad/eco.def \
+	    > $(METAL_GRID_DIR)/bad.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "the grid splice took a grid with other M6 and M7 straps"; exit 1; \
+	elif grep -q "^grid against base off M8,V7,V8,M7: VDD differs" $(METAL_GRID_DIR)/bad.log; then \
+	    cut -c1-160 $(METAL_GRID_DIR)/bad.log; echo "the grid splice rejected the other grid as expected"; \
+	else \
+	    cat $(METAL_GRID_DIR)/bad.log; echo "the grid splice ended with $$status without naming the differing shapes"; exit 1; \
+	fi
+
 # --------------------------------------------------------------------
 # Own checks of the revision
 # --------------------------------------------------------------------
@@ -557,7 +574,7 @@ metal_verification:
 # the revision's model, vectors and bench, and the patch's own proofs. The target fails if
 # anything did.
 METAL_OWN_CHECKS := metal_views_check metal_model_check metal_verification metal_compare metal_compare_bad \
-                    metal_patch_check_bad metal_equivalence
+                    metal_patch_check_bad metal_equivalence metal_grid_check_bad
 
 .PHONY: metal_signoff
 
