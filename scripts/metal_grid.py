@@ -10,7 +10,7 @@ splice: the layers named by --layers are taken whole from --grid. Inside --regio
 Every other supply shape stays the ECO's, and the ECO's must equal the base's on every layer.
 Each grid must equal the base on the layers that it does not give. Via definitions are merged by
 name, and a name defined twice must be defined alike.
-crossing: the signal nets with a wire or via on the given layers inside a region.
+displaced: the signal nets whose wires come within a clearance of the supply shapes added.
 """
 
 import argparse
@@ -327,71 +327,141 @@ def splice(arguments):
     print(f"grid splice: {summary}; {len(merged) - len(eco[1])} via definitions added")
 
 
-def crossing(arguments):
-    text = open(arguments.routed).read()
+def displaced(arguments):
+    """Signal nets whose wires or via pads come within the clearance of a supply shape that the
+    step added on the given metals."""
+    routed = special_nets(arguments.routed)
+    base = special_nets(arguments.base)
+    text = routed[0]
     dbu = dbu_of(text)
-    region = region_of(arguments.region, dbu)
-    layers = set(layer_list(arguments.layers))
-    vias = via_definitions(text)
-    tech = tech_vias(arguments.tech_lef) if arguments.tech_lef else {}
+    metals = set(layer_list(arguments.layers))
+    clearance = round(arguments.clearance * dbu)
+    geometry = {name: via_boxes(definition) for name, definition in routed[1].items()}
+    tech = tech_vias(arguments.tech_lef)
+
+    # Keep-out boxes of the added supply shapes, by metal. A via pad inside a strap of the base
+    # displaces nothing that the strap did not.
+    keepout = collections.defaultdict(list)
+    for net in routed[2]:
+        old = {shape.text for shape in base[2][net]["shapes"]}
+        straps = collections.defaultdict(list)
+        for shape in base[2][net]["shapes"]:
+            if not shape.via:
+                straps[shape.layer].append(shape.box())
+        for shape in routed[2][net]["shapes"]:
+            if shape.text in old:
+                continue
+            if shape.via:
+                boxes = geometry[shape.via] or {}
+                pads = [(metal, (shape.x1 + box[0], shape.y1 + box[1], shape.x1 + box[2], shape.y1 + box[3]))
+                        for metal, box in boxes.items()]
+            else:
+                pads = [(shape.layer, shape.box())]
+            for metal, box in pads:
+                if shape.via and any(strap[0] <= box[0] and strap[1] <= box[1] and strap[2] >= box[2]
+                                     and strap[3] >= box[3] for strap in straps[metal]):
+                    continue
+                if metal in metals:
+                    keepout[metal].append((box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance))
+
     names = []
+    vias = {name: via_metals(definition) for name, definition in via_definitions(text).items()}
+    vias.update({name: entry[1] for name, entry in tech.items() if name not in vias})
+    widths = layer_widths(arguments.tech_lef)
     for entry in re.split(r"(?m)^(?=\s*- )", section(text, "NETS").group(2)):
-        if not entry.strip() or "+ USE CLOCK" in entry and arguments.skip_clock:
+        if not entry.strip():
             continue
-        if any(touches(box, region) for box in net_boxes(entry, vias, tech, layers)):
+        if any(touches(box, other) for metal, box in net_shapes(entry, vias, widths) if metal in metals
+               for other in keepout[metal]):
             names.append(entry.split()[1])
     with open(arguments.out, "w") as handle:
         handle.write("".join(name + "\n" for name in names))
-    print(f"crossing: {len(names)} signal nets on {','.join(sorted(layers))} in the region")
+    added = sum(len(boxes) for boxes in keepout.values())
+    print(f"displaced: {len(names)} signal nets within {arguments.clearance:g} um of {added} added supply shapes "
+          f"on {','.join(sorted(metals))}")
 
 
 def touches(box, region):
     return box[0] <= region[2] and box[2] >= region[0] and box[1] <= region[3] and box[3] >= region[1]
 
 
+def via_metals(definition):
+    layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", definition)
+    if layers:
+        return [layers.group(1), layers.group(2)]
+    return sorted(set(re.findall(r"\+ RECT (M\d+)", definition)))
+
+
 def tech_vias(path):
-    """Cut layer of each via of the technology LEF."""
+    """Cut layer and metals of each via of the technology LEF."""
     vias = {}
     name = None
     for line in open(path):
         words = line.split()
         if len(words) >= 2 and words[0] == "VIA":
             name = words[1]
-        elif name and len(words) >= 2 and words[0] == "LAYER" and words[1].startswith("V"):
-            vias[name] = words[1].rstrip(";")
+            vias[name] = [None, []]
+        elif name and len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1].rstrip(";")
+            if layer.startswith("V"):
+                vias[name][0] = layer
+            else:
+                vias[name][1].append(layer)
         elif words[:1] == ["END"] and name and len(words) > 1 and words[1] == name:
             name = None
     return vias
 
 
-def net_boxes(entry, vias, tech, layers):
-    """Boxes of a regular net's wires and via points on the given layers, as path extents."""
+def layer_widths(path):
+    widths = {}
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif layer and len(words) >= 2 and words[0] == "WIDTH" and layer not in widths:
+            widths[layer] = round(float(words[1].rstrip(";")) * 1000)
+        elif words[:1] == ["END"]:
+            layer = None
+    return widths
+
+
+# A via's pad is taken as a square of this half size on each of its metals.
+VIA_PAD = 40
+
+
+def net_shapes(entry, vias, widths):
+    """(metal, box) of a regular net's wire segments, patches and via pads."""
     match = re.search(r"\+ (?:ROUTED|FIXED|COVER)\b(.*)", entry, re.S)
     if not match:
         return
     for segment in re.split(r"\bNEW\b", match.group(1)):
-        words = segment.split()
-        if not words:
+        tokens = re.findall(r"\(\s*[^)]*\)|[^\s()]+", segment)
+        if not tokens:
             continue
-        layer = words[0]
-        points = []
+        layer = tokens[0]
+        half = widths.get(layer, 0) // 2
         last = None
-        for token in re.findall(r"\(\s*[^)]*\)|[^\s()]+", segment)[1:]:
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "RECT" and last is not None:
+                x1, y1, x2, y2 = (int(value) for value in tokens[index + 1].strip("()").split())
+                yield layer, (last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2)
+                index += 2
+                continue
             if token.startswith("("):
                 values = token.strip("()").split()
-                if len(values) == 4 and last is not None:
-                    continue
                 x = last[0] if values[0] == "*" else int(values[0])
                 y = last[1] if values[1] == "*" else int(values[1])
+                if last is not None and (x, y) != last:
+                    yield layer, (min(x, last[0]) - half, min(y, last[1]) - half,
+                                  max(x, last[0]) + half, max(y, last[1]) + half)
                 last = (x, y)
-                points.append(last)
-            elif token in vias or token in tech:
-                cut = cut_layer(vias[token]) if token in vias else tech[token]
-                if cut in layers and last is not None:
-                    yield (last[0], last[1], last[0], last[1])
-        if layer in layers:
-            for (x1, y1), (x2, y2) in zip(points, points[1:] or points):
-                yield (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+            elif token in vias and last is not None:
+                for metal in vias[token]:
+                    yield metal, (last[0] - VIA_PAD, last[1] - VIA_PAD, last[0] + VIA_PAD, last[1] + VIA_PAD)
+            index += 1
 
 
 def main():
@@ -410,15 +480,15 @@ def main():
     first.add_argument("--dense-length", default="",
                        help="layers that the dense grid may change in its straps' lengths only; the base's are kept")
     first.add_argument("--out", required=True)
-    second = steps.add_parser("crossing")
-    second.add_argument("--routed", required=True)
-    second.add_argument("--region", required=True)
-    second.add_argument("--layers", required=True)
-    second.add_argument("--tech-lef")
-    second.add_argument("--skip-clock", action="store_true")
+    second = steps.add_parser("displaced")
+    second.add_argument("--routed", required=True, help="the DEF with the added supply shapes")
+    second.add_argument("--base", required=True, help="the base's routed DEF")
+    second.add_argument("--layers", required=True, help="metals on which added shapes displace wires")
+    second.add_argument("--clearance", type=float, default=0.1, help="um around each added shape")
+    second.add_argument("--tech-lef", required=True)
     second.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    {"splice": splice, "crossing": crossing}[arguments.step](arguments)
+    {"splice": splice, "displaced": displaced}[arguments.step](arguments)
 
 
 if __name__ == "__main__":

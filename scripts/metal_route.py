@@ -156,6 +156,8 @@ def scratch(arguments):
     for entry in entries:
         name = net_name(entry)
         if name in dirty:
+            if arguments.strip:
+                entry = re.split(r"\+ (?:ROUTED|FIXED|COVER)\b", entry)[0].rstrip() + " ;\n"
             kept.append(entry)
             continue
         wiring = special_wiring(entry, widths)
@@ -249,6 +251,7 @@ def main():
     first.add_argument("--out", required=True)
     first.add_argument("--base", help="base DEF: patch nets must not reach the held layers there")
     first.add_argument("--lowest-held", type=int, default=5, help="lowest held metal, M5 by default")
+    first.add_argument("--strip", action="store_true", help="route the nets afresh, without their wires")
     second = steps.add_parser("splice")
     second.add_argument("--patched", required=True)
     second.add_argument("--routed", required=True)
