@@ -168,18 +168,19 @@ METAL_INPUTS      = $(METAL_BASE_DIR)/final.odb $(METAL_BASE_DIR)/final.def $(ME
 #             fifth to that metal.
 #   dense     wide, and M6 and M7 straps at a third of the pitch (2.88 um) beside and over those
 #             files, where the drop arises in the few via stacks that cross them (specification
-#             section 18.4). The signal nets on M5 to M7 over the region are rerouted on M2 to M7.
+#             section 18.4). The signal nets that they displace are rerouted on M2 to M7.
 METAL_SUPPLY        ?= wide
 METAL_GRID_DIR       = $(METAL_BUILD)/supply
 # The region starts 0.6 um inside the files' west edge, because their pins on M4 are reached there
-# on M5 to M7 by some 200 nets that straps would displace. Nets within 0.3 um of it are rerouted.
-METAL_GRID_REGION   := 277.5,2.16,285.6,87.0
-METAL_GRID_CLEAR    := 277.2,1.86,285.9,87.3
+# on M5 to M7 by some 200 nets that straps would displace. Signal nets within the clearance of an
+# added strap or via pad on M5 to M7 lose their wires and are routed again.
+METAL_GRID_REGION    := 277.5,2.16,285.6,87.0
+METAL_GRID_CLEARANCE := 0.1
 METAL_GRID_INPUTS    = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan_insert.tcl $(FLOW_CHECKS) \
                        $(FAST_BUILD)/synth/schio.v scripts/metal_grid.py
 METAL_GRID_ENV       = PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO_TECH_DIR=$(INSTALLED_KIT) SCHIO_CORE_PERIOD=$(FAST_PERIOD_PS) \
                        SCHIO_SLVT=1 SCHIO_NETLIST=$(FAST_BUILD)/synth/schio.v SCHIO_GRID_M8_WIDE=1
-METAL_SUPPLY_SETTING = supply=$(METAL_SUPPLY)$(if $(filter dense,$(METAL_SUPPLY)), region=$(METAL_GRID_REGION) clear=$(METAL_GRID_CLEAR))
+METAL_SUPPLY_SETTING = supply=$(METAL_SUPPLY)$(if $(filter dense,$(METAL_SUPPLY)), region=$(METAL_GRID_REGION) clearance=$(METAL_GRID_CLEARANCE))
 
 .PHONY: metal_eco metal_picture
 
@@ -206,19 +207,24 @@ METAL_SUPPLY_STEPS_dense = \
 	    --base $(METAL_BASE_DIR)/final.def --grid $(METAL_GRID_DIR)/wide/floorplan.def --layers M8$(comma)V7$(comma)V8 --held-length M7 \
 	    --dense $(METAL_GRID_DIR)/dense/floorplan.def --region $(METAL_GRID_REGION) \
 	    --region-layers M6$(comma)M7$(comma)V5$(comma)V6$(comma)V7 --dense-length M5 --out $(METAL_BUILD)/supply.def); \
-	$(call metal_step,grid_nets,$(PYTHON_EXE) scripts/metal_grid.py crossing --routed $(METAL_BUILD)/supply.def \
-	    --region $(METAL_GRID_CLEAR) --layers M5$(comma)M6$(comma)M7$(comma)V4$(comma)V5$(comma)V6 \
+	$(call metal_step,grid_nets,$(PYTHON_EXE) scripts/metal_grid.py displaced --routed $(METAL_BUILD)/supply.def \
+	    --base $(METAL_BASE_DIR)/final.def --layers M5$(comma)M6$(comma)M7 --clearance $(METAL_GRID_CLEARANCE) \
 	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --out $(METAL_BUILD)/grid_nets.txt); \
-	$(call metal_step,grid_scratch,$(PYTHON_EXE) scripts/metal_route.py scratch --patched $(METAL_BUILD)/supply.def \
-	    --nets $(METAL_BUILD)/grid_nets.txt --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
-	    --out $(METAL_BUILD)/grid_scratch.def); \
-	$(call metal_step,grid_route,$(METAL_ENV) SCHIO_METAL_STEM=grid_scratch SCHIO_METAL_TOP_LAYER=M7 \
-	    $(call layout,flow/metal_route.tcl)); \
-	test -f $(METAL_BUILD)/reports/grid_scratch_drc.rpt && ! test -s $(METAL_BUILD)/reports/grid_scratch_drc.rpt \
-	    || { echo "the supply step's reroute left DRC markers: $(METAL_BUILD)/reports/grid_scratch_drc.rpt"; exit 1; }; \
-	$(call metal_step,grid_resplice,$(PYTHON_EXE) scripts/metal_route.py splice --patched $(METAL_BUILD)/supply.def \
-	    --routed $(METAL_BUILD)/grid_scratch_routed.def --nets $(METAL_BUILD)/grid_nets.txt --out $(METAL_BUILD)/eco.def); \
-	cat $(METAL_BUILD)/grid_splice.log $(METAL_BUILD)/grid_nets.log $(METAL_BUILD)/grid_resplice.log;
+	cat $(METAL_BUILD)/grid_splice.log $(METAL_BUILD)/grid_nets.log; \
+	if [ -s $(METAL_BUILD)/grid_nets.txt ]; then \
+	    $(call metal_step,grid_scratch,$(PYTHON_EXE) scripts/metal_route.py scratch --patched $(METAL_BUILD)/supply.def \
+	        --nets $(METAL_BUILD)/grid_nets.txt --strip --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	        --out $(METAL_BUILD)/grid_scratch.def); \
+	    $(call metal_step,grid_route,$(METAL_ENV) SCHIO_METAL_STEM=grid_scratch SCHIO_METAL_TOP_LAYER=M7 \
+	        $(call layout,flow/metal_route.tcl)); \
+	    test -f $(METAL_BUILD)/reports/grid_scratch_drc.rpt && ! test -s $(METAL_BUILD)/reports/grid_scratch_drc.rpt \
+	        || { echo "the supply step's reroute left DRC markers: $(METAL_BUILD)/reports/grid_scratch_drc.rpt"; exit 1; }; \
+	    $(call metal_step,grid_resplice,$(PYTHON_EXE) scripts/metal_route.py splice --patched $(METAL_BUILD)/supply.def \
+	        --routed $(METAL_BUILD)/grid_scratch_routed.def --nets $(METAL_BUILD)/grid_nets.txt --out $(METAL_BUILD)/eco.def); \
+	    cat $(METAL_BUILD)/grid_resplice.log; \
+	else \
+	    cp $(METAL_BUILD)/supply.def $(METAL_BUILD)/eco.def || exit 1; \
+	fi;
 
 metal_eco: fast_gds metal_patch_check
 	@mkdir -p $(METAL_BUILD)
