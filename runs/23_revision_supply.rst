@@ -66,12 +66,11 @@ Each attempt below was made in order on the grade's routed base of release 1.4.
   them in the files' pin access west of x = 277 um. The region now begins at x = 277.5 um.
 - The first dense layout listed the 14 nets with wires on M5 to M7 within 0.3 um of the region,
   one of them a clock leaf net, but handed them to the router with their wires, which it kept.
-  That layout had no router marker and passed the routing check, so none of them was displaced.
-  Its drops at the two shifted phases below are this layout's, whose supply shapes equal the
-  final one's. The step now lists the nets within 0.1 um of an added strap or via pad and strips
-  their wires, which takes one net (``net4222``, a write mask input of file 2). It is rerouted on
-  M1 to M5 with no router marker. At 0.3 um three nets qualify and at 1 um 134, most in the pin
-  access.
+  That layout had no router marker and passed the routing check, so none of them was displaced,
+  and its drops at the origin and both shifted phases equal the final layout's. The step now
+  lists the nets within 0.1 um of an added strap or via pad and strips their wires, which takes
+  one net (``net4222``, a write mask input of file 2). It is rerouted on M1 to M5 with no router
+  marker. At 0.3 um three nets qualify and at 1 um 134, most of them in the pin access.
 - The dense splice first stopped on a macro grid via defined by rectangles
   (``VIA56_3_2_66_58``), which the enclosure check could not measure. It now measures such vias
   from their rectangles.
