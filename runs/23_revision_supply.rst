@@ -70,7 +70,9 @@ Each attempt below was made in order on the grade's routed base of release 1.4.
   and its drops at the origin and both shifted phases equal the final layout's. The step now
   lists the nets within 0.1 um of an added strap or via pad and strips their wires, which takes
   one net (``net4222``, a write mask input of file 2). It is rerouted on M1 to M5 with no router
-  marker. At 0.3 um three nets qualify and at 1 um 134, most of them in the pin access.
+  marker. At 0.3 um three nets qualify and at 1 um 134, most of them in the pin access. A trial
+  at 1 um stripped and rerouted all 134 on M2 to M7 in 9 s with no router marker, and that layout
+  was not judged further.
 - The dense splice first stopped on a macro grid via defined by rectangles
   (``VIA56_3_2_66_58``), which the enclosure check could not measure. It now measures such vias
   from their rectangles.
