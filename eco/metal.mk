@@ -160,7 +160,9 @@ METAL_INPUTS      = $(METAL_BASE_DIR)/final.odb $(METAL_BASE_DIR)/final.def $(ME
 
 # The grid's straps are rebuilt by the grade's own floorplan stage in a scratch folder with other
 # grid settings, and the changed layers are spliced into the ECO's DEF. The stage's other supply
-# shapes must equal the base's. M9 stays, because its straps are the abstract's supply pins.
+# shapes must equal the base's but for the lengths of straps whose base shapes are kept, because
+# pdngen ends each M7 strap at its outermost M8 strap. M9 stays, because its straps are the
+# abstract's supply pins.
 #   released  the grade's grid unchanged
 #   wide      M8 straps at the layer's 2 um limit (pitch 6.0 um), with the V7 and V8 arrays that
 #             follow. No signal runs on M8, so no net is rerouted. The revision's VSS reaches the east
