@@ -172,8 +172,10 @@ was proved equal to the patched RTL (``make metal_equivalence``).
 5 Not run
 =========
 
-No whole sign-off was made, so DRC, LVS, the views and their models, antenna and the record
-check were not run on either layout. Spacing between supply shapes is judged only by DRC, which
-the dense straps and the widened M8 have not met on this level, although the same settings
-passed it on ``schio-compact`` (run 42). The pending row of the drop on VSS fails the dense
-layout's drop check because nothing fails under it. No phase but the three above was measured.
+No whole sign-off was made. LVS, antenna, the views and their models and the record check were not
+run on either layout, and DRC only on the final dense layout (``--only drc``), where it passed on
+105 of the die's 522 windows that the check drew. Whether those windows cover the region, the
+widened M8 and the V7 and V8 arrays was not determined, and spacing between supply shapes is
+judged by DRC alone. The same grid settings passed DRC on ``schio-compact`` (run 42). The wide
+layout was not judged by DRC. The pending row of the drop on VSS fails the dense layout's drop
+check because nothing fails under it. No phase but the three above was measured.
