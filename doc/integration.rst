@@ -150,15 +150,20 @@ packet.
 =======
 
 The block draws 78.8 mW in the sustained workload at the typical corner (run 24 of the run
-records), and the 1.2 GHz grade with its spare cells 84.45 mW (run 27), most of it in the SRAM
-macros. Both figures include the macro powers that the sign-off limits give for the drop
-analysis, 30.5 mW at 1.1 GHz and 33.37 mW at 1.2 GHz, on top of the macros' own Liberty power.
-Without that allowance the grade's slice draws 51.08 mW, against the receiver's budget of
-83.3 mW a slice. The eight-iteration revision draws the same at the default configuration and
-more at deeper settings (section 6), and the compact derivative 85.3 mW at eight iterations
-(section 7). Static drop inside the block is held to
-3% per rail with the feed points named in ``signoff/schio.toml``. The drop of the receiver's
-own grid adds to it, so the receiver's budget must leave room for the block's share.
+records), most of it in the SRAM macros. The figure includes the macro powers that the sign-off
+limits give for the drop analysis, 30.5 mW at 1.1 GHz and 33.37 mW at 1.2 GHz, on top of the
+macros' own Liberty power. The 1.2 GHz grade is signed off at its deepest setting, four
+iterations after each of four exchanges, where it draws 90.52 mW, or 57.15 mW without that
+allowance, against the receiver's budget of 83.3 mW a slice (run 63). On the default
+configuration it draws 84.45 mW (run 27). The eight-iteration revision and the compact
+derivative are signed off at eight iterations (sections 6 and 7). At four iterations after four
+exchanges ``schio`` draws 84.29 mW and ``schio-eco`` 83.83 mW (runs 61 and 62).
+
+Static drop inside the block is held to 3% per rail with the feed points named in each level's
+sign-off configuration, which model the bumps at the slice's own origin. That 3% is the block's
+share of the supply's budget, taken with ideal sources at its bump pads. The bump, the package and
+the receiver's wiring above M9 add to it and must fit in the receiver's own share. Section 8
+gives the block's drop at every bump phase that a row of slices can take.
 
 6 Eight-iteration revision
 ==========================
@@ -166,9 +171,10 @@ own grid adds to it, so the receiver's budget must leave room for the block's sh
 Release 1.3 adds ``schio-fast-metal``, the 1.2 GHz grade with the configuration field
 ``iterations`` widened to accept 1 to 8 (interface section 2.3). It is a metal-only ECO of the
 grade's routed layout with spare cells (specification section 17). Cells, placement, ports,
-pins, outline and every wire and via from V4 up equal the grade's, so a slot planned for the
-grade takes the revision unchanged. The differences seen at the block's boundary are listed
-below.
+pins and outline equal the grade's, so a slot planned for the grade takes the revision
+unchanged. Release 1.5 also changes its supply wires below M9 in metal (specification section
+19.4), which leaves the abstract and the pin order as they were. The differences seen at the
+block's boundary are listed below.
 
 ==============================  ==========================  ===============================
 Item                            ``schio-fast``              ``schio-fast-metal``
@@ -177,7 +183,8 @@ legal ``iterations``            1 to 4                      1 to 8
 frame interval at 4 exchanges   3,952 to 8,944 cycles       3,952 to 15,600 cycles
 default configuration           2 iterations, 5,616 cycles  unchanged
 abstract, pin order             ``views/fast/``             equal to the grade's
-static drop on VSS              2.44% at the default        up to 3.27% at 8 iterations
+static drop, VDD and VSS, at    1.96%, 2.96% at 4           1.62%, 2.11% at 8 iterations
+the deepest setting             iterations
 timing models                   ``views/fast/*.lib``        ``views/fast_metal/*.lib``
 ==============================  ==========================  ===============================
 
@@ -188,36 +195,10 @@ four exchanges suit frames in deep fades at a lower frame rate, not the full lin
 (specification section 16.2).
 
 At eight iterations after each of four exchanges, with frames back to back at the full input
-rate, the revision draws 92.94 mW at TT, 59.57 mW without the drop allowance, within the slice's
-budget of 83.3 mW (run 34). The static drop then reaches 2.17% on VDD and 3.27% on VSS, at the
-variable-to-check register files on the east edge, above the block's 3% on VSS. The metal-only
-ECO cannot change the grid, so the excess stays open (specification section 16.3). The drop
-follows the decoder's share of the frame interval, and the settings measured on the same run
-with frames at the full input rate are listed below (runs 29, 34 and 35).
-
-=====================  ==========  ==============  ========  ========  ==================
-Setting                Exchanges   Decoder share   VDD       VSS       Within 3%
-=====================  ==========  ==============  ========  ========  ==================
-2 iterations, default  4           60.8%           1.61%     2.44%     yes
-3 iterations           2           68.9%           1.84%     2.77%     yes
-4 iterations           3           75.1%           1.96%     2.95%     yes
-5 iterations           1           68.3%           1.84%     2.77%     yes
-5 iterations           4           79.3%           2.04%     3.08%     no
-6 iterations           4           82.1%           2.10%     3.16%     no
-7 iterations           4           84.2%           2.14%     3.22%     no
-8 iterations           4           85.9%           2.17%     3.27%     no
-=====================  ==========  ==============  ========  ========  ==================
-
-A setting stays within 3% on both rails when it has at most four iterations, or five iterations
-with one exchange, whose frames decode faster than they arrive. Four iterations at four
-exchanges has no vector set and was not measured, but keeps the decoder busy 75.4% of the
-interval against the 75.1% measured at three exchanges. Five iterations at two or more exchanges
-and six or more iterations at any count exceed 3% on VSS, by up to 0.27% (1.9 mV) at eight
-iterations and four exchanges, the settings at five iterations with two and three exchanges by
-their decoder share (78.6% and 79.0%) without a measurement. A receiver that holds the block to
-3% must keep to the first group, and one that uses the deeper settings must budget the excess on
-VSS in its own grid.
-
+rate, the revision draws 92.95 mW at TT, 59.58 mW without the drop allowance, within the slice's
+budget of 83.3 mW. Its drop at the bump origin is 1.62% on VDD and 2.11% on VSS (run 65), so
+every setting that it accepts lies within 3% there. The drop at other bump phases is given in
+section 8.
 
 7 Compact derivative
 ====================

@@ -3,9 +3,9 @@
 .. Supply grid of the revision as a metal change
 .. --------------------------------------------------------------------
 
-=============================================
-Revision's Supply Grid in Metal
-=============================================
+=================================================
+Runs 64 to 66: Revision's Supply Grid in Metal
+=================================================
 
 The revision ``schio-fast-metal`` drops 3.27% on VSS at eight iterations after each of four
 exchanges, against a limit of 3%, at the east variable-to-check register files
@@ -14,7 +14,8 @@ along M8 from the bump column at x = 250 um and reach it through the few M6 and 
 cross them (specification sections 16.3 and 18.4). A metal-only revision may change every metal
 and via mask, so the ECO gained a supply step between the patch's splice and its final step
 (``eco/metal.mk``, ``METAL_SUPPLY``). This record gives the step, its two strengths and their
-checks and drops. The commits are on the branch ``supply``.
+checks and drops. Run 64 is the wide layout, run 65 the dense one and run 66 the dense layout's
+DRC. Its whole sign-off followed in run 71 (``runs/25_release_1_5.rst``).
 
 1 Supply step
 =============
@@ -178,4 +179,5 @@ run on either layout, and DRC only on the final dense layout (``--only drc``), w
 widened M8 and the V7 and V8 arrays was not determined, and spacing between supply shapes is
 judged by DRC alone. The same grid settings passed DRC on ``schio-compact`` (run 42). The wide
 layout was not judged by DRC. The pending row of the drop on VSS fails the dense layout's drop
-check because nothing fails under it. No phase but the three above was measured.
+check because nothing fails under it, so the row was taken out of ``signoff/pending``. The sweep
+of the dense layout over the bump phase is run 70 (``runs/24_bump_phase.rst``).
