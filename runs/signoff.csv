@@ -71,12 +71,12 @@ schio-fast-metal,core_area_um2,49735.3
 schio-fast-metal,die_area_um2,51736.4
 schio-fast-metal,excepted_endpoints,236
 schio-fast-metal,exceptions,11
-schio-fast-metal,hold_slack_ns,0.006234
+schio-fast-metal,hold_slack_ns,0.005985
 schio-fast-metal,max_delays_ns,10.833
 schio-fast-metal,period_ns,0.833
-schio-fast-metal,power_mw,92.94
-schio-fast-metal,setup_slack_ns,0.027275
-schio-fast-metal,slice_power_mw,59.57
+schio-fast-metal,power_mw,92.9493
+schio-fast-metal,setup_slack_ns,0.027304
+schio-fast-metal,slice_power_mw,59.5793
 schio-fast-metal,synth_cells,53875
 schio-fast-metal,timed_endpoints,60740
-schio-fast-metal,wire_length_um,447958
+schio-fast-metal,wire_length_um,447957
