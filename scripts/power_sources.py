@@ -73,7 +73,10 @@ def feed_points(layout, offset=(0.0, 0.0), crossing=False):
                         if x - PAD / 2 <= box[0] and box[2] <= x + PAD / 2:
                             for step in range(POINTS):
                                 point_y = y + (step - POINTS // 2) * POINT_STEP
-                                if box[1] <= point_y <= box[3] and inside(polygon, center, point_y):
+                                # The strap's box carries half its width past each end, where
+                                # the drop analysis finds no wire.
+                                half = (box[2] - box[0]) / 2
+                                if box[1] + half <= point_y <= box[3] - half:
                                     points.append((center, point_y))
                 x += BUMP_PITCH
             y += BUMP_PITCH
