@@ -485,7 +485,8 @@ checks named.
        slice was, whose width is not a multiple of 50 um either, and that a top with one bump
        grid over the row must repeat the drop analysis at its own alignment.
      - ``power_sources_check_compact`` holds the configuration to the model at the slice's
-       origin. Shifted alignments were not analysed.
+       origin. Release 1.5 swept the shifted alignments (run 69, ``runs/24_bump_phase.rst``),
+       and integration notes section 8 gives the bump map and the phases to avoid.
    * - R44
      - The spare budget at 909 ps was taken as 200 ps, where section 18.6's own reasoning gives
        about 140 ps. A reach of 39 um needs 129.5 ps.

@@ -237,9 +237,8 @@ which the top does not see. The drop was signed off with bumps on the released m
 slice's own origin: 16 um pads on a 50 um grid for each rail from (25, 25) um, VSS 25 um east of
 VDD. That gives 13 VDD pads and 10 VSS pads whose feed points are listed in
 ``signoff/schio_compact.toml``, because the VSS column at x = 250 um does not fit in 257.04 um.
-A top that puts every slice on one bump grid shifts each slice against it by its row pitch, and
-must then repeat the drop analysis at its own alignment, as for the released slice, whose width
-is not a multiple of 50 um either.
+A top that puts every slice on one bump grid shifts each slice against it, and section 8 gives the
+drop at those phases.
 
 At eight iterations after each of four exchanges the derivative draws 85.3 mW at TT (run 41) and
 its drop is 1.53% on VDD and 2.67% on VSS, both within 3%, at the east variable-to-check files.
@@ -255,3 +254,63 @@ A top level that takes the derivative in place of the released slice changes the
 - The bump map under each slice, as above.
 - The timing models, from ``views/compact/``. The port budgets of section 2.3 are unchanged.
 - The configuration it sends, since ``iterations`` accepts 1 to 8 as in section 6.
+
+8 Drop in a row
+===============
+
+Every level was signed off with its bumps at the slice's own origin: 16 um pads on a 50 um grid
+for each rail, VDD from (25, 25) um and VSS 25 um east of it. A bump feeds the M9 straps of its
+rail that lie wholly under it. The receiver keeps every level within the block's 3% at every
+setting that it accepts by placing each slice's bumps at that phase, so that the bump map repeats
+at the slice's width (287.712 um, or 257.04 um for ``schio-compact``) rather than at 50 um. This
+is the recommended bump map.
+
+With one uniform 50 um array over an abutted row, slice k sees the array shifted by x0 + k times
+the width modulo 50 um in x, where x0 is the array's offset against slice 0, and by the row's
+common phase dy in y. The 24 released slices then stand in four clusters of phases, 0 to 4.24,
+13.14 to 17.38, 25.42 to 29.66 and 37.71 to 41.95 um from x0, and the derivative's at nearly
+every phase. The drop measured at the worst slice of such a row is listed below (specification
+section 19.7, runs 67 to 70), with x0 = 0 and dy = 0, which puts the bump rows 25 and 75 um above
+the slices' south edge.
+
+==========================================  =====================  ========================
+Level and setting                           Worst slice            Within 3%
+==========================================  =====================  ========================
+``schio``, ``schio-eco``, default           2.75% on VSS           yes
+``schio``, ``schio-eco``, 4 iterations      about 3.3% (estimate)  no
+after 4 exchanges
+``schio-fast``, 4 iterations after 4        3.59% on VSS           no
+exchanges
+``schio-fast``, default                     about 3.0% (estimate)  at the limit, not run
+``schio-fast-metal``, 8 iterations after 4  2.80% on VDD           yes
+exchanges
+``schio-compact``, 8 iterations after 4     2.73% on VDD           yes, at any x0
+exchanges
+==========================================  =====================  ========================
+
+The released levels hold only for x0 from -0.41 to +0.05 um, because the clusters then just miss
+the x phases at which a rail's nearest column stands 42 to 48 um west of the variable-to-check
+files. Phases that a row must avoid are listed below for the released outline. In them the
+drop exceeds 3% for every released level at its deepest setting, up to the figures given.
+
+==========================================  ======================================  ==============
+Phases (um)                                 Cause                                   Worst measured
+==========================================  ======================================  ==============
+dy from 15.8 to 33.0, any dx                one bump row over the east arm          5.35% (grade),
+                                                                                    4.48%
+                                                                                    (revision)
+dx from 4.72 to 12.72                       VDD column 42 to 48 um from the files   4.29%
+                                                                                    (revision
+                                                                                    before its
+                                                                                    change, dy = 0)
+dx from 29.72 to 35.12                      VSS column 44.5 um from the files       5.00% (grade,
+                                                                                    dy = 32.9)
+==========================================  ======================================  ==============
+
+For ``schio-compact`` only the one-row band, dy from 5.6 to 33.0 um, must be avoided, where it
+reads up to 3.65%. A bump that crosses two slices' outlines can be landed on the straps of both.
+That keeps ``schio-compact`` within 3% at its worst x phases (2.82%), but not the released
+outline (3.88% for the grade, 3.21% for the revision).
+
+These figures are the block's share with ideal sources at the pads (section 5). The receiver
+must add the drop of its bumps, package and wiring above M9 in its own share.
