@@ -181,3 +181,38 @@ judged by DRC alone. The same grid settings passed DRC on ``schio-compact`` (run
 layout was not judged by DRC. The pending row of the drop on VSS fails the dense layout's drop
 check because nothing fails under it, so the row was taken out of ``signoff/pending``. The sweep
 of the dense layout over the bump phase is run 70 (``runs/24_bump_phase.rst``).
+
+6 Run 71
+========
+
+Run 71 is ``make metal_signoff SIGNOFF_FLAGS=--record`` at d5248f3, with the dense setting, in
+the build folder of runs 64 to 66, after ``make metal_views`` had rebuilt the views. The abstract
+and the pin order equalled the committed ones, and the three timing models differed only in the
+last digits of their load indices (319.218 against 319.221 at SS), so they were committed again.
+The whole sign-off passed, and the record check took the new figures into ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 338 s
+   PASS  routing      0 of 67022 signal nets open, 0 violations, 0 shorts
+   PASS  drc          ran 258 rules
+   PASS  lvs          7 of 7 items passed, 521 s
+   PASS  power        92.95 mW on the run test=config,then=iterations_config,iterations,sustained
+   PASS  ir           drop/VDD 1.6209 %, drop/VSS 2.1067 % (at most 3)
+   PASS  mutants      26 of 30 caught, control 17 of 20
+   SIGNOFF PASS schio-fast-metal: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+The lock check had nothing to compare in that folder and was run in the release. The revision's
+figures against run 52 are listed below.
+
+================  ==========  ==========
+Figure            Run 52      Run 71
+================  ==========  ==========
+setup at SS       +27.3 ps    +27.3 ps
+hold at FF        +6.2 ps     +6.0 ps
+power             92.94 mW    92.95 mW
+slice power       59.57 mW    59.58 mW
+drop, VDD         2.17%       1.62%
+drop, VSS         3.27%       2.11%
+wire length       447,958 um  447,957 um
+================  ==========  ==========

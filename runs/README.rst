@@ -80,6 +80,14 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 61     53ecaae   schio, power        n/a         n/a       n/a       n/a        n/a    n/a         ``22_deepest_setting.rst``
 62     53ecaae   ECO, power          n/a         n/a       n/a       n/a        n/a    n/a         ``22_deepest_setting.rst``
 63     53ecaae   grade, record       n/a         n/a       n/a       n/a        n/a    n/a         ``22_deepest_setting.rst``
+64     5568c21   metal ECO, wide     +27.3 (x)   0         +6.0      n/a        n/a    10,176      ``23_revision_supply.rst``
+65     690bdc0   metal ECO, dense    +27.3 (x)   0         +6.0      n/a        n/a    10,176      ``23_revision_supply.rst``
+66     d7561d2   metal ECO, DRC      n/a         n/a       n/a       n/a        0      n/a         ``23_revision_supply.rst``
+67     aced9ed   phase sweep         n/a         n/a       n/a       n/a        n/a    n/a         ``24_bump_phase.rst``
+68     4c0d00b   phase sweep         n/a         n/a       n/a       n/a        n/a    n/a         ``24_bump_phase.rst``
+69     4c0d00b   phase sweep         n/a         n/a       n/a       n/a        n/a    n/a         ``24_bump_phase.rst``
+70     4c0d00b   phase sweep         n/a         n/a       n/a       n/a        n/a    n/a         ``24_bump_phase.rst``
+71     d5248f3   metal ECO sign-off  +27.3 (x)   0         +6.0      0          0      10,176      ``23_revision_supply.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
