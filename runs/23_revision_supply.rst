@@ -194,16 +194,19 @@ The whole sign-off passed, and the record check took the new figures into ``runs
 .. code-block:: text
 
    PASS  frozen       6 of 6 items passed, 338 s
-   PASS  routing      0 of 67022 signal nets open, 0 violations, 0 shorts
-   PASS  drc          ran 258 rules
    PASS  lvs          7 of 7 items passed, 521 s
-   PASS  power        92.95 mW on the run test=config,then=iterations_config,iterations,sustained
-   PASS  ir           drop/VDD 1.6209 %, drop/VSS 2.1067 % (at most 3)
-   PASS  mutants      26 of 30 caught, control 17 of 20
+   PASS  routing      6 of 6 items passed, 1228 s
+   PASS  mutants      2 of 2 items passed, 1312 s
+   PASS  drc          3 of 3 items passed, 1327 s
+   PASS  power        4 of 4 items passed, 1378 s
+   PASS  ir           2 of 2 items passed, 1529 s
    SIGNOFF PASS schio-fast-metal: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-The lock check had nothing to compare in that folder and was run in the release. The revision's
-figures against run 52 are listed below.
+The report's items gave 0 of 67,022 signal nets open, 0 router violations and 0 shorts, 258 DRC
+rules run with no marker, 92.95 mW on the configuration run, drops of 1.6209% on VDD and 2.1067%
+on VSS, and 26 of 30 mutants caught with 17 of 20 in control logic. The lock check had nothing to
+compare in that folder and was run in the release. The revision's figures against run 52 are
+listed below.
 
 ================  ==========  ==========
 Figure            Run 52      Run 71
