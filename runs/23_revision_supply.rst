@@ -206,12 +206,14 @@ The report's items gave 0 of 67,022 signal nets open, 0 router violations and 0 
 rules run with no marker, 92.95 mW on the configuration run, drops of 1.6209% on VDD and 2.1067%
 on VSS, and 26 of 30 mutants caught with 17 of 20 in control logic. The lock check had nothing to
 compare in that folder and was run in the release. The revision's figures against run 52 are
-listed below.
+listed below, the slack of the mode ``func``, which is the worse of the two at each corner.
 
 ================  ==========  ==========
 Figure            Run 52      Run 71
 ================  ==========  ==========
 setup at SS       +27.3 ps    +27.3 ps
+setup at FF       +210.4 ps   +209.6 ps
+hold at SS        +27.4 ps    +26.8 ps
 hold at FF        +6.2 ps     +6.0 ps
 power             92.94 mW    92.95 mW
 slice power       59.57 mW    59.58 mW
