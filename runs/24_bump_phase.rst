@@ -33,7 +33,7 @@ Run    Layout                                 Setting                     Phases
 67     revision before its supply change,     8 iterations, 4 exchanges   grid of 8
        release 1.4 (``eco.def`` 05adf164...)
 68     grade, release 1.4 (``final.def``      4 iterations, 4 exchanges   6, and 2 crossing
-       d79db3a5...), and ``schio``            (grade), default (schio)    (grade), 2 (schio)
+       a9e555e7...), and ``schio``            (grade), default (schio)    (grade), 2 (schio)
 69     derivative, release 1.4                8 iterations, 4 exchanges   grid of 8, 4, and 2
        (``final.def`` 2ccaa224...)                                        crossing
 70     revision with its supply change        8 iterations, 4 exchanges   8 of the grid, 3, and
