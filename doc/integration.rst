@@ -263,7 +263,11 @@ for each rail, VDD from (25, 25) um and VSS 25 um east of it. A bump feeds the M
 rail that lie wholly under it. The receiver keeps every level within the block's 3% at every
 setting that it accepts by placing each slice's bumps at that phase, so that the bump map repeats
 at the slice's width (287.712 um, or 257.04 um for ``schio-compact``) rather than at 50 um. This
-is the recommended bump map.
+is the recommended bump map. A receiver that keeps one uniform 50 um array can instead place the
+released outline's slices at a row pitch of 300 um, a whole multiple of 50 um, which leaves a gap
+of 12.288 um between neighbours and lengthens the row by 4.3%. Every slice then sees the array at
+slice 0's phase, and with the array's origin at slice 0's the signed-off figures hold for every
+slice at every setting. ``schio-compact`` needs no gap (see below).
 
 With one uniform 50 um array over an abutted row, slice k sees the array shifted by x0 + k times
 the width modulo 50 um in x, where x0 is the array's offset against slice 0, and by the row's

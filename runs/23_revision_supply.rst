@@ -15,7 +15,7 @@ cross them (specification sections 16.3 and 18.4). A metal-only revision may cha
 and via mask, so the ECO gained a supply step between the patch's splice and its final step
 (``eco/metal.mk``, ``METAL_SUPPLY``). This record gives the step, its two strengths and their
 checks and drops. Run 64 is the wide layout, run 65 the dense one and run 66 the dense layout's
-DRC. Its whole sign-off followed in run 71 (``runs/25_release_1_5.rst``).
+DRC. Its whole sign-off followed in run 71 (section 6).
 
 1 Supply step
 =============
