@@ -274,18 +274,18 @@ the width modulo 50 um in x, where x0 is the array's offset against slice 0, and
 common phase dy in y. The 24 released slices then stand in four clusters of phases, 0 to 4.24,
 13.14 to 17.38, 25.42 to 29.66 and 37.71 to 41.95 um from x0, and the derivative's at nearly
 every phase. The drop measured at the worst slice of such a row is listed below (specification
-section 19.7, runs 67 to 70), with x0 = 0 and dy = 0, which puts the bump rows 25 and 75 um above
-the slices' south edge.
+section 19.7, runs 67 to 70 and 77), with x0 = 0 and dy = 0, which puts the bump rows 25 and
+75 um above the slices' south edge.
 
 ==========================================  =====================  ========================
 Level and setting                           Worst slice            Within 3%
 ==========================================  =====================  ========================
 ``schio``, ``schio-eco``, default           2.75% on VSS           yes
-``schio``, ``schio-eco``, 4 iterations      about 3.3% (estimate)  no
-after 4 exchanges
+``schio``, ``schio-eco``, 4 iterations      3.33% and 3.30% on     no
+after 4 exchanges                           VSS
 ``schio-fast``, 4 iterations after 4        3.59% on VSS           no
 exchanges
-``schio-fast``, default                     about 3.0% (estimate)  at the limit, not run
+``schio-fast``, default                     2.96% on VSS           yes
 ``schio-fast-metal``, 8 iterations after 4  2.80% on VDD           yes
 exchanges
 ``schio-compact``, 8 iterations after 4     2.73% on VDD           yes, at any x0

@@ -3,9 +3,9 @@
 .. Static drop of each grid over the bump array's phase
 .. --------------------------------------------------------------------
 
-==========================================
-Runs 67 to 70: Drop over the Bump Phase
-==========================================
+==================================================
+Runs 67 to 70 and 77: Drop over the Bump Phase
+==================================================
 
 Every sign-off so far took the bump array at the slice's own origin. In the receiver's row the
 slices abut at their width, 287.712 um released and 257.04 um for the derivative, so each slice
@@ -38,6 +38,9 @@ Run    Layout                                 Setting                     Phases
        (``final.def`` 2ccaa224...)                                        crossing
 70     revision with its supply change        8 iterations, 4 exchanges   8 of the grid, 3, and
        (``eco.def`` c6346c2c..., run 65)                                  2 crossing
+77     ``schio``, ``schio-eco`` and grade,    4 x 4 (``schio``,           3 (``schio``, 4 x 4),
+       release 1.5 (runs 72 to 74)            ``schio-eco``), default     2 (``schio-eco``), 3
+                                              (grade, ``schio``)          (grade), 1 (``schio``)
 =====  =====================================  ==========================  =======================
 
 The grid is dx = 0, 12.5, 25 and 37.5 um by dy = 0 and 25 um. Neighbouring grid phases differ by
@@ -164,22 +167,57 @@ to +0.05 um before a cluster enters an interval that was not measured or read ab
 Level and setting                     Worst slice (%)      Within 3%
 ====================================  ===================  ==========================
 ``schio``, default                    2.75 (37.5, 0)       yes
+``schio``, 4 x 4                      3.33 (37.5, 0)       no, 3.23% at (15, 0) too
+``schio-eco``, 4 x 4                  3.30 (37.5, 0)       no, 3.20% at (15, 0) too
+grade, default                        2.96 (37.5, 0)       yes
 grade, 4 x 4                          3.59 (37.5, 0)       no, 3.49% at (15, 0) too
 revision with supply change, 8 x 4    2.80 (15, 0)         yes
 derivative, 8 x 4                     2.73 (25, 0)         yes, at every x0
 ====================================  ===================  ==========================
 
-For ``schio`` the third cluster's phase (25, 0) um was not run, and the grade's 2.83% there,
-which draws more, bounds it. ``schio-eco`` was not swept. Its drop was within 0.02 points of ``schio``'s at the origin on
-both workloads (runs 55, 61 and 62), and it is taken as ``schio``'s. ``schio`` and
-``schio-eco`` at four iterations after four exchanges were measured at the origin only (runs 61
-and 62, 2.74% and 2.72%); scaled by the origin's ratio to the grade's, the row would read about
-3.3% at (37.5, 0) um, which is an estimate.
+The figures of ``schio``, ``schio-eco`` at four iterations and the grade on its default workload
+are run 77's (section 6). ``schio-eco`` on its default workload was not swept. Its drop was
+within 0.02 points of ``schio``'s at the origin on both workloads (runs 55, 61 and 62) and at two
+row phases at four iterations (run 77), and it is taken as ``schio``'s. The grade's default was
+not run at (25, 0) um, where its deepest setting, which draws more, reads 2.83%.
 
-6 Not run
+6 Run 77
+========
+
+Run 77 measured the row phases that section 5 had left as estimates, after the release, in the
+clean clone of release 1.5 (runs 72 to 76), on its routed layouts. ``schio`` and ``schio-eco``
+at four iterations after four exchanges took the copies of ``make deep_power_configs
+DEEP_POWER_FROM=BUILD`` with BUILD the clone's absolute build path. The grade on its default
+workload took a copy of the grade's copy without the ``[power]`` keys ``workload``, ``from_ns``
+and ``to_ns``, so that power follows the default run as in release 1.4. That copy read 84.45 mW
+and 1.61% and 2.44% at the origin, release 1.4's figures (run 51). ``schio`` on its default was
+run at (25, 0) um, the phase that section 5 had bounded. Each phase was one
+``bump_phase_sweep.py`` run with ``--cores 1``, eight side by side and a ninth once CI had ended, and took 14 to 22 minutes.
+
+============================  ==========  ==========  =======  =======  ===============
+Level, setting                Phase (um)  Power (mW)  VDD (%)  VSS (%)  Worst point
+============================  ==========  ==========  =======  =======  ===============
+``schio``, 4 x 4              (15, 0)     84.29       3.23     1.96     VDD, file 0
+``schio``, 4 x 4              (25, 0)     84.29       2.62     1.80     VDD, file 1
+``schio``, 4 x 4              (37.5, 0)   84.29       2.10     3.33     VSS, file 1
+``schio-eco``, 4 x 4          (15, 0)     83.83       3.20     1.94     VDD, file 0
+``schio-eco``, 4 x 4          (37.5, 0)   83.83       2.08     3.30     VSS, file 1
+grade, default                (0, 0)      84.45       1.61     2.44     VSS, file 1
+grade, default                (15, 0)     84.45       2.88     1.74     VDD, file 0
+grade, default                (37.5, 0)   84.45       1.86     2.96     VSS, file 1
+``schio``, default            (25, 0)     78.81       2.16     1.48     VDD, file 1
+============================  ==========  ==========  =======  =======  ===============
+
+The estimate of about 3.3% for ``schio`` at four iterations held (3.33%), so ``schio`` and
+``schio-eco`` at their deepest setting exceed 3% in a row with one uniform array at the best
+alignment, as the grade does. On the default workload ``schio`` and the grade stay within it.
+
+7 Not run
 =========
 
 No phase of the grid at dx = 6.25 um steps was run, because the drop cannot change between
 events, and the intervals between the measured phases are judged by their distance to the
 nearest column, not measured. Phases with one bump row were run at the band's edge only. The
-sweep was not repeated with ``schio-eco``'s layout, and ``schio`` was run at two shifted phases.
+grid was not swept with ``schio-eco``'s layout, which was run at two row phases at four
+iterations only, and ``schio`` was run at the three row phases of x0 = 0 and dy = 0, on both
+workloads, and at no other shifted phase.

@@ -93,6 +93,7 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 74     4c0d00b   grade sign-off      +27.3 (x)   0         +6.2      0          0      10,176      ``25_release_1_5.rst``
 75     4c0d00b   metal ECO sign-off  +27.3 (x)   0         +6.0      0          0      10,176      ``25_release_1_5.rst``
 76     4c0d00b   compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``25_release_1_5.rst``
+77     4c0d00b   phase sweep         n/a         n/a       n/a       n/a        n/a    n/a         ``24_bump_phase.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
