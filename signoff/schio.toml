@@ -201,15 +201,6 @@ VSS = [
 ]
 
 # --------------------------------------------------------------------
-# Coverage
-# --------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "schio_packet_parser"
-text   = ["default: begin"]
-reason = "the parser's state register holds only the four listed codes, so its default arm is unreachable"
-
-# --------------------------------------------------------------------
 # Committed views
 # --------------------------------------------------------------------
 
