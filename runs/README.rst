@@ -94,6 +94,12 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 75     4c0d00b   metal ECO sign-off  +27.3 (x)   0         +6.0      0          0      10,176      ``25_release_1_5.rst``
 76     4c0d00b   compact sign-off    +28.2 (x)   0         +6.7      0          0      9,995       ``25_release_1_5.rst``
 77     4c0d00b   phase sweep         n/a         n/a       n/a       n/a        n/a    n/a         ``24_bump_phase.rst``
+78     bd1a0f6   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
+79     bd1a0f6   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
+80     bd1a0f6   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
+81     bd1a0f6   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
+82     bd1a0f6   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
+83     5ff32eb   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
