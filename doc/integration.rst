@@ -142,9 +142,11 @@ falls (interface section 4.1).
 
 The slot stream's sender must be reset by ``fe_rst_n``. It must hold ``s_valid`` low while
 ``fe_rst_n`` is low and start with a packet header afterwards, never continuing a packet that
-the reset cut (interface section 4.3). The sender does not need to see ``rst_n``: across a
-core reset it keeps to the valid/ready rule, and the block discards the rest of the cut
-packet.
+the reset cut (interface section 4.3). Across a core reset the sender keeps to the
+valid/ready rule, and the block discards the rest of the cut packet. A core reset returns the
+configuration to its defaults and can end a frame in output without ``m_last``, so whoever
+asserts ``rst_n`` must have the configuration sent again and must reset or realign the output's
+receiver with it (interface section 4.2).
 
 5 Power
 =======

@@ -12,7 +12,9 @@ Schio-LDPC Interface
 
 The block ``schio`` has two clock domains. The core clock ``clk`` runs the decoder at
 1.1 GHz, and the front-end clock ``fe_clk`` at 400 MHz clocks only the slot input port.
-The two clocks are asynchronous. The ports are listed below.
+The two clocks are asynchronous. Outside a reset, ``fe_clk`` may stop between any two edges,
+and no beat is lost. Where the input FIFO was full and drained meanwhile, ``s_ready`` is seen
+high by the fourth edge after the restart. The ports are listed below.
 
 ======================  ====  =====  ========  ==================================================
 Port                    Dir   Width  Clock     Function
@@ -36,8 +38,9 @@ Port                    Dir   Width  Clock     Function
 
 Both streams follow the valid/ready rule. A beat is transferred on a rising edge of its
 clock at which valid and ready are both high. Once ``m_valid`` is asserted, it stays high and
-``m_data`` and ``m_last`` stay constant until the beat is transferred. The block puts no such
-demand on the slot stream, and ``s_ready`` may be high while ``s_valid`` is low.
+``m_data`` and ``m_last`` stay constant until the beat is transferred or the core side enters
+reset (section 4.2). The block puts no such demand on the slot stream, and ``s_ready`` may be
+high while ``s_valid`` is low.
 
 2 Slot stream
 =============
@@ -112,11 +115,14 @@ The rules below decide what a packet does.
   beat, is dropped whole and changes nothing.
 * Frames are decoded and sent in the order in which their headers were accepted.
 
-The block holds two frame buffers. A frame header is taken only when a buffer is free, and
-the stream is stalled (``s_ready`` low once the input FIFO is full) while both hold frames.
-A buffer is released when the output of its frame has been fully read from the posterior
-memory. With ``m_ready`` held high, a full-rate stream is therefore throttled only by the
-decoder.
+The block holds two frame buffers. A frame header without ``s_last`` is taken only when a
+buffer is free. While both hold frames, such a header waits in the parser's input register,
+exactly eight beats behind it are accepted into the input FIFO, and ``s_ready`` is then low. A
+buffer is released at the ``clk`` edge at which the last block column of its frame is read from
+the posterior memory, and ``s_ready`` is seen high again within five ``fe_clk`` cycles after
+that. The read-out runs at most four beats ahead of the last beat transferred, so block column
+94 is read only after beat 43 has been transferred, and column 95 at the next edge. With
+``m_ready`` held high, a full-rate stream is therefore throttled only by the decoder.
 
 2.5 Packet start marking
 ------------------------
@@ -153,9 +159,12 @@ each step below comes one ``fe_clk`` edge later.
 ====  ==============================================================================
 Edge  Step after the pin falls
 ====  ==============================================================================
-1, 2  the pin is sampled, ``s_ready`` keeps its value, and a beat can be accepted
+1, 2  the pin is sampled and a beat can be accepted, and the reset does not lower
+      ``s_ready`` before edge 3 (a FIFO that fills still lowers it, section 2.4)
 3     ``s_ready`` is seen low from this edge until the release, and the core side is
-      told, whose registers are reset on the third or fourth ``clk`` edge after it
+      told. Its registers take their reset values at the third ``clk`` edge after this
+      edge (the fourth where its synchronizer resolves late), so under ``rst_n`` a
+      stalled ``m_valid`` is seen low from the fourth (fifth) ``clk`` edge
 ====  ==============================================================================
 
 Beats accepted on edges 1 and 2 are accepted before the reset takes effect. The core side
@@ -171,8 +180,10 @@ asserted together, because only ``fe_rst_n`` sets up the packet start marking.
 
 When the later of the two pins rises, the core side leaves reset first, and the FIFO write
 side is released only after the front end has seen that, through a two-flop synchronizer.
-``s_ready`` rises within ten ``fe_clk`` cycles after the later pin rises. A beat offered on
-the first edge at which ``s_ready`` is high is accepted.
+``s_ready`` is seen high at edge 6 to 8 after the later pin rises, at edge 8 only after a
+pulse shorter than four ``fe_clk`` cycles. Where synchronizers on the way resolve late, it is
+seen high by edge 11 at the latest. A beat offered on the first edge at which ``s_ready`` is
+high is accepted.
 
 4.2 Core reset
 --------------
@@ -183,17 +194,24 @@ at which the core side enters reset, and it clears the input FIFO on both sides.
 accepted before ``s_ready`` fell is therefore lost, including those on edges 1 and 2. After
 ``rst_n`` rises, ``m_valid`` stays low until a new frame has been decoded.
 
-The sender does not see ``rst_n``. It keeps to the valid/ready rule and continues the packet
-in progress once ``s_ready`` is high again. The front end's packet tracking is not reset
-(section 2.5), so the rest of that packet is discarded and the next packet is decoded.
+The sender keeps to the valid/ready rule across a core reset and continues the packet in
+progress once ``s_ready`` is high again. The front end's packet tracking is not reset (section
+2.5), so the rest of that packet is discarded and the next packet is decoded. A frame in output
+can end without ``m_last`` when the core side enters reset, and later frames are decoded with
+the default configuration. Whoever asserts ``rst_n`` must therefore have the configuration sent
+again and must reset or realign the output's receiver with it.
 
 4.3 Front-end reset
 -------------------
 
 ``fe_rst_n`` low clears the input FIFO on both sides and drops the packet that the core side
 is receiving, releasing its frame buffer. Beats still held in the FIFO when the core side
-enters reset are dropped with it. The configuration, frames already fully received, a frame
-in decoding and the output port are not affected.
+enters reset are dropped with it. The parser takes a beat at the fifth ``clk`` edge after
+the port accepts it (the sixth where a synchronizer resolves late), except the beats behind a
+frame header that waits for a buffer. A packet whose last beat was accepted before
+``fe_rst_n`` fell is therefore kept, unless it waits in the FIFO behind a frame header that
+has no buffer. The configuration in force, frames already in a buffer, a frame in decoding and
+the output port are not affected.
 
 ``fe_rst_n`` resets the sender as well. The sender must hold ``s_valid`` low from the first
 ``fe_clk`` edge after ``fe_rst_n`` falls until the pin rises, and the first beat that it offers

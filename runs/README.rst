@@ -100,6 +100,8 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 81     bd1a0f6   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
 82     bd1a0f6   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
 83     5ff32eb   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
+84     8d78a65   port probe          n/a         n/a       n/a       n/a        n/a    n/a         ``27_port_behaviour.rst``
+85     8d78a65   port probe          n/a         n/a       n/a       n/a        n/a    n/a         ``27_port_behaviour.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
