@@ -103,6 +103,4 @@ on edge 1 or 2.
 Neither bench is committed, and no check of the project runs these figures. No gate-level
 simulation was run, and the clocks had no jitter. The ``m_valid`` figure used ``rst_n`` pulses
 of eight cycles only, the fall and release runs used configuration packets as traffic, and the
-clock stops never overlapped a reset. Run 85 ran at 909 ps only. The
-testbench's release check allows edge 10, one edge less than the late bound above
-(``tb/README.rst`` section 9).
+clock stops never overlapped a reset. Run 85 ran at 909 ps only.
