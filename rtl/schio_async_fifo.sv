@@ -68,6 +68,8 @@ module schio_async_fifo #(
   end
 
   // storage words
+  // The words have no reset, and the read side can still take them while the write side is in
+  // reset, so their gates open only for a push and stay shut during reset.
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
     logic             word_clk;
     logic [WIDTH-1:0] word;
@@ -75,7 +77,7 @@ module schio_async_fifo #(
     schio_clock_gate u_word_gate (
       .clk       (write_clk),
       .enable    (push && write_pointer[2:0] == i),
-      .reset     (write_reset),
+      .reset     (1'b0),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
