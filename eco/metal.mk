@@ -96,14 +96,19 @@ metal_compare_bad: metal_synth
 	fi
 
 # The patch onto spare masters, from the fan-in of each changed pin with base nets proved at its
-# cut, or from moved pins of the base's own cone where that needs fewer cells. Nets that the base
-# wires on M5 or above are held, because rerouting them would change those layers.
+# cut, or from moved pins of the base's own cone where that needs fewer cells. The patch's nets are
+# routed on M2 to M7, so a net that the base wires on M8 or above would be held. The grade has none.
+METAL_PATCH_TOP_LAYER := M7
+METAL_LOWEST_HELD     := 8
+
 metal_patch metal_patch_check: SCHIO_BUILD = $(METAL_BUILD)
+metal_patch: SCHIO_METAL_TOP_LAYER = $(METAL_PATCH_TOP_LAYER)
 metal_patch: metal_synth
 	@test -f $(METAL_BASE) || { echo "no routed netlist of the grade $(METAL_BASE): run make fast_route or name one"; exit 1; }
 	$(call content_stage,$(METAL_BUILD)/patch.stamp,$(METAL_BASE) $(METAL_BASE_DEF) $(METAL_NETLIST) $(KIT_DIR)/manifest.json \
 	        scripts/metal_patch.py scripts/metal_route.py,\
-	    $(PYTHON_EXE) scripts/metal_route.py held --base $(METAL_BASE_DEF) --out $(METAL_BUILD)/held_nets.txt && \
+	    $(PYTHON_EXE) scripts/metal_route.py held --base $(METAL_BASE_DEF) --lowest-held $(METAL_LOWEST_HELD) \
+	        --out $(METAL_BUILD)/held_nets.txt && \
 	    $(PYTHON_EXE) scripts/metal_patch.py derive --base $(METAL_BASE) --new $(METAL_NETLIST) --expect $(METAL_CHANGED) \
 	        --held $(METAL_BUILD)/held_nets.txt \
 	        $(METAL_SCAN) $(METAL_LIBERTY) --work $(METAL_BUILD)/patch --out $(METAL_PATCH) \
@@ -144,7 +149,7 @@ metal_equivalence: metal_eco
 # --------------------------------------------------------------------
 
 # The grade's routed database with its spare cells is the base and is copied, never opened for
-# writing. The patch is wired onto spares, its nets alone are routed on M2 to M4 in a copy in
+# writing. The patch is wired onto spares, its nets alone are routed on M2 to M7 in a copy in
 # which every other net is fixed special wiring, and their wiring is spliced back.
 METAL_BASE_DIR   ?= $(FAST_BUILD)
 METAL_PATCH_FILE := $(METAL_BUILD)/patch.tcl
@@ -233,7 +238,7 @@ METAL_SUPPLY_STEPS_dense = \
 metal_eco: fast_gds metal_patch_check
 	@mkdir -p $(METAL_BUILD)
 	@case "$(METAL_SUPPLY)" in released|wide|dense) ;; *) echo "METAL_SUPPLY=$(METAL_SUPPLY): give released, wide or dense"; exit 1;; esac
-	@hash=$$( { echo "$(METAL_SUPPLY_SETTING)"; sha256sum $(METAL_INPUTS); } | sha256sum | cut -c1-64); \
+	@hash=$$( { echo "$(METAL_SUPPLY_SETTING) patch_top=$(METAL_PATCH_TOP_LAYER)"; sha256sum $(METAL_INPUTS); } | sha256sum | cut -c1-64); \
 	if [ -f $(METAL_BUILD)/eco.stamp ] && [ "$$(cat $(METAL_BUILD)/eco.stamp)" = "$$hash" ]; then \
 	    echo "$(METAL_BUILD)/eco.stamp: inputs unchanged"; exit 0; \
 	fi; \
@@ -243,9 +248,9 @@ metal_eco: fast_gds metal_patch_check
 	$(call metal_step,patch,$(METAL_ENV) $(call layout,flow/metal_eco.tcl)); \
 	grep "^Patch:" $(METAL_BUILD)/patch.log; \
 	$(call metal_step,scratch,$(PYTHON_EXE) scripts/metal_route.py scratch --patched $(METAL_BUILD)/patched.def \
-	    --nets $(METAL_BUILD)/patch_nets.txt --base $(METAL_BASE_DIR)/final.def \
+	    --nets $(METAL_BUILD)/patch_nets.txt --base $(METAL_BASE_DIR)/final.def --lowest-held $(METAL_LOWEST_HELD) \
 	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --out $(METAL_BUILD)/scratch.def); \
-	$(call metal_step,route,$(METAL_ENV) $(call layout,flow/metal_route.tcl)); \
+	$(call metal_step,route,$(METAL_ENV) SCHIO_METAL_TOP_LAYER=$(METAL_PATCH_TOP_LAYER) $(call layout,flow/metal_route.tcl)); \
 	$(call metal_step,splice,$(PYTHON_EXE) scripts/metal_route.py splice --patched $(METAL_BUILD)/patched.def \
 	    --routed $(METAL_BUILD)/scratch_routed.def --nets $(METAL_BUILD)/patch_nets.txt --out $(METAL_BUILD)/spliced.def); \
 	$(METAL_SUPPLY_STEPS) \

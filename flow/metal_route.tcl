@@ -6,14 +6,11 @@
 source flow/setup.tcl
 
 # Every net but those to route is special wiring in this copy, so the router sees it as fixed and
-# routes them alone. The patch takes M2 to M4, and the supply step's reroute up to M7.
+# routes them alone. The patch and the supply step's reroute both take M2 to M7.
 set stem      scratch
-set top_layer M4
+set top_layer $::env(SCHIO_METAL_TOP_LAYER)
 if {[info exists ::env(SCHIO_METAL_STEM)]} {
     set stem $::env(SCHIO_METAL_STEM)
-}
-if {[info exists ::env(SCHIO_METAL_TOP_LAYER)]} {
-    set top_layer $::env(SCHIO_METAL_TOP_LAYER)
 }
 read_def $build_dir/$stem.def
 set_routing_layers -signal M2-$top_layer
