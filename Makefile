@@ -613,6 +613,7 @@ ci:
 	$(call ci_step,model tables and vectors,$(MAKE) model-check)
 	$(call ci_step,late synchronizer runs,$(MAKE) sync_jitter_check sync_jitter_check_bad)
 	$(call ci_step,register file port clocks,$(MAKE) regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad)
+	$(call ci_step,front-end reset behind a waiting header,$(MAKE) input_reset_check input_reset_check_bad)
 	$(call ci_step,sign-off of design and bench,signoff run signoff/schio.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	$(call ci_step,flow to placement with its checks,$(MAKE) place)
 	$(call ci_step,bad cases of the flow checks,$(MAKE) flow_checks_bad)

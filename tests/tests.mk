@@ -308,3 +308,52 @@ regfile_clock_check_bad:
 	else \
 	    tail -20 $(REGFILE_GATE_DIR)/clock.log; echo "the run failed without an extra read clock edge"; exit 1; \
 	fi
+
+# --------------------------------------------------------------------
+# Front-end reset behind a waiting header
+# --------------------------------------------------------------------
+
+# The input unit alone, with a frame header waiting for a buffer and a configuration packet
+# behind it, while the release of a buffer meets the front-end reset. Each run sweeps edge 3 of
+# the reset across 17 clk cycles around the release.
+INPUT_RESET_DIR     := $(TESTS_BUILD)/input_reset
+INPUT_RESET_FILES   := tests/input_reset_tb.sv rtl/schio_input.sv rtl/schio_async_fifo.sv rtl/schio_sync.sv \
+                       rtl/schio_clock_gate.sv rtl/schio_packet_parser.sv tb/models/ICGx2_ASAP7_75t_L.v
+INPUT_RESET_BAD_DIR := $(INPUT_RESET_DIR)/word_reset
+INPUT_RESET_BAD     := $(patsubst rtl/schio_async_fifo.sv,$(INPUT_RESET_BAD_DIR)/schio_async_fifo.sv,$(INPUT_RESET_FILES))
+
+# run_input_reset FILES PERIOD_PS LOG
+define run_input_reset
+	$(call simulate_unit,$(1),input_reset_tb,+period_ps=$(2)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -q "^INPUT RESET TB PASS" $(3) || { tail -20 $(3); exit 1; }
+	@grep "^input_reset_tb: clk" $(3)
+endef
+
+# run_input_reset_bad FILES PERIOD_PS LOG
+define run_input_reset_bad
+	@if $(call simulate_unit,$(1),input_reset_tb,+period_ps=$(2)) > $(3) 2>&1; then \
+	    tail -20 $(3); echo "the reset check passed word gates opened by the write reset"; exit 1; \
+	elif grep -q "configuration G applied to frame X" $(3); then \
+	    grep -m 1 "configuration G applied" $(3); grep "^input_reset_tb: clk" $(3); \
+	else \
+	    tail -20 $(3); echo "the run failed without configuration G applied"; exit 1; \
+	fi
+endef
+
+.PHONY: input_reset_check input_reset_check_bad
+
+input_reset_check:
+	@mkdir -p $(INPUT_RESET_DIR)
+	$(call run_input_reset,$(INPUT_RESET_FILES),909,$(INPUT_RESET_DIR)/clk909.log)
+	$(call run_input_reset,$(INPUT_RESET_FILES),833,$(INPUT_RESET_DIR)/clk833.log)
+
+# The FIFO with its word gates opened by the write side's reset, as before the fix. The target
+# fails unless both runs fail with configuration G applied to frame X.
+input_reset_check_bad:
+	@mkdir -p $(INPUT_RESET_BAD_DIR)
+	sed -f tests/cases/fifo_word_reset_bad.sed rtl/schio_async_fifo.sv > $(INPUT_RESET_BAD_DIR)/schio_async_fifo.sv
+	@! cmp -s rtl/schio_async_fifo.sv $(INPUT_RESET_BAD_DIR)/schio_async_fifo.sv \
+	    || { echo "fifo_word_reset_bad.sed changed nothing"; exit 1; }
+	$(call run_input_reset_bad,$(INPUT_RESET_BAD),909,$(INPUT_RESET_BAD_DIR)/clk909.log)
+	$(call run_input_reset_bad,$(INPUT_RESET_BAD),833,$(INPUT_RESET_BAD_DIR)/clk833.log)
+	@echo "input_reset_check_bad: the check rejected the word gates opened by the write reset as expected"
