@@ -582,7 +582,8 @@ OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorp
               reset_x_check reset_x_check_bad reset_x_check_netlist scoreboard_check scoreboard_check_bad \
               vectors_config_check vectors_config_check_bad sync_jitter_check sync_jitter_check_bad \
               reset_mutant_runs reset_mutant_runs_bad views_check views_check_bad model_check model_check_bad \
-              regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad
+              regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad \
+              input_reset_check input_reset_check_bad
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
