@@ -13,9 +13,9 @@ synth = "build/fast_metal/synth/schio.v"
 def   = "build/fast_metal/eco.def"
 gds   = "build/fast_metal/eco.gds"
 
-# The patch changes wires and vias on M1 to M4. The supply step (eco/metal.mk, METAL_SUPPLY=dense)
+# The patch changes wires and vias on M1 to M7. The supply step (eco/metal.mk, METAL_SUPPLY=dense)
 # rebuilds M8 with its V7 and V8 arrays, adds M6 and M7 straps over the east variable-to-check
-# files and reroutes the signal net that they displace on M1 to M7, so every layer from V4 up has
+# files and reroutes the signal nets that they displace on M1 to M7, so every layer from V4 up has
 # changed shapes. The V8 arrays' pads on M9 lie inside the unchanged straps, which the pins check
 # holds as the abstract's supply pins. The placement check is left to base_layers, which holds
 # every cell, fill included, in its place, and the clock tree is unchanged because the patch uses
@@ -24,7 +24,7 @@ gds   = "build/fast_metal/eco.gds"
 start  = "build/fast/final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = []
-reason = "a metal-only change on the grade's routed base: the patch is wired onto spare cells and routed on M2 to M4, and the supply grid is strengthened on M6 to M8 with one displaced net rerouted, so the cells, ports, pins and outline stay as built"
+reason = "a metal-only change on the grade's routed base: the patch is wired onto spare cells and base pins and routed on M2 to M7, and the supply grid is strengthened on M6 to M8 with the signal nets that it displaces rerouted, so the cells, ports, pins and outline stay as built"
 
 # --------------------------------------------------------------------
 # Updated kit
