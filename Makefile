@@ -583,7 +583,7 @@ OWN_CHECKS := scan_check scan_check_bad shift_paths check_floorplan check_floorp
               vectors_config_check vectors_config_check_bad sync_jitter_check sync_jitter_check_bad \
               reset_mutant_runs reset_mutant_runs_bad views_check views_check_bad model_check model_check_bad \
               regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad \
-              input_reset_check input_reset_check_bad
+              input_reset_check input_reset_check_bad check_memory_clock_check check_memory_clock_check_bad
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -613,7 +613,7 @@ ci:
 	$(call ci_step,model tests,$(MAKE) model-test)
 	$(call ci_step,model tables and vectors,$(MAKE) model-check)
 	$(call ci_step,late synchronizer runs,$(MAKE) sync_jitter_check sync_jitter_check_bad)
-	$(call ci_step,register file port clocks,$(MAKE) regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad)
+	$(call ci_step,register file port clocks,$(MAKE) regfile_collision_check regfile_collision_check_bad regfile_clock_check regfile_clock_check_bad check_memory_clock_check check_memory_clock_check_bad)
 	$(call ci_step,front-end reset behind a waiting header,$(MAKE) input_reset_check input_reset_check_bad)
 	$(call ci_step,sign-off of design and bench,signoff run signoff/schio.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	$(call ci_step,flow to placement with its checks,$(MAKE) place)

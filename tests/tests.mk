@@ -310,6 +310,45 @@ regfile_clock_check_bad:
 	fi
 
 # --------------------------------------------------------------------
+# Check memory bank clocks
+# --------------------------------------------------------------------
+
+# Every prefetch slice gate, the current bank's gate and the RAM gate of the check memory against
+# its enable, reset and scan_en, with both banks and record_ahead checked against a model.
+CHECK_CLOCK_DIR   := $(TESTS_BUILD)/check_memory
+CHECK_CLOCK_FILES := tests/check_memory_clock_tb.sv rtl/schio_check_memory.sv rtl/schio_clock_gate.sv \
+                     rtl/schio_sram_256x64.sv tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+CHECK_CLOCK_GATE  := $(CHECK_CLOCK_DIR)/prefetch_gate
+
+.PHONY: check_memory_clock_check check_memory_clock_check_bad
+
+check_memory_clock_check:
+	@mkdir -p $(CHECK_CLOCK_DIR)
+	$(call simulate_unit,$(CHECK_CLOCK_FILES),check_memory_clock_tb,) > $(CHECK_CLOCK_DIR)/clock.log 2>&1 \
+	    || { tail -20 $(CHECK_CLOCK_DIR)/clock.log; exit 1; }
+	@grep -q "^CHECK MEMORY CLOCK TB PASS" $(CHECK_CLOCK_DIR)/clock.log || { tail -20 $(CHECK_CLOCK_DIR)/clock.log; exit 1; }
+	@grep "^check_memory_clock_tb:" $(CHECK_CLOCK_DIR)/clock.log
+
+# The check memory with prefetch slice 5's gate held open by its reset term, the sign-off's
+# surviving mutant. The target fails unless the check rejects it for extra edges of that gate.
+check_memory_clock_check_bad:
+	@mkdir -p $(CHECK_CLOCK_GATE)
+	sed -f tests/cases/mutant_prefetch_gate.sed rtl/schio_check_memory.sv > $(CHECK_CLOCK_GATE)/schio_check_memory.sv
+	@! cmp -s rtl/schio_check_memory.sv $(CHECK_CLOCK_GATE)/schio_check_memory.sv \
+	    || { echo "mutant_prefetch_gate.sed changed nothing"; exit 1; }
+	@if $(call simulate_unit,$(patsubst rtl/schio_check_memory.sv,$(CHECK_CLOCK_GATE)/schio_check_memory.sv,$(CHECK_CLOCK_FILES)),check_memory_clock_tb,) \
+	        > $(CHECK_CLOCK_GATE)/clock.log 2>&1; then \
+	    tail -20 $(CHECK_CLOCK_GATE)/clock.log; echo "the clock check passed a prefetch gate held open"; exit 1; \
+	elif grep -q "g_prefetch\[5\]\.u_gate (prefetch slice 5) gave 1 edges in cycle [0-9]*, which had no load, reset or scan_en" \
+	        $(CHECK_CLOCK_GATE)/clock.log; then \
+	    grep -m 1 "g_prefetch\[5\]\.u_gate (prefetch slice 5) gave 1 edges" $(CHECK_CLOCK_GATE)/clock.log; \
+	    grep "^check_memory_clock_tb:" $(CHECK_CLOCK_GATE)/clock.log; \
+	    echo "check_memory_clock_check_bad: the check rejected prefetch slice 5's gate held open as expected"; \
+	else \
+	    tail -20 $(CHECK_CLOCK_GATE)/clock.log; echo "the run failed without an extra edge of prefetch slice 5's gate"; exit 1; \
+	fi
+
+# --------------------------------------------------------------------
 # Front-end reset behind a waiting header
 # --------------------------------------------------------------------
 
