@@ -825,7 +825,8 @@ def prove_endpoints(left, right, endpoints_left, endpoints_right, work, label):
     failed = re.search(r"Verification failed for at least \d+ outputs?:\s*(.*)", result.stdout)
     if failed:
         keys = {output_name(key): key for key in endpoints_left}
-        names = failed.group(1).split()
+        # ABC names the first three and ends a longer list with an ellipsis.
+        names = [name for name in failed.group(1).split() if name != "..."]
         unknown = [name for name in names if name not in keys]
         if unknown or not names:
             raise CheckError(f"{label}: ABC named outputs that are not endpoints: {unknown[:3]}, see {log_path}")
