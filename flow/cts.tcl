@@ -77,6 +77,65 @@ if {$clock_max_slew ne ""} {
 clock_tree_synthesis {*}$tree_options
 
 # --------------------------------------------------------------------
+# Scan lockup latches
+# --------------------------------------------------------------------
+
+# The tree builder can give a lockup latch a leaf buffer of its own, one level above the
+# registers, so that it is clocked 10 to 20 ps ahead of every register of its clock. The timing
+# models give the earliest and the latest register, so such a latch drew their midpoint more than
+# 5 ps away from the mean that the port budgets count from. A latch alone on its leaf is moved to
+# the nearest leaf net that clocks registers of the same clock through no gate, and its buffer is
+# removed.
+
+# A leaf net is ungated where only buffers stand between it and the clock's port.
+proc ungated_leaf {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            return 0
+        }
+        set net [[$buffer findITerm A] getNet]
+    }
+    return 1
+}
+
+set latches [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]
+set moved_latches 0
+foreach name $latches {
+    set latch [$block findInst $name]
+    set latch_pin [$latch findITerm CLK]
+    set own_net [$latch_pin getNet]
+    set own_buffer [[$own_net getFirstOutput] getInst]
+    if {[llength [$own_net getITerms]] != 2 || ![string match BUF* [[$own_buffer getMaster] getName]]} continue
+
+    lassign [$latch getLocation] latch_x latch_y
+    set clock [get_clocks [get_property [get_pins $name/CLK] clocks]]
+    set best_net ""
+    set best_distance 0
+    foreach register_pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set net [$block findNet [get_full_name [get_nets -of_objects $register_pin]]]
+        if {$net eq $own_net || ![ungated_leaf $net]} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+        if {$best_net eq "" || $distance < $best_distance} {
+            set best_net $net
+            set best_distance $distance
+        }
+    }
+    if {$best_net eq ""} {
+        error "no ungated leaf net of [get_full_name $clock] registers for $name"
+    }
+
+    $latch_pin disconnect
+    $latch_pin connect $best_net
+    odb::dbInst_destroy $own_buffer
+    odb::dbNet_destroy $own_net
+    puts "Lockup latch $name moved to [$best_net getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its leaf buffer"
+    incr moved_latches
+}
+puts "Lockup latches: $moved_latches moved off leaves of their own"
+
+# --------------------------------------------------------------------
 # Scan chains by clock leaf
 # --------------------------------------------------------------------
 
