@@ -26,7 +26,7 @@ COMPACT_LEVEL      = SCHIO_BUILD=$(COMPACT_BUILD) PLATFORM_DIR=$(abspath $(KIT_D
                      RTL_FILES="$(COMPACT_RTL)" \
                      VIEWS_DIR=$(COMPACT_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/compact TESTS_BUILD=$(COMPACT_BUILD)/tests \
                      SIGNOFF_NAME=schio-compact SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt SCHIO_SCAN_RESTITCH=1 \
-                     SCHIO_CTS_HOLD_MARGINS="12 10" SCHIO_GROUTE_HOLD_MARGINS="20 13"
+                     SCHIO_CTS_HOLD_MARGINS="12 10" SCHIO_GROUTE_HOLD_MARGINS="20 13" SCHIO_LOCKUP_OWN_LEAF=1
 
 .PHONY: compact_synth compact_floorplan compact_place compact_place_report compact_spares compact_cts compact_route \
         compact_gds compact_picture compact_path_classes compact_early

@@ -21,6 +21,8 @@ FAST_PERIOD_PS   := 833
 # at the last repair, on global routes.
 FAST_CLOCK_LEAVES = SCHIO_CLOCK_LEAF_BUFFERS="BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
                     SCHIO_CLOCK_CLUSTER_SIZE=32 SCHIO_CLOCK_MAX_SLEW=50
+# The scan lockup latch keeps the leaf that the tree builder gives it. Moved onto a register leaf,
+# it left the fe_clk mean 5.9 ps from the SS model's midpoint, against 5.0 ps on its own leaf.
 # Spare cells for metal-only changes stand in 40 islands that follow the logic's density, each with
 # the mix below, within 39 um of every logic cell (specification section 15).
 FAST_SPARES = SCHIO_SPARE_ISLANDS=40 SCHIO_SPARE_REACH_UM=39 \
@@ -32,7 +34,7 @@ FAST_LEVEL  = SCHIO_BUILD=$(FAST_BUILD) PLATFORM_DIR=$(abspath $(KIT_DIR)) SCHIO
               $(FAST_CLOCK_LEAVES) $(FAST_SPARES) \
               VIEWS_DIR=$(FAST_VIEWS_DIR) MODEL_CHECK_DIR=build/model_check/fast TESTS_BUILD=$(FAST_BUILD)/tests \
               SIGNOFF_NAME=schio-fast SLVT_BANNED=$(abspath $(KIT_DIR))/banned.txt SCHIO_SCAN_RESTITCH=1 \
-              SCHIO_CTS_HOLD_MARGINS="12 10" SCHIO_GROUTE_HOLD_MARGINS="20 13"
+              SCHIO_CTS_HOLD_MARGINS="12 10" SCHIO_GROUTE_HOLD_MARGINS="20 13" SCHIO_LOCKUP_OWN_LEAF=1
 
 .PHONY: fast_synth fast_floorplan fast_place fast_place_report fast_spares fast_cts fast_route fast_gds fast_picture \
         fast_path_classes fast_early fast_signoff banned_check_bad

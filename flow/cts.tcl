@@ -85,7 +85,7 @@ clock_tree_synthesis {*}$tree_options
 # models give the earliest and the latest register, so such a latch drew their midpoint more than
 # 5 ps away from the mean that the port budgets count from. A latch alone on its leaf is moved to
 # the nearest leaf net that clocks registers of the same clock through no gate, and its buffer is
-# removed.
+# removed. A level that sets SCHIO_LOCKUP_OWN_LEAF keeps the tree builder's leaf.
 
 # A leaf net is ungated where only buffers stand between it and the clock's port.
 proc ungated_leaf {net} {
@@ -100,6 +100,9 @@ proc ungated_leaf {net} {
 }
 
 set latches [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]
+if {[info exists ::env(SCHIO_LOCKUP_OWN_LEAF)] && $::env(SCHIO_LOCKUP_OWN_LEAF)} {
+    set latches {}
+}
 set moved_latches 0
 foreach name $latches {
     set latch [$block findInst $name]
