@@ -70,8 +70,8 @@ checks named.
      - ``m_valid`` = 1 and ``m_ready`` = 0 when the core reset asserts. A closed clock gate
        keeps the output bank through the reset, and the downstream takes a stale beat.
      - high
-     - Every clock gate's enable includes its domain's reset, and the reset synchronizers
-       are never gated.
+     - The enable of every clock gate in front of a bank with a reset includes its domain's
+       reset, and the reset synchronizers are never gated.
      - bench run ``test=core_reset`` (reset asserted while the output is stalled), and the
        four-state reset check in the simulator, started from that state
    * - R3
@@ -428,7 +428,7 @@ checks named.
      - A patch found from one hand-picked pin and cut at nets of the same name can miss a
        changed endpoint or take a wrong cut.
      - medium
-     - Every endpoint of the two syntheses is compared, 31,186 proved equal and one changed.
+     - Every endpoint of the two syntheses is compared, each proved equal but the one changed.
        Each cut net is proved equal to its base net, the patched base is proved equal at
        every endpoint, and the ECO's routed netlist is proved equal to the patched RTL. Base
        nets are named by the pins that drive them.
