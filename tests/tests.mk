@@ -202,6 +202,8 @@ reset_mutant_runs:
 	    --sed tests/cases/mutant_check_step.sed
 	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/read_gate --file rtl/schio_posterior_memory.sv \
 	    --sed tests/cases/mutant_read_gate.sed
+	$(RESET_MUTANT_RUN) --out $(RESET_MUTANT_DIR)/prefetch_gate --file rtl/schio_check_memory.sv \
+	    --sed tests/cases/mutant_prefetch_gate.sed
 
 # Without the core reset runs no reset lands in an exchange pass. The target fails if the
 # probe check passes.
