@@ -102,7 +102,18 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 83     5ff32eb   coverage            n/a         n/a       n/a       n/a        n/a    n/a         ``26_parser_coverage.rst``
 84     8d78a65   port probe          n/a         n/a       n/a       n/a        n/a    n/a         ``27_port_behaviour.rst``
 85     8d78a65   port probe          n/a         n/a       n/a       n/a        n/a    n/a         ``27_port_behaviour.rst``
+86     55ec796   input reset test    n/a         n/a       n/a       n/a        n/a    n/a         ``28_fifo_word_gates.rst``
+87     2adf3dc   layouts, 5 levels   n/a         n/a       n/a       n/a        n/a    n/a         ``28_fifo_word_gates.rst``
+88     f866e6a   sign-off, 5 levels  +55.9 (x)   0         +13.7     0          0      10,674      ``28_fifo_word_gates.rst``
+89     b05fc1a   sign-off            +43.4 (x)   0         +14.6     0          0      10,673      ``28_fifo_word_gates.rst``
+90     b05fc1a   ECO sign-off        +38.4 (x)   0         +15.6     0          0      10,673      ``28_fifo_word_gates.rst``
+91     b05fc1a   grade sign-off      +43.0 (x)   0         +9.0      0          0      10,112      ``28_fifo_word_gates.rst``
+92     b05fc1a   metal ECO sign-off  +42.9 (x)   0         +9.1      0          0      10,112      ``28_fifo_word_gates.rst``
+93     b05fc1a   compact sign-off    +44.4 (x)   0         +11.2     0          0      9,989       ``28_fifo_word_gates.rst``
+94     b05fc1a   phase sweep         n/a         n/a       n/a       n/a        n/a    n/a         ``28_fifo_word_gates.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
+
+Run 88 gives ``schio``'s figures. Those of the other four levels were lost with the build machine.
 
 The record ``13_power_breakdown.rst`` adds no run. It splits the workload power of run 18, equal to
 run 15's, into groups of instances with ``make power_groups``.
