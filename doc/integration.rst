@@ -78,8 +78,8 @@ committed model with the same port paths timed flat on the routed database at th
 the sign-off constraints and extraction rules. They cover the setup and hold arcs of ``s_data``, ``s_valid``, ``s_last`` and
 ``m_ready``, the clock-to-output arcs of ``s_ready``, ``m_valid``, ``m_data`` and ``m_last``, and
 the clock pins' earliest, mean and latest insertion delay. A difference beyond 5 ps fails.
-In runs 9 and 10 the port arcs agreed within 0.6 ps on both kits, and the mean insertion delay
-within 4.0 ps.
+In runs 89 to 93 the port arcs agreed within 1.2 ps on every level, and the mean insertion delay
+within 4.97 ps (the grade's ``fe_clk`` at SS).
 
 2.3 Port budgets
 ----------------
@@ -151,15 +151,15 @@ receiver with it (interface section 4.2).
 5 Power
 =======
 
-The block draws 78.8 mW in the sustained workload at the typical corner (run 24 of the run
+The block draws 78.9 mW in the sustained workload at the typical corner (run 89 of the run
 records), most of it in the SRAM macros. The figure includes the macro powers that the sign-off
 limits give for the drop analysis, 30.5 mW at 1.1 GHz and 33.37 mW at 1.2 GHz, on top of the
 macros' own Liberty power. The 1.2 GHz grade is signed off at its deepest setting, four
-iterations after each of four exchanges, where it draws 90.52 mW, or 57.15 mW without that
-allowance, against the receiver's budget of 83.3 mW a slice (run 63). On the default
-configuration it draws 84.45 mW (run 27). The eight-iteration revision and the compact
+iterations after each of four exchanges, where it draws 90.61 mW, or 57.24 mW without that
+allowance, against the receiver's budget of 83.3 mW a slice (run 91). On the default
+configuration it draws 84.49 mW (run 94). The eight-iteration revision and the compact
 derivative are signed off at eight iterations (sections 6 and 7). At four iterations after four
-exchanges ``schio`` draws 84.29 mW and ``schio-eco`` 83.83 mW (runs 61 and 62).
+exchanges ``schio`` draws 84.37 mW and ``schio-eco`` 83.91 mW (run 94).
 
 Static drop inside the block is held to 3% per rail with the feed points named in each level's
 sign-off configuration, which model the bumps at the slice's own origin. That 3% is the block's
@@ -197,8 +197,8 @@ four exchanges suit frames in deep fades at a lower frame rate, not the full lin
 (specification section 16.2).
 
 At eight iterations after each of four exchanges, with frames back to back at the full input
-rate, the revision draws 92.95 mW at TT, 59.58 mW without the drop allowance, within the slice's
-budget of 83.3 mW. Its drop at the bump origin is 1.62% on VDD and 2.11% on VSS (run 65), so
+rate, the revision draws 93.07 mW at TT, 59.70 mW without the drop allowance, within the slice's
+budget of 83.3 mW. Its drop at the bump origin is 1.62% on VDD and 2.11% on VSS (run 92), so
 every setting that it accepts lies within 3% there. The drop at other bump phases is given in
 section 8.
 
@@ -242,7 +242,7 @@ VDD. That gives 13 VDD pads and 10 VSS pads whose feed points are listed in
 A top that puts every slice on one bump grid shifts each slice against it, and section 8 gives the
 drop at those phases.
 
-At eight iterations after each of four exchanges the derivative draws 85.3 mW at TT (run 41) and
+At eight iterations after each of four exchanges the derivative draws 85.2 mW at TT (run 93) and
 its drop is 1.53% on VDD and 2.67% on VSS, both within 3%, at the east variable-to-check files.
 The drop of the receiver's own grid adds to it.
 
@@ -276,14 +276,14 @@ the width modulo 50 um in x, where x0 is the array's offset against slice 0, and
 common phase dy in y. The 24 released slices then stand in four clusters of phases, 0 to 4.24,
 13.14 to 17.38, 25.42 to 29.66 and 37.71 to 41.95 um from x0, and the derivative's at nearly
 every phase. The drop measured at the worst slice of such a row is listed below (specification
-section 19.7, runs 67 to 70 and 77), with x0 = 0 and dy = 0, which puts the bump rows 25 and
+section 19.7, run 94 on the current layouts), with x0 = 0 and dy = 0, which puts the bump rows 25 and
 75 um above the slices' south edge.
 
 ==========================================  =====================  ========================
 Level and setting                           Worst slice            Within 3%
 ==========================================  =====================  ========================
-``schio``, ``schio-eco``, default           2.75% on VSS           yes
-``schio``, ``schio-eco``, 4 iterations      3.33% and 3.30% on     no
+``schio``, ``schio-eco``, default           2.74% on VSS           yes
+``schio``, ``schio-eco``, 4 iterations      3.33% and 3.29% on     no
 after 4 exchanges                           VSS
 ``schio-fast``, 4 iterations after 4        3.59% on VSS           no
 exchanges
@@ -312,6 +312,9 @@ dx from 4.72 to 12.72                       VDD column 42 to 48 um from the file
 dx from 29.72 to 35.12                      VSS column 44.5 um from the files       5.00% (grade,
                                                                                     dy = 32.9)
 ==========================================  ======================================  ==============
+
+These phases were measured on release 1.5's layouts (runs 67 to 70). Run 94 repeated the worst of
+the grade, the revision and ``schio-compact`` on the current layouts, with equal results.
 
 For ``schio-compact`` only the one-row band, dy from 5.6 to 33.0 um, must be avoided, where it
 reads up to 3.65%. A bump that crosses two slices' outlines can be landed on the straps of both.
