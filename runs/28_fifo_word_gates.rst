@@ -4,7 +4,7 @@
 .. --------------------------------------------------------------------
 
 ==============================================
-Runs 86 to 94: Input FIFO Word Gates
+Runs 86 to 99: Input FIFO Word Gates
 ==============================================
 
 A front-end reset could make the block apply a configuration that the port never accepted. In
@@ -21,7 +21,7 @@ other gate on the ``fe_clk`` to ``clk`` crossing, that of the read data register
 read side's reset, which lies inside the write side's, and was left as it was. Because the RTL of
 every level changed, every level was laid out again from synthesis and signed off. This record
 gives the directed test, the first layouts, the failures that they showed, the sign-off of the
-final flow and the drop analyses repeated on its layouts.
+final flow, the drop analyses repeated on its layouts and the same sign-off from a clean clone.
 
 1 Directed test (run 86)
 ========================
@@ -229,12 +229,33 @@ Every worse rail equals release 1.5's within 0.01 points, so the conclusions of
 phases stay (5.8, 32.9) um for the grade (5.35%) and the revision (4.48%) and (26.1, 32.9) um for
 the derivative (3.65%).
 
-7 Not run
+7 Clean clone (runs 95 to 99)
+=============================
+
+A clean clone of 02697ed, whose sources and flow equal b05fc1a's, with an empty build folder, ran
+``SCHIO_THREADS=8 make signoff`` once without ``--record``, so that every level's figures were
+compared with the committed ``runs/signoff.csv``. It started at 18:24 UTC, beside a CI run for its
+first 10 minutes, and took 5,611 s (1 h 34 min), with a build folder of 23 GB. Its verdicts are
+listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS schio: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS schio-eco: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS schio-fast: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS schio-fast-metal: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS schio-compact: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The target ended with status 0. Every level's record check passed, so each recorded figure equals
+its row of runs 89 to 93, every own check passed, and 46 bad cases were rejected. The five routed
+DEF files have the sums of section 5, so the clone rebuilt runs 89 to 93's layouts byte for byte.
+The lock check was not applicable because the clone had no locked limit folder beside it. The
+limit files in the clone are the committed copies, which runs 89 to 93 checked against that folder.
+
+8 Not run
 =========
 
 The rest of the phase grids, the crossing phases and the grade's (32.4, 32.9) um phase were not
 run again on the current layouts, and their figures stay those of release 1.5's layouts
-(runs 67 to 70). No clean clone ran ``make signoff`` at the final commit: the layouts of runs 89 to
-93 were built from an empty build folder in the working checkout, and the sign-off ran on them.
-The first sign-off's figures for ``schio-eco``, the grade, the revision and the derivative (run 88)
+(runs 67 to 70). The first sign-off's figures for ``schio-eco``, the grade, the revision and the derivative (run 88)
 are not kept.

@@ -111,6 +111,11 @@ Run    Commit    Stage               WNS         TNS       Hold FF   Overflow   
 92     b05fc1a   metal ECO sign-off  +42.9 (x)   0         +9.1      0          0      10,112      ``28_fifo_word_gates.rst``
 93     b05fc1a   compact sign-off    +44.4 (x)   0         +11.2     0          0      9,989       ``28_fifo_word_gates.rst``
 94     b05fc1a   phase sweep         n/a         n/a       n/a       n/a        n/a    n/a         ``28_fifo_word_gates.rst``
+95     02697ed   sign-off            +43.4 (x)   0         +14.6     0          0      10,673      ``28_fifo_word_gates.rst``
+96     02697ed   ECO sign-off        +38.4 (x)   0         +15.6     0          0      10,673      ``28_fifo_word_gates.rst``
+97     02697ed   grade sign-off      +43.0 (x)   0         +9.0      0          0      10,112      ``28_fifo_word_gates.rst``
+98     02697ed   metal ECO sign-off  +42.9 (x)   0         +9.1      0          0      10,112      ``28_fifo_word_gates.rst``
+99     02697ed   compact sign-off    +44.4 (x)   0         +11.2     0          0      9,989       ``28_fifo_word_gates.rst``
 =====  ========  ==================  ==========  ========  ========  =========  =====  ==========  ===============================
 
 Run 88 gives ``schio``'s figures. Those of the other four levels were lost with the build machine.
